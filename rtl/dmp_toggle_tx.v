@@ -1,0 +1,35 @@
+module dmp_toggle_tx #(
+    parameter WIDTH = 1,
+    parameter [WIDTH-1:0] RESET_VALUE = 0
+) (
+    input clk,
+    input rst_n,
+    input load,
+    input [WIDTH-1:0] data_in,
+    input ack_async,
+    output idle,
+    output reg req,
+    output reg [WIDTH-1:0] data_hold
+);
+
+    wire ack_sync;
+
+    dmp_sync2 u_ack_sync (
+        .clk(clk),
+        .d(ack_async),
+        .q(ack_sync)
+    );
+
+    assign idle = req == ack_sync;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            req <= 1'b0;
+            data_hold <= RESET_VALUE;
+        end else if (load && idle) begin
+            req <= ~req;
+            data_hold <= data_in;
+        end
+    end
+
+endmodule
