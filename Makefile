@@ -13,7 +13,7 @@ help:
 	@echo "make kit | cases | bench | synth | part | top | signoff | ci | model"
 
 include flow/stamp.mk
-include tools/tools.mk
+-include tools/tools.mk
 -include tests/bench.mk
 -include flow/part.mk
 -include flow/top.mk

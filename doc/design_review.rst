@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements by reviews
+that had no part in it. Each row gives the failing case that was shown, its
+severity, the fix taken into the specification, and the test or run that
+covers it. Rows S1 to S4 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Block b completes, block b+1 is cut short after a few records. If the
+       fill half alternated at every block start, block b+2 would fill block
+       b's half while b drains, and b's output would be overwritten before
+       it is read.
+     - serious
+     - The fill half changes only when a block completes 512 records. The
+       next block refills an abandoned block's half (specification,
+       De-interleaving buffer).
+     - Partition bench run ``short_blocks``: a short block right after a full
+       one, abandoned at 4, 64, 260 and 508 records, with the draining
+       block checked in full. Records arrive four per cycle, so counts of 1
+       and 511 cannot occur.
+   * - R2
+     - Skew 7 and a core reset released between group 7's and group 0's
+       block starts. Locking on each group's first block start after reset
+       sees a skew of 121 and reports an error or fails to lock.
+     - serious
+     - A lock needs all eight starts within 8 cycles of the first one seen.
+       A failed attempt retries on the next block, and the first attempt
+       after a reset sets no error bit (interface, Block-start alignment).
+     - Top bench run ``reset_in_window``, and the skew 0, 7 and beyond-7
+       runs.
+   * - R3
+     - Toggle crossings after a one-sided reset: no edge after an even
+       number of writes, stale gains after a ring reset, a false edge after
+       a core reset.
+     - serious
+     - The receiver's last-seen toggle follows its synchronizer in reset and
+       is the acknowledge. The core asks for a copy after its reset, and the
+       ring side sends the reset values after its reset (specification,
+       Crossings).
+     - Partition bench run ``cdc_resets`` (each reset alone after an odd and
+       an even number of writes, swept over a transfer, at minimum length,
+       together); top bench reset runs.
+   * - R4
+     - K = 10 gives 280 output bits per partition against a 224-bit port;
+       K = 6 leaves 56 bits undefined.
+     - serious
+     - The output is 28K bits per partition. K = 8 was kept after the first
+       synthesis, so the 1,792 bits hold.
+     - First synthesis record in runs/.
+   * - R5
+     - Clock gates closed by low valids with synchronous reset: a core reset
+       in mid-drain leaves ``dec_valid`` high and stale data; gated
+       registers stay unknown through reset at power-up.
+     - serious
+     - Every clock gate's enable includes its domain's reset, and valid and
+       block-start flip-flops are never gated.
+     - Partition bench run ``core_reset``; the four-state reset simulation
+       at both levels.
+   * - R6
+     - Status crossing without acknowledge: counter updates less than about
+       three ring cycles apart are lost or caught while changing.
+     - minor
+     - Status has its own request and acknowledge, and the core holds its
+       snapshot until acknowledged.
+     - Partition bench status reads during sustained traffic.
+   * - R7
+     - A scale written during traffic takes effect at the next input block
+       start while the previous block's outputs are still leaving.
+     - minor
+     - The scale is stored with the block's buffer half and travels with its
+       first pair.
+     - Partition bench run ``config``, every output block checked against
+       one scale.
+   * - R8
+     - The unit estimates add to 24.5k cells, storage alone needs about
+       5.7k flip-flops, and the hold buffers at the macro inputs are
+       missing from the count.
+     - minor
+     - The plan carries about 28k cells and 5.8k flip-flops per partition.
+       The cell limit is unchanged.
+     - First synthesis count and the first placement's utilization in runs/.
+   * - R9
+     - Eight macros rotated to face south fit two across 64 um, and the
+       upper rows' pins must cross the row below on M5 alone.
+     - minor
+     - Each bank is two unrotated macros stacked; banks 0 and 2 face each
+       other across a channel of about 15 um, and banks 1 and 3 likewise.
+     - Partition floorplan and global route (congestion and overflow in
+       runs/).
+   * - S1
+     - Symbols scaled by the lane gain but compared with unscaled
+       constellation points: at gain 2 a noiseless +1 lands midway to +3,
+       and at gain 3 on +3.
+     - serious
+     - Labels and their order come from the unscaled distance, and the gain
+       scales only the relative metrics (specification, Symbol front end).
+     - Partition bench run ``gain_labels``: noiseless symbols keep their
+       labels at every gain.
+   * - S2
+     - A request swallowed by the receiver's reset is never acknowledged:
+       the ring's post-reset transfer lands while the core is in reset, and
+       the core then waits forever for its copy.
+     - serious
+     - The receiver's last-seen toggle is the acknowledge, in reset too, and
+       the core's request for a copy stays pending until a transfer
+       completes (specification, Crossings).
+     - Partition bench run ``cdc_resets``: ``ring_rst_n`` released 100 ns
+       before ``rst_n``, and the reverse.
+   * - S3
+     - After a core reset, partitions finish their configuration copies up
+       to a ring cycle apart, and the aligner's next block start reaches
+       some partitions before they accept input.
+     - serious
+     - Each partition has a registered ``cfg_ready`` output, and the aligner
+       forwards nothing until all eight are set, then starts on a whole
+       block.
+     - Top bench run ``core_reset``.
+   * - S4
+     - New gains and scale reach the core while block N fills. If block N+1
+       follows without a gap, block N's first pair takes the new scale; after
+       a long gap it takes the old one.
+     - minor
+     - A block's gains and scale are those held when its start is accepted;
+       the scale is stored with its buffer half (specification,
+       Configuration use).
+     - Partition bench run ``config``: back-to-back and long-gap cases.
