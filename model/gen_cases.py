@@ -1,0 +1,335 @@
+"""Writes the testbench cases of tests/cases from the reference model.
+
+Usage: python3 model/gen_cases.py [OUTPUT_FOLDER]   (default tests/cases)
+The format is described in tests/cases/README.rst.
+"""
+
+import os
+import random
+import sys
+
+import dmp_model as model
+
+# a ring write or reset counts for block starts at least this many core
+# cycles later, and no block start may fall inside that window
+WRITE_SETTLE = 120
+RING_RESET_SETTLE = 200
+
+FLAG_VALID = 0x01
+FLAG_START = 0x02
+FLAG_WRITE = 0x04
+FLAG_RING_RESET = 0x08
+FLAG_END = 0x80
+
+GAIN_ADDRESS = (0x00, 0x01, 0x02, 0x03)
+SCALE_ADDRESS = 0x04
+
+
+def pack_config(gains, scale):
+    value = scale & 0xF
+    for lane in (3, 2, 1, 0):
+        value = (value << 8) | (gains[lane] & 0xFF)
+    return value
+
+
+class SymbolSource:
+    """Random symbols near, between and beyond the constellation points."""
+
+    def __init__(self, seed, noiseless=False):
+        self.random = random.Random(seed)
+        self.noiseless = noiseless
+
+    def symbol(self):
+        pick = self.random.random()
+        level_i = self.random.choice(model.LEVELS)
+        level_q = self.random.choice(model.LEVELS)
+        if self.noiseless or pick < 0.15:
+            return level_i, level_q
+        if pick < 0.6:
+            spread = self.random.choice((3, 8, 20))
+            return (self.clip(level_i + self.random.randint(-spread, spread)),
+                    self.clip(level_q + self.random.randint(-spread, spread)))
+        if pick < 0.9:
+            return self.random.randint(-128, 127), self.random.randint(-128, 127)
+        return self.random.choice((-128, 127)), self.random.choice((-128, -100, 0, 100, 127))
+
+    @staticmethod
+    def clip(value):
+        return max(-128, min(127, value))
+
+    def cycle(self):
+        data = 0
+        for lane in range(4):
+            i, q = self.symbol()
+            data |= (((i & 0xFF) << 8) | (q & 0xFF)) << (16 * lane)
+        return data
+
+
+class Case:
+    """One partition case: input cycles, ring events and the expected output."""
+
+    def __init__(self, name, seed, gains=model.RESET_GAINS, scale=model.RESET_SCALE,
+                 noiseless=False):
+        self.name = name
+        self.seed = seed
+        self.source = SymbolSource(seed, noiseless)
+        self.initial = (tuple(gains), scale)
+        self.lines = []
+        self.events = []
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.lines.append([0, 0, 0])
+
+    def valid(self, cycles, start=False):
+        for index in range(cycles):
+            flags = FLAG_VALID | (FLAG_START if start and index == 0 else 0)
+            self.lines.append([flags, 0, self.source.cycle()])
+
+    def block(self, cycles=model.BLOCK_CYCLES, gaps=()):
+        """A block start and cycles valid cycles, with idle cycles after the listed ones."""
+        for index in range(cycles):
+            self.valid(1, start=(index == 0))
+            if index in gaps:
+                self.idle(gaps[index] if isinstance(gaps, dict) else 1)
+
+    def write(self, address, value):
+        """A ring write that the testbench issues with the last line."""
+        self.lines[-1][0] |= FLAG_WRITE
+        self.lines[-1][1] = (address << 16) | value
+        self.events.append((len(self.lines) - 1, WRITE_SETTLE, ("write", address, value)))
+
+    def ring_reset(self):
+        """A ring reset that the testbench begins with the last line."""
+        self.lines[-1][0] |= FLAG_RING_RESET
+        self.events.append((len(self.lines) - 1, RING_RESET_SETTLE, ("reset",)))
+
+    def config_at(self, line):
+        """Configuration in force at a block start on this line."""
+        gains, scale = list(self.initial[0]), self.initial[1]
+        for event_line, settle, event in self.events:
+            if line <= event_line:
+                continue
+            if line <= event_line + settle:
+                raise ValueError("%s: block start on line %d within %d lines of a ring event"
+                                 % (self.name, line, settle))
+            if event[0] == "reset":
+                gains, scale = list(model.RESET_GAINS), model.RESET_SCALE
+            elif event[1] == SCALE_ADDRESS:
+                scale = event[2] & 0xF
+            else:
+                gains[event[1]] = event[2] & 0xFF
+        return tuple(gains), scale
+
+    def run(self):
+        """Expected output lines, per-block configurations and counters per line."""
+        partition = model.Partition()
+        expected = []
+        configs = []
+        config = self.initial
+        for line, (flags, _, data) in enumerate(self.lines):
+            if flags & FLAG_START:
+                config = self.config_at(line)
+            block = partition.cycle(flags & FLAG_VALID, flags & FLAG_START, data, *config)
+            self.lines[line].append(partition.counters())
+            if block is None:
+                continue
+            configs.append(config)
+            for m, word in enumerate(block):
+                expected.append((line, 1 if m == 0 else 0, word))
+        return expected, configs
+
+    def write_files(self, folder):
+        expected, configs = self.run()
+        header = "// made by model/gen_cases.py, case %s, seed %d\n" % (self.name, self.seed)
+        with open(os.path.join(folder, self.name + ".stim"), "w") as stim:
+            stim.write(header)
+            for flags, ring, data, counters in self.lines:
+                short, dropped, completed = counters
+                stim.write("%04x%04x%04x%06x%02x%016x\n"
+                           % (short, dropped, completed, ring, flags, data))
+            stim.write("%04x%04x%04x%06x%02x%016x\n" % (0, 0, 0, 0, FLAG_END, 0))
+        with open(os.path.join(folder, self.name + ".exp"), "w") as exp:
+            exp.write(header)
+            for line, start, word in expected:
+                exp.write("%04x%02x%056x\n" % (line, start, word))
+            exp.write("%04x%02x%056x\n" % (0, FLAG_END, 0))
+        with open(os.path.join(folder, self.name + ".cfg"), "w") as cfg:
+            cfg.write(header)
+            cfg.write("%09x\n" % pack_config(*self.initial))
+            for gains, scale in configs:
+                cfg.write("%09x\n" % pack_config(gains, scale))
+        return len(self.lines), len(expected) // model.BLOCK_CYCLES
+
+
+def partition_cases():
+    cases = []
+
+    workload = Case("workload", 1, gains=(16, 23, 61, 255), scale=8)
+    workload.idle(3)
+    for _ in range(6):
+        workload.block()
+    workload.idle(4)
+    cases.append(workload)
+
+    # each short block follows a full one, so it fills while that one drains
+    short = Case("short_blocks", 2, gains=(16, 40, 9, 130), scale=6)
+    for records in (4, 64, 260, 508):
+        short.block()
+        short.block(cycles=records // 4)
+    short.block()
+    short.idle(4)
+    cases.append(short)
+
+    long_missing = Case("long_missing", 3, gains=(20, 16, 90, 33), scale=9)
+    long_missing.valid(5)
+    long_missing.idle(2)
+    long_missing.block(gaps={10: 3, 100: 1})
+    long_missing.valid(3)
+    long_missing.idle(6)
+    long_missing.block()
+    long_missing.valid(128)
+    long_missing.idle(5)
+    long_missing.block()
+    long_missing.valid(1)
+    long_missing.idle(4)
+    cases.append(long_missing)
+
+    # block 1 follows block 0 without a gap on new gains, block 2 follows
+    # block 1 without a gap on a new scale, block 3 comes after a long gap
+    change = Case("config_change", 4, gains=(16, 16, 16, 16), scale=8)
+    change.block(cycles=1)
+    change.write(GAIN_ADDRESS[1], 0x45)
+    change.valid(127)
+    change.block()
+    change.write(SCALE_ADDRESS, 0x3)
+    change.valid(127)
+    change.block()
+    change.write(GAIN_ADDRESS[3], 0xC8)
+    change.valid(127)
+    change.idle(700)
+    change.write(SCALE_ADDRESS, 0xF)
+    change.idle(WRITE_SETTLE + 1)
+    change.block()
+    change.idle(4)
+    cases.append(change)
+
+    ring_reset = Case("ring_reset", 5, gains=(40, 50, 60, 70), scale=5)
+    # the reset comes while block 0 drains and block 1 fills
+    ring_reset.block()
+    ring_reset.block(cycles=1)
+    ring_reset.ring_reset()
+    ring_reset.valid(127)
+    ring_reset.idle(RING_RESET_SETTLE - 127)
+    ring_reset.block()
+    ring_reset.idle(4)
+    cases.append(ring_reset)
+
+    noiseless = Case("noiseless_gains", 6, gains=(0, 1, 2, 255), scale=8, noiseless=True)
+    gain_sets = ((3, 7, 15, 16), (17, 31, 64, 100), (128, 160, 200, 254))
+    noiseless.block()
+    for gains in gain_sets:
+        for lane, gain in enumerate(gains):
+            noiseless.idle(WRITE_SETTLE + 1)
+            noiseless.write(GAIN_ADDRESS[lane], gain)
+        noiseless.idle(WRITE_SETTLE + 1)
+        noiseless.block()
+    noiseless.idle(4)
+    cases.append(noiseless)
+
+    one = Case("one_block", 7)
+    one.block()
+    one.idle(4)
+    cases.append(one)
+    return cases
+
+
+def check_noiseless_labels(case):
+    """Every noiseless symbol's record names its own point first."""
+    for flags, _, data, _ in case.lines:
+        if not flags & FLAG_VALID:
+            continue
+        for i, q in model.lane_symbols(data):
+            label = model.point_label(model.LEVELS.index(i), model.LEVELS.index(q))
+            for gain in range(256):
+                assert model.front_end(i, q, gain) & 0xF == label
+
+
+class TopCase:
+    """Eight groups, each with its own symbols, skewed at the top pins."""
+
+    def __init__(self, name, seed, skews, blocks, gains=model.RESET_GAINS, scale=model.RESET_SCALE):
+        self.name = name
+        self.seed = seed
+        self.skews = skews
+        self.blocks = blocks
+        self.config = (tuple(gains), scale)
+
+    def write_files(self, folder):
+        lead = 4
+        length = lead + self.blocks * model.BLOCK_CYCLES + max(self.skews) + 4
+        groups = []
+        outputs = []
+        for group in range(8):
+            source = SymbolSource(self.seed * 100 + group)
+            stream = [(0, 0)] * lead
+            for _ in range(self.blocks):
+                for index in range(model.BLOCK_CYCLES):
+                    stream.append((FLAG_VALID | (FLAG_START if index == 0 else 0), source.cycle()))
+            partition = model.Partition()
+            words = []
+            # the locking block is not forwarded
+            for flags, data in stream[lead + model.BLOCK_CYCLES:]:
+                block = partition.cycle(flags & FLAG_VALID, flags & FLAG_START, data, *self.config)
+                if block is not None:
+                    words.extend(block)
+            outputs.append(words)
+            skewed = [(0, 0)] * self.skews[group] + stream
+            skewed += [(0, 0)] * (length - len(skewed))
+            groups.append(skewed)
+        header = "// made by model/gen_cases.py, case %s, seed %d\n" % (self.name, self.seed)
+        with open(os.path.join(folder, self.name + ".stim"), "w") as stim:
+            stim.write(header)
+            for line in range(length):
+                text = "00"
+                for group in reversed(range(8)):
+                    flags, data = groups[group][line]
+                    text += "%01x%016x" % (flags, data)
+                stim.write(text + "\n")
+            stim.write("%02x" % FLAG_END + "0" * 136 + "\n")
+        with open(os.path.join(folder, self.name + ".exp"), "w") as exp:
+            exp.write(header)
+            for m in range(len(outputs[0])):
+                word = 0
+                for group in range(8):
+                    word |= outputs[group][m] << (224 * group)
+                exp.write("%02x%0448x\n" % (1 if m % model.BLOCK_CYCLES == 0 else 0, word))
+            exp.write("%02x" % FLAG_END + "0" * 448 + "\n")
+        with open(os.path.join(folder, self.name + ".cfg"), "w") as cfg:
+            cfg.write(header)
+            cfg.write("%09x\n" % pack_config(*self.config))
+        with open(os.path.join(folder, self.name + ".skew"), "w") as skew:
+            skew.write(header)
+            for value in self.skews:
+                skew.write("%01x\n" % value)
+        return length, self.blocks - 1
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    cases = partition_cases()
+    for case in cases:
+        lines, blocks = case.write_files(folder)
+        if case.name == "noiseless_gains":
+            check_noiseless_labels(case)
+        print("%-16s %5d lines %2d blocks" % (case.name, lines, blocks))
+    top = TopCase("top_workload", 8, skews=(0, 3, 7, 1, 5, 2, 6, 4), blocks=4,
+                  gains=(16, 23, 61, 200), scale=8)
+    lines, blocks = top.write_files(folder)
+    print("%-16s %5d lines %2d blocks" % (top.name, lines, blocks))
+
+
+if __name__ == "__main__":
+    main()
