@@ -241,6 +241,11 @@ def partition_cases():
     one.block()
     one.idle(4)
     cases.append(one)
+
+    one_gain = Case("one_block_gain", 9, gains=(0x33, 16, 16, 16))
+    one_gain.block()
+    one_gain.idle(4)
+    cases.append(one_gain)
     return cases
 
 

@@ -1,0 +1,834 @@
+`timescale 1ns/1ps
+
+module dmp_part_tb;
+
+  localparam integer K = 8;
+  localparam integer WIDTH = 28 * K;
+  localparam integer STIM_DEPTH = 4096;
+  localparam integer EXP_DEPTH = 1024;
+  localparam integer RING_DEPTH = 256;
+  localparam integer BLOCK_CYCLES = 128;
+  localparam integer LAG_LINES = 320;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WRITE_SETTLE_NS = 110.0;
+  localparam real RING_RESET_SETTLE_NS = 190.0;
+  localparam [35:0] RESET_CONFIG = 36'h810101010;
+
+  reg clk = 1'b0;
+  reg ring_clk = 1'b0;
+  reg rst_n = 1'b0;
+  reg ring_rst_n = 1'b0;
+  reg [63:0] cr_data = 64'd0;
+  reg cr_valid = 1'b0;
+  reg cr_block_start = 1'b0;
+  wire [WIDTH-1:0] dec_data;
+  wire dec_valid;
+  wire dec_block_start;
+  wire cfg_ready;
+  reg ring_in_valid = 1'b0;
+  reg [31:0] ring_in_data = 32'd0;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  wire [8:0] scan_out;
+
+  dmp_part dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .cr_data(cr_data),
+    .cr_valid(cr_valid),
+    .cr_block_start(cr_block_start),
+    .dec_data(dec_data),
+    .dec_valid(dec_valid),
+    .dec_block_start(dec_block_start),
+    .cfg_ready(cfg_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_in(9'd0),
+    .scan_out(scan_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0)
+  );
+
+  // clocks
+  real period_ns;
+  string test;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.969697;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the ring clock starts at an odd phase and has no fixed relation to clk
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  integer cycle = 0;
+  integer ring_cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // errors
+  integer errors = 0;
+  integer line_now = -1;
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors <= 30)
+      $display("BENCH FAIL %s (test %s, cycle %0d, line %0d, %0t)", text, test, cycle, line_now, $time);
+  endtask
+
+  // case files
+  reg [143:0] stim_mem [0:STIM_DEPTH-1];
+  reg [247:0] exp_mem [0:EXP_DEPTH-1];
+  reg [35:0] cfg_mem [0:15];
+  integer line_edge [0:STIM_DEPTH-1];
+  string case_name = "";
+
+  task automatic load_case(input string name);
+    integer index;
+    for (index = 0; index < STIM_DEPTH; index = index + 1)
+      stim_mem[index] = {144{1'bx}};
+    for (index = 0; index < EXP_DEPTH; index = index + 1)
+      exp_mem[index] = {248{1'bx}};
+    $readmemh({"tests/cases/", name, ".stim"}, stim_mem);
+    $readmemh({"tests/cases/", name, ".exp"}, exp_mem);
+    $readmemh({"tests/cases/", name, ".cfg"}, cfg_mem);
+    if ((^stim_mem[0] === 1'bx) || (^exp_mem[0] === 1'bx) || (^cfg_mem[0] === 1'bx))
+      fail({"case files of ", name, " missing or unreadable"});
+    case_name = name;
+  endtask
+
+  function automatic [15:0] case_counter(input integer line, input integer which);
+    reg [143:0] entry;
+    begin
+      if (line < 0) begin
+        case_counter = 16'd0;
+      end else begin
+        entry = stim_mem[line];
+        case (which)
+          0: case_counter = entry[143:128];
+          1: case_counter = entry[127:112];
+          default: case_counter = entry[111:96];
+        endcase
+      end
+    end
+  endfunction
+
+  // output checker
+  reg exp_active = 1'b0;
+  integer exp_index = 0;
+  integer block_position = 0;
+  reg [WIDTH-1:0] dec_hold = {WIDTH{1'b0}};
+  reg [1:0] core_reset_history = 2'b11;
+  integer core_reset_left = 0;
+  reg core_reset_hold = 1'b1;
+  integer latency_max = 0;
+  integer valid_cycles = 0;
+  integer first_valid_cycle = -1;
+  integer last_valid_cycle = -1;
+  integer candidates_min = 99;
+
+  function automatic integer candidate_count(input [14*K-1:0] element);
+    integer k;
+    integer j;
+    integer count;
+    reg stop;
+    begin
+      count = 0;
+      stop = 1'b0;
+      for (k = 0; k < K; k = k + 1) begin
+        if (!stop && k > 0 && element[14*k +: 6] < element[14*(k-1) +: 6])
+          stop = 1'b1;
+        for (j = 0; j < k; j = j + 1)
+          if (element[14*k+6 +: 8] == element[14*j+6 +: 8])
+            stop = 1'b1;
+        if (!stop)
+          count = count + 1;
+      end
+      candidate_count = count;
+    end
+  endfunction
+
+  task automatic check_valid_cycle;
+    reg [247:0] entry;
+    integer latency;
+    integer read_issue;
+    integer k;
+    integer count;
+    entry = exp_mem[exp_index];
+    if (!exp_active || entry[231] !== 1'b0) begin
+      fail("dec_valid with no block expected");
+    end else begin
+      if (dec_data !== entry[WIDTH-1:0]) begin
+        for (k = 0; k < 2 * K; k = k + 1)
+          if (dec_data[14*k +: 14] !== entry[14*k +: 14]) begin
+            fail($sformatf("%s block line %0d drain cycle %0d element %0d candidate %0d: got %h expected %h",
+                           case_name, entry[247:232], block_position, k / K, k % K,
+                           dec_data[14*k +: 14], entry[14*k +: 14]));
+            k = 2 * K;
+          end
+      end
+      if (dec_block_start !== entry[224])
+        fail($sformatf("%s dec_block_start %b at drain cycle %0d", case_name, dec_block_start, block_position));
+      if (entry[224])
+        block_position = 0;
+      read_issue = line_edge[entry[247:232]] + 8 + block_position;
+      latency = cycle - read_issue;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > K + 6 || latency < 1)
+        fail($sformatf("read latency %0d at drain cycle %0d", latency, block_position));
+      for (k = 0; k < 2; k = k + 1) begin
+        count = candidate_count(dec_data[14*K*k +: 14*K]);
+        if (count < candidates_min)
+          candidates_min = count;
+      end
+      exp_index = exp_index + 1;
+      block_position = (block_position + 1) % BLOCK_CYCLES;
+    end
+    valid_cycles = valid_cycles + 1;
+    if (first_valid_cycle < 0)
+      first_valid_cycle = cycle;
+    last_valid_cycle = cycle;
+    dec_hold = dec_data;
+  endtask
+
+  // the partition registers its reset once, so the core is cleared at the
+  // second edge that samples rst_n low
+  always @(negedge clk) begin
+    core_reset_history = {core_reset_history[0], rst_n};
+    if (cycle < 2) begin
+      dec_hold = {WIDTH{1'b0}};
+    end else if (core_reset_history[1] == 1'b0) begin
+      if (dec_valid !== 1'b0 || dec_block_start !== 1'b0 || dec_data !== {WIDTH{1'b0}})
+        fail("dec_ outputs not cleared in core reset");
+      if (cfg_ready !== 1'b0)
+        fail("cfg_ready high in core reset");
+      dec_hold = {WIDTH{1'b0}};
+      exp_active = 1'b0;
+      block_position = 0;
+    end else if (dec_valid === 1'b1) begin
+      check_valid_cycle();
+    end else begin
+      if (dec_valid !== 1'b0)
+        fail("dec_valid unknown");
+      if (dec_block_start !== 1'b0)
+        fail("dec_block_start without dec_valid");
+      if (dec_data !== dec_hold)
+        fail("dec_data changed while dec_valid low");
+      if (exp_active && block_position != 0)
+        fail($sformatf("dec_valid fell inside a block at drain cycle %0d", block_position));
+    end
+
+    if (core_reset_left > 0) begin
+      rst_n = 1'b0;
+      core_reset_left = core_reset_left - 1;
+    end else begin
+      rst_n = !core_reset_hold;
+    end
+  end
+
+  // ring driver and monitor
+  reg [31:0] ring_word [0:RING_DEPTH-1];
+  reg ring_served [0:RING_DEPTH-1];
+  reg [31:0] ring_return [0:RING_DEPTH-1];
+  integer ring_head = 0;
+  integer ring_tail = 0;
+  integer ring_returned = 0;
+  integer ring_reset_left = 0;
+  reg ring_reset_hold = 1'b1;
+  reg [1:0] ring_reset_history = 2'b11;
+  reg ring_manual = 1'b0;
+  reg [31:0] ring_manual_word = 32'd0;
+  reg [15:0] shadow [0:4];
+  real settle_until = 0.0;
+
+  task automatic check_return(input integer seq, input [31:0] word);
+    reg [31:0] sent;
+    reg [5:0] hop;
+    sent = ring_word[seq % RING_DEPTH];
+    hop = sent[29:24] - 6'd1;
+    if (ring_served[seq % RING_DEPTH]) begin
+      if (word[31:16] !== {sent[31], 1'b1, sent[29:16]} || (sent[31] && word[15:0] !== sent[15:0]))
+        fail($sformatf("ring word %h returned as %h", sent, word));
+    end else if (word !== {sent[31], sent[30], hop, sent[23:0]}) begin
+      fail($sformatf("ring word %h returned as %h, expected forwarded", sent, word));
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    ring_reset_history = {ring_reset_history[0], ring_rst_n};
+    if (ring_cycle < 2) begin
+      ring_in_valid = 1'b0;
+    end else if (ring_reset_history[1] == 1'b0) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid in ring reset");
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_returned >= ring_head) begin
+        fail($sformatf("ring word %h returned that was never sent", ring_out_data));
+      end else begin
+        check_return(ring_returned, ring_out_data);
+        ring_return[ring_returned % RING_DEPTH] = ring_out_data;
+        ring_returned = ring_returned + 1;
+      end
+    end else if (ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid unknown");
+    end else if (ring_returned < ring_head) begin
+      fail($sformatf("ring word %h lost", ring_word[ring_returned % RING_DEPTH]));
+      ring_returned = ring_head;
+    end
+
+    // a word is sent only when the partition's registered ring reset is off
+    // at the edge that takes it
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    if (ring_manual) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_manual_word;
+      ring_manual = 1'b0;
+    end else if (ring_rst_n && ring_reset_left == 0 && ring_head != ring_tail) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_word[ring_head % RING_DEPTH];
+      ring_head = ring_head + 1;
+    end
+
+    if (ring_reset_left > 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_left = ring_reset_left - 1;
+    end else begin
+      ring_rst_n = !ring_reset_hold;
+    end
+  end
+
+  function automatic [31:0] ring_format(input bit write, input [5:0] hop, input [7:0] address, input [15:0] data);
+    ring_format = {write, 1'b0, hop, address, data};
+  endfunction
+
+  task automatic ring_post(input [31:0] word, input bit served, output integer seq);
+    seq = ring_tail;
+    ring_word[seq % RING_DEPTH] = word;
+    ring_served[seq % RING_DEPTH] = served;
+    ring_tail = ring_tail + 1;
+  endtask
+
+  task automatic ring_wait(input integer seq, output [31:0] word);
+    integer waited;
+    waited = 0;
+    while (ring_returned <= seq && waited < 400) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    if (ring_returned <= seq) begin
+      fail("ring word never returned");
+      word = 32'd0;
+    end else begin
+      word = ring_return[seq % RING_DEPTH];
+    end
+  endtask
+
+  task automatic ring_read(input [7:0] address, output [15:0] data);
+    integer seq;
+    reg [31:0] word;
+    ring_post(ring_format(1'b0, 6'd0, address, 16'd0), 1'b1, seq);
+    ring_wait(seq, word);
+    data = word[15:0];
+  endtask
+
+  function automatic [15:0] rw_mask(input [7:0] address);
+    rw_mask = (address == 8'h04) ? 16'h000f : 16'h00ff;
+  endfunction
+
+  task automatic ring_write(input [7:0] address, input [15:0] data, input bit wait_return);
+    integer seq;
+    reg [31:0] word;
+    ring_post(ring_format(1'b1, 6'd0, address, data), 1'b1, seq);
+    if (address <= 8'h04)
+      shadow[address] = data & rw_mask(address);
+    settle_until = $realtime + WRITE_SETTLE_NS;
+    if (wait_return)
+      ring_wait(seq, word);
+  endtask
+
+  task automatic ring_idle;
+    while (ring_returned < ring_tail)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic shadow_reset;
+    integer index;
+    for (index = 0; index < 4; index = index + 1)
+      shadow[index] = 16'h0010;
+    shadow[4] = 16'h0008;
+  endtask
+
+  task automatic ring_reset(input integer length);
+    ring_idle();
+    @(posedge ring_clk);
+    ring_reset_left = length;
+    @(negedge ring_clk);
+    shadow_reset();
+    settle_until = $realtime + RING_RESET_SETTLE_NS;
+    while (ring_reset_left > 0 || ring_rst_n == 1'b0)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic core_reset(input integer length);
+    @(posedge clk);
+    core_reset_left = length;
+    @(negedge clk);
+    while (core_reset_left > 0 || rst_n == 1'b0)
+      @(negedge clk);
+  endtask
+
+  task automatic check_rw_registers;
+    reg [15:0] data;
+    integer address;
+    for (address = 0; address <= 4; address = address + 1) begin
+      ring_read(address[7:0], data);
+      if (data !== shadow[address])
+        fail($sformatf("register %0d reads %h, expected %h", address, data, shadow[address]));
+    end
+  endtask
+
+  // counters kept by the core since its last reset, before the current case
+  reg [15:0] base [0:2];
+
+  task automatic read_status(output [15:0] short_blocks, output [15:0] dropped, output [15:0] completed,
+                             output [15:0] flags);
+    ring_read(8'h08, short_blocks);
+    ring_read(8'h09, dropped);
+    ring_read(8'h0a, completed);
+    ring_read(8'h0b, flags);
+  endtask
+
+  task automatic check_final_status(input integer last_line);
+    reg [15:0] value [0:3];
+    reg [15:0] expected;
+    integer which;
+    repeat (40) @(negedge ring_clk);
+    read_status(value[0], value[1], value[2], value[3]);
+    for (which = 0; which < 3; which = which + 1) begin
+      expected = base[which] + case_counter(last_line, which);
+      if (value[which] !== expected)
+        fail($sformatf("%s counter %0d reads %0d, model %0d", case_name, which, value[which], expected));
+      base[which] = expected;
+    end
+    if (value[3] !== 16'h0001)
+      fail($sformatf("core_flags reads %h", value[3]));
+  endtask
+
+  // status reads under traffic lag the core by a few snapshots, so each read
+  // must lie between the model's counters some lines back and now
+  reg status_active = 1'b0;
+  integer status_reads = 0;
+
+  task automatic status_reader;
+    reg [15:0] data;
+    reg [15:0] previous [0:2];
+    reg [15:0] start [0:2];
+    reg [15:0] low;
+    reg [15:0] high;
+    integer which;
+    integer line_sent;
+    for (which = 0; which < 3; which = which + 1) begin
+      previous[which] = base[which];
+      start[which] = base[which];
+    end
+    while (status_active) begin
+      for (which = 0; which < 3; which = which + 1) begin
+        line_sent = line_now;
+        ring_read(8'h08 + which[7:0], data);
+        low = start[which] + case_counter(line_sent - LAG_LINES, which);
+        high = start[which] + case_counter(line_now, which);
+        if (data < low || data > high || data < previous[which])
+          fail($sformatf("status %0d reads %0d outside %0d to %0d (last %0d)", which, data, low, high,
+                         previous[which]));
+        previous[which] = data;
+        status_reads = status_reads + 1;
+      end
+      repeat (7) @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_cfg_ready;
+    integer waited;
+    waited = 0;
+    while (cfg_ready !== 1'b1 && waited < 4000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (cfg_ready !== 1'b1)
+      fail("cfg_ready never rose");
+  endtask
+
+  // the case's starting configuration; values that the ring registers hold
+  // already are not written again
+  task automatic apply_config(input [35:0] config_word);
+    integer address;
+    reg [15:0] value;
+    reg changed;
+    changed = 1'b0;
+    for (address = 0; address <= 4; address = address + 1) begin
+      value = (address == 4) ? {12'd0, config_word[35:32]} : {8'd0, config_word[8*address +: 8]};
+      if (shadow[address] !== value) begin
+        ring_write(address[7:0], value, 1'b1);
+        changed = 1'b1;
+      end
+    end
+    if (changed)
+      repeat (400) @(negedge clk);
+    wait_cfg_ready();
+  endtask
+
+  // plays one case; returns early if a core reset is asserted
+  reg played_whole = 1'b0;
+
+  task automatic play(input string name, input bit configure);
+    reg [143:0] entry;
+    integer line;
+    integer waited;
+    integer seq;
+    line_now = -1;
+    load_case(name);
+    if (configure)
+      apply_config(cfg_mem[0]);
+    else
+      wait_cfg_ready();
+    line = 0;
+    exp_index = 0;
+    block_position = 0;
+    played_whole = 1'b0;
+    exp_active = 1'b1;
+    while (stim_mem[line][71] === 1'b0 && rst_n) begin
+      entry = stim_mem[line];
+      line_edge[line] = cycle + 1;
+      line_now = line;
+      cr_data = entry[63:0];
+      cr_valid = entry[64];
+      cr_block_start = entry[65];
+      if (!cfg_ready)
+        fail("cfg_ready low during a case");
+      if (entry[65] && entry[64] && $realtime < settle_until)
+        fail("case timing: a block start falls in the settle window of a ring event");
+      if (entry[66])
+        ring_write(entry[95:88], entry[87:72], 1'b0);
+      if (entry[67])
+        fork
+          ring_reset(4);
+        join_none
+      line = line + 1;
+      @(negedge clk);
+    end
+    cr_data = 64'd0;
+    cr_valid = 1'b0;
+    cr_block_start = 1'b0;
+    if (!rst_n)
+      return;
+    waited = 0;
+    while (exp_mem[exp_index][231] !== 1'b1 && rst_n && waited < 400) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (!rst_n)
+      return;
+    if (exp_mem[exp_index][231] !== 1'b1) begin
+      waited = exp_index;
+      while (waited < EXP_DEPTH && exp_mem[waited][231] === 1'b0)
+        waited = waited + 1;
+      fail($sformatf("%s: %0d output cycles missing", name, waited - exp_index));
+    end
+    repeat (20) @(negedge clk);
+    exp_active = 1'b0;
+    ring_idle();
+    check_final_status(line - 1);
+    played_whole = 1'b1;
+  endtask
+
+  // access in the first cycle after a core reset ends: the core holds no
+  // configuration yet, so this block start is ignored and not counted
+  task automatic core_first_access(input [7:0] address);
+    reg [15:0] data;
+    fork
+      begin
+        cr_valid = 1'b1;
+        cr_block_start = 1'b1;
+        cr_data = 64'h1f2e_3d4c_5b6a_7988;
+        @(negedge clk);
+        cr_valid = 1'b0;
+        cr_block_start = 1'b0;
+        cr_data = 64'd0;
+      end
+      begin
+        ring_read(address, data);
+        if (data !== shadow[address])
+          fail($sformatf("register %0d reads %h after core reset, expected %h", address, data, shadow[address]));
+      end
+    join
+    if (cfg_ready !== 1'b0)
+      fail("cfg_ready high right after core reset");
+  endtask
+
+  // runs
+  task automatic run_workload;
+    real rate;
+    status_active = 1'b1;
+    fork
+      status_reader();
+      begin
+        play("workload", 1'b1);
+        status_active = 1'b0;
+      end
+    join
+    rate = 4.0 * valid_cycles / (last_valid_cycle - first_valid_cycle + 1);
+    if (status_reads < 6)
+      fail("too few status reads under traffic");
+    if (rate < 4.0)
+      fail("output rate below four symbols per cycle");
+    $display("FIGURE symbols_per_cycle %0.2f", rate);
+    $display("FIGURE read_latency_cycles %0d", latency_max);
+    $display("FIGURE candidates_per_element %0d", candidates_min);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic run_core_reset;
+    fork
+      play("workload", 1'b1);
+      begin
+        while (exp_index < 2 * BLOCK_CYCLES + 60)
+          @(negedge clk);
+        if (dec_valid !== 1'b1)
+          fail("core reset test: dec_valid not high in mid-drain");
+        $display("core reset in mid-drain at cycle %0d", cycle);
+        core_reset(4);
+        base[0] = 16'd0;
+        base[1] = 16'd0;
+        base[2] = 16'd0;
+        core_first_access(8'h01);
+      end
+    join
+    if (played_whole)
+      fail("core reset test: the case was not interrupted");
+    play("workload", 1'b1);
+  endtask
+
+  task automatic run_ring_reset;
+    play("ring_reset", 1'b1);
+    check_rw_registers();
+  endtask
+
+  task automatic run_ring_regs;
+    reg [15:0] data;
+    reg [31:0] word;
+    integer seq;
+    integer address;
+    for (address = 0; address <= 4; address = address + 1)
+      ring_write(address[7:0], 16'ha5c3 ^ address[15:0], 1'b1);
+    check_rw_registers();
+    for (address = 0; address <= 4; address = address + 1)
+      ring_write(address[7:0], 16'h5a3c + address[15:0], 1'b1);
+    check_rw_registers();
+    for (address = 8; address <= 11; address = address + 1) begin
+      ring_write(address[7:0], 16'h7777, 1'b1);
+    end
+    read_status(data, data, data, data);
+    if (data !== 16'h0001)
+      fail($sformatf("core_flags reads %h after writes to it", data));
+    ring_read(8'h08, data);
+    if (data !== 16'd0)
+      fail("short_blocks changed by a write");
+    for (address = 5; address < 256; address = address + 1)
+      if (address < 8 || address > 11) begin
+        ring_post(ring_format(address[0], 6'd0, address[7:0], 16'h1234), 1'b0, seq);
+      end
+    ring_post(ring_format(1'b0, 6'd1, 8'h00, 16'd0), 1'b0, seq);
+    ring_post(ring_format(1'b1, 6'd5, 8'h02, 16'h00ee), 1'b0, seq);
+    ring_post(ring_format(1'b0, 6'd63, 8'h0b, 16'd0), 1'b0, seq);
+    ring_post({1'b1, 1'b1, 6'd0, 8'h00, 16'h0044}, 1'b1, seq);
+    ring_post({1'b0, 1'b1, 6'd0, 8'h01, 16'h9999}, 1'b1, seq);
+    ring_wait(seq, word);
+    if (word !== {1'b0, 1'b1, 6'd0, 8'h01, 16'h9999})
+      fail($sformatf("done word changed to %h", word));
+    check_rw_registers();
+    play("one_block", 1'b1);
+  endtask
+
+  task automatic run_reset_lengths;
+    reg [15:0] data;
+    reg [31:0] word;
+    integer seq;
+
+    $display("core reset alone at minimum length");
+    play("one_block", 1'b1);
+    core_reset(4);
+    base[0] = 16'd0;
+    base[1] = 16'd0;
+    base[2] = 16'd0;
+    core_first_access(8'h04);
+    play("one_block", 1'b1);
+
+    $display("ring reset alone at minimum length, words sent in reset ignored");
+    @(posedge ring_clk);
+    ring_reset_left = 4;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_manual_word = ring_format(1'b1, 6'd0, 8'h00, 16'h0077);
+    ring_manual = 1'b1;
+    @(negedge ring_clk);
+    ring_manual_word = ring_format(1'b0, 6'd0, 8'h00, 16'h0000);
+    ring_manual = 1'b1;
+    shadow_reset();
+    ring_post(ring_format(1'b0, 6'd0, 8'h00, 16'd0), 1'b1, seq);
+    fork
+      begin
+        ring_wait(seq, word);
+        if (word[15:0] !== 16'h0010)
+          fail($sformatf("gain0 reads %h in the first cycle after ring reset", word[15:0]));
+      end
+      begin
+        while (ring_rst_n == 1'b0 || ring_reset_left > 0)
+          @(negedge clk);
+        play("one_block", 1'b0);
+      end
+    join
+    check_rw_registers();
+
+    $display("both resets together at minimum length");
+    play("one_block_gain", 1'b1);
+    fork
+      core_reset(4);
+      ring_reset(4);
+    join
+    base[0] = 16'd0;
+    base[1] = 16'd0;
+    base[2] = 16'd0;
+    check_rw_registers();
+    play("one_block", 1'b1);
+
+    $display("ring reset released 100 ns before core reset");
+    play("one_block_gain", 1'b1);
+    release_order(1'b1);
+    play("one_block", 1'b0);
+
+    $display("core reset released 100 ns before ring reset");
+    play("one_block_gain", 1'b1);
+    release_order(1'b0);
+    play("one_block", 1'b0);
+  endtask
+
+  task automatic release_order(input bit ring_first);
+    @(posedge clk);
+    core_reset_hold = 1'b1;
+    ring_reset_hold = 1'b1;
+    #40;
+    if (ring_first)
+      ring_reset_hold = 1'b0;
+    else
+      core_reset_hold = 1'b0;
+    #100;
+    ring_reset_hold = 1'b0;
+    core_reset_hold = 1'b0;
+    shadow_reset();
+    base[0] = 16'd0;
+    base[1] = 16'd0;
+    base[2] = 16'd0;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // a reset asserted at each point of a ring-to-core transfer; pass 0 hits
+  // the first write after a settled state, pass 1 the second
+  task automatic run_cdc_resets;
+    integer pass;
+    integer offset;
+    reg [15:0] data;
+    for (pass = 0; pass < 2; pass = pass + 1) begin
+      for (offset = 0; offset < 48; offset = offset + 1) begin
+        play("one_block", 1'b1);
+        if (pass == 1) begin
+          ring_write(8'h00, 16'h0044, 1'b1);
+          repeat (200) @(negedge clk);
+        end
+        ring_write(8'h00, 16'h0033, 1'b1);
+        repeat (offset) @(negedge clk);
+        core_reset(4);
+        base[0] = 16'd0;
+        base[1] = 16'd0;
+        base[2] = 16'd0;
+        play("one_block_gain", 1'b0);
+      end
+      $display("core reset swept over a transfer, pass %0d", pass);
+      for (offset = 0; offset < 10; offset = offset + 1) begin
+        play("one_block_gain", 1'b1);
+        if (pass == 1) begin
+          ring_write(8'h00, 16'h0044, 1'b1);
+          repeat (200) @(negedge clk);
+        end
+        ring_write(8'h01, 16'h0055, 1'b1);
+        repeat (offset) @(negedge ring_clk);
+        ring_reset(4);
+        repeat (300) @(negedge clk);
+        play("one_block", 1'b0);
+      end
+      $display("ring reset swept over a transfer, pass %0d", pass);
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    shadow_reset();
+    base[0] = 16'd0;
+    base[1] = 16'd0;
+    base[2] = 16'd0;
+
+    // power-up: ring reset released first, as the specification requires
+    repeat (8) @(negedge ring_clk);
+    ring_reset_hold = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    core_reset_hold = 1'b0;
+    repeat (4) @(negedge clk);
+
+    case (test)
+      "workload": run_workload();
+      "short_blocks": play("short_blocks", 1'b1);
+      "long_missing": play("long_missing", 1'b1);
+      "config": play("config_change", 1'b1);
+      "gain_labels": play("noiseless_gains", 1'b1);
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_regs": run_ring_regs();
+      "reset_lengths": run_reset_lengths();
+      "cdc_resets": run_cdc_resets();
+      default: fail({"unknown test ", test});
+    endcase
+
+    repeat (10) @(negedge clk);
+    if (errors == 0 && test != "workload" && valid_cycles == 0)
+      fail("no output seen");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test);
+      $error("test %s failed", test);
+    end
+    $finish;
+  end
+
+endmodule
