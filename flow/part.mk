@@ -11,6 +11,7 @@ export PART_NETLIST PART_SDC
 $(shell mkdir -p $(PART_DIR)/settings)
 $(file >$(PART_DIR)/settings/floorplan,$(foreach v,$(PART_FLOORPLAN_SETTINGS),$(v)=$($(v))))
 $(file >$(PART_DIR)/settings/place,$(foreach v,$(PART_PLACE_SETTINGS),$(v)=$($(v))))
+$(file >$(PART_DIR)/settings/cts,$(foreach v,$(PART_CTS_SETTINGS),$(v)=$($(v))))
 
 $(eval $(call stamp,part-netlist,$(PART_NETLIST)))
 $(STAMPS)/part-netlist.sha256: $(PART_NETLIST)
@@ -19,8 +20,11 @@ $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
 	flow/part/floorplan.tcl flow/part/pins.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl))
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
 	flow/part/place.tcl flow/part/scan_stitch.tcl))
+$(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl))
 $(eval $(call stamp,part-floorplan-db,$(PART_DIR)/1_floorplan.odb))
 $(STAMPS)/part-floorplan-db.sha256: $(PART_DIR)/1_floorplan.odb
+$(eval $(call stamp,part-place-db,$(PART_DIR)/2_place.odb))
+$(STAMPS)/part-place-db.sha256: $(PART_DIR)/2_place.odb
 
 define part_stage
 	@mkdir -p $(PART_DIR)/logs
@@ -35,9 +39,13 @@ $(PART_DIR)/1_floorplan.odb: $(STAMPS)/part-netlist.sha256 $(STAMPS)/part-floorp
 $(PART_DIR)/2_place.odb: $(STAMPS)/part-floorplan-db.sha256 $(STAMPS)/part-place.sha256
 	$(call part_stage,place,$(PART_DIR)/1_floorplan.odb)
 
-.PHONY: part-floorplan part-place ci-part-place early-part
+$(PART_DIR)/3_cts.odb: $(STAMPS)/part-place-db.sha256 $(STAMPS)/part-cts.sha256
+	$(call part_stage,cts,$(PART_DIR)/2_place.odb)
+
+.PHONY: part-floorplan part-place part-cts ci-part-place early-part
 part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-place: $(PART_DIR)/2_place.odb
+part-cts: $(PART_DIR)/3_cts.odb
 
 # the placed partition: constraints, macros and supplies
 ci-part-place: $(PART_DIR)/2_place.odb

@@ -19,6 +19,10 @@ if {[info exists ::env(STAGE_IN)]} {
 }
 
 set ::env(DMP_MODE) flow
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
 read_sdc $::env(PART_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
