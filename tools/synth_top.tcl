@@ -13,13 +13,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# the partitions are hardened apart and stay instances
-read_rtl -blackbox dmp_part {*}$::env(TOP_RTL)
-link_design dmp_top
-
 # each lane group's spine keeps its own instance path, which the floorplan
 # uses to hold it under its partition
 set_keep_hierarchy dmp_spine_group
+
+# the partitions are hardened apart and stay instances
+read_rtl -blackbox dmp_part {*}$::env(TOP_RTL)
+link_design dmp_top
 
 set ::env(DMP_MODE) flow
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)

@@ -29,3 +29,34 @@ synth: synth-part
 
 # messages of the router that fail a CI run: a constraint that matches nothing
 PNR_LOG_CHECK = tools/check_pnr_log.sh
+
+# equivalence of the placed netlist of the CI flow against the RTL; the
+# checker refuses linked paths and inputs in its own folder
+PART_EQ := $(BUILD)/part/eq
+
+.PHONY: ci-eqcheck
+ci-eqcheck: $(BUILD)/part/2_place.odb
+	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
+	$(SYNTH_CMD) ref --top dmp_part $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(PART_EQ)/in/ref.v $(PART_RTL) > $(PART_EQ)/ref.log 2>&1 || (tail -20 $(PART_EQ)/ref.log; exit 1)
+	perl -0pe 's/,\s*scan_out\);/);/; s/\bscan_out,\s*//; s/^ *output \[8:0\] scan_out;\n//m; s/^ *assign scan_out\[.*\n//mg' \
+		$(BUILD)/part/2_place.v > $(PART_EQ)/in/net.v
+	cp -r $(PART_SYNTH)/stages $(PART_EQ)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'dmp_part'" \
+		"verilog_design2_top: 'dmp_part'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk', 'ring_clk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 900" > $(PART_EQ)/job.yaml
+	cd $$(realpath $(PART_EQ)) && $(EQ_CMD) --config job.yaml > eq.log 2>&1; status=$$?; tail -15 eq.log; exit $$status
+
+comma := ,
