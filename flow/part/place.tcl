@@ -22,3 +22,4 @@ source flow/part/report.tcl
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
