@@ -1,0 +1,98 @@
+"""Writes the cases of the top-level testbench into tests/cases.
+
+Usage: python3 model/gen_top_cases.py [OUTPUT_FOLDER]   (default tests/cases)
+
+Every lane group has CASE_BLOCKS blocks of its own symbols, which the
+testbench sends in any order. The files, one hexadecimal word a line:
+
+top_symbols.hex       cr_data of group p, block b, cycle j at line (p*4 + b)*128 + j
+top_expected.hex      dec_data at the reset gains and scale, same lines
+top_expected_alt.hex  dec_data of group ALT_GROUP at the other configuration, line b*128 + j
+top_alt_config.hex    that configuration: gain0 to gain3, then the scale
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dmp_model as model
+
+GROUPS = 8
+CASE_BLOCKS = 4
+ALT_GROUP = 5
+ALT_GAINS = (40, 9, 200, 23)
+ALT_SCALE = 5
+SEED = 2024
+
+
+def symbol(source):
+    pick = source.random()
+    level_i = source.choice(model.LEVELS)
+    level_q = source.choice(model.LEVELS)
+    if pick < 0.15:
+        return level_i, level_q
+    if pick < 0.65:
+        spread = source.choice((4, 12, 30))
+        return (max(-128, min(127, level_i + source.randint(-spread, spread))),
+                max(-128, min(127, level_q + source.randint(-spread, spread))))
+    if pick < 0.9:
+        return source.randint(-128, 127), source.randint(-128, 127)
+
+    # points midway between levels and at the rails give distance ties
+    return source.choice((-128, -64, 0, 64, 127)), source.choice((-128, -64, 0, 64, 127))
+
+
+def block_cycles(source):
+    cycles = []
+    for _ in range(model.BLOCK_CYCLES):
+        data = 0
+        for lane in range(4):
+            i, q = symbol(source)
+            data |= (((i & 0xFF) << 8) | (q & 0xFF)) << (16 * lane)
+        cycles.append(data)
+    return cycles
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    source = random.Random(SEED)
+    header = "// made by model/gen_top_cases.py, seed %d\n" % SEED
+
+    symbols = []
+    expected = []
+    expected_alt = []
+    for group in range(GROUPS):
+        for block in range(CASE_BLOCKS):
+            cycles = block_cycles(source)
+            symbols.extend(cycles)
+            output = model.block_output(cycles, model.RESET_GAINS, model.RESET_SCALE)
+            expected.extend(output)
+            if group != ALT_GROUP:
+                continue
+            alt = model.block_output(cycles, ALT_GAINS, ALT_SCALE)
+            changed = sum(1 for a, b in zip(output, alt) if a != b)
+            assert changed > model.BLOCK_CYCLES // 2, "alternate configuration too close"
+            expected_alt.extend(alt)
+
+    with open(os.path.join(folder, "top_symbols.hex"), "w") as out:
+        out.write(header)
+        out.writelines("%016x\n" % word for word in symbols)
+    with open(os.path.join(folder, "top_expected.hex"), "w") as out:
+        out.write(header)
+        out.writelines("%056x\n" % word for word in expected)
+    with open(os.path.join(folder, "top_expected_alt.hex"), "w") as out:
+        out.write(header)
+        out.writelines("%056x\n" % word for word in expected_alt)
+    with open(os.path.join(folder, "top_alt_config.hex"), "w") as out:
+        out.write(header)
+        out.writelines("%02x\n" % value for value in ALT_GAINS + (ALT_SCALE,))
+    print("top cases: %d groups, %d blocks each, alternate configuration on group %d"
+          % (GROUPS, CASE_BLOCKS, ALT_GROUP))
+
+
+if __name__ == "__main__":
+    main()
