@@ -101,3 +101,12 @@ reset-x-selftest: $(BENCH_TOP_DIR)/reset_x_bad.f
 	else \
 	    echo "reset-x-selftest FAIL: the check failed for another reason ($$log)"; tail -5 $$log; exit 1; \
 	fi
+
+# the committed top cases must be what the generator writes now
+.PHONY: cases-top
+cases-top:
+	@mkdir -p $(BENCH_TOP_DIR)/cases
+	python3 model/gen_top_cases.py $(BENCH_TOP_DIR)/cases
+	@for file in top_symbols.hex top_expected.hex top_expected_alt.hex top_alt_config.hex; do \
+	    cmp -s $(BENCH_TOP_DIR)/cases/$$file tests/cases/$$file || { echo "cases-top: tests/cases/$$file differs from a fresh run"; exit 1; }; \
+	done
