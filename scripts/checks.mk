@@ -1,0 +1,84 @@
+PYTHON      ?= python3
+INFRA       := $(BUILD)/infra
+KIT_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+
+PART_PLACED_DEF ?= $(BUILD)/part/2_place.def
+TOP_PLACED_DEF  ?= $(BUILD)/top/2_place.def
+PART_VT_DESIGN  ?= $(BUILD)/part/2_place.v
+TOP_VT_DESIGN   ?= $(BUILD)/top/2_place.v
+
+# kit set-up
+.PHONY: kit kit-selftest
+kit:
+	scripts/kit_setup.sh $(KIT_PLATFORM)
+
+kit-selftest:
+	scripts/kit_selftest.sh $(KIT_PLATFORM) $(INFRA)/kit
+
+# withdrawn register file in any netlist of either level
+.PHONY: check-withdrawn check-withdrawn-selftest
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py $$(find $(BUILD)/part $(BUILD)/top -name '*.v' 2>/dev/null | sort)
+
+check-withdrawn-selftest:
+	scripts/expect_fail.sh "instance u_memory of fakeregfile_128x64" \
+		$(PYTHON) scripts/check_withdrawn.py tests/cases/checks/withdrawn_macro.v
+
+# pin order of the block and the partition
+.PHONY: pins check-pins check-pins-selftest
+pins:
+	$(PYTHON) scripts/pin_order.py --top views/dmp_top.pins --part views/dmp_part.pins
+
+check-pins:
+	@mkdir -p $(INFRA)/pins
+	$(PYTHON) scripts/pin_order.py --top $(INFRA)/pins/dmp_top.pins --part $(INFRA)/pins/dmp_part.pins > /dev/null
+	cmp $(INFRA)/pins/dmp_top.pins views/dmp_top.pins
+	cmp $(INFRA)/pins/dmp_part.pins views/dmp_part.pins
+	$(PYTHON) scripts/pin_order.py --check --top views/dmp_top.pins --part views/dmp_part.pins
+
+check-pins-selftest:
+	scripts/expect_fail.sh "closer than 0.048 um" \
+		$(PYTHON) scripts/pin_order.py --check --top views/dmp_top.pins --part tests/cases/checks/overlapping.pins
+
+# floorplan and scan targets of the placed levels
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-selftest
+check-floorplan-part:
+	$(PYTHON) scripts/check_floorplan.py $(PART_PLACED_DEF) flow/part/targets.json
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py $(TOP_PLACED_DEF) flow/top/targets.json
+
+check-floorplan-selftest:
+	scripts/expect_fail.sh "FAIL halo 2 rows" \
+		$(PYTHON) scripts/check_floorplan.py tests/cases/checks/bad_floorplan.def flow/part/targets.json
+
+# share of SLVT cells
+.PHONY: vt-share-part vt-share-top vt-share-selftest
+vt-share-part:
+	$(PYTHON) scripts/vt_share.py $(PART_VT_DESIGN)
+
+vt-share-top:
+	$(PYTHON) scripts/vt_share.py $(TOP_VT_DESIGN)
+
+vt-share-selftest:
+	scripts/expect_fail.sh "above 28%" $(PYTHON) scripts/vt_share.py tests/cases/checks/slvt_heavy.v
+
+# sign-off checks of the sources, each level in its own folder
+.PHONY: signoff-function-part signoff-function-top
+signoff-function-part signoff-function-top: signoff-function-%:
+	signoff run signoff/dmp_$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
+
+# continuous integration; other make includes may add their own self-tests
+CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-selftest \
+	check-floorplan-selftest vt-share-selftest
+
+# the withdrawn-macro check runs last, once the netlists of the flow exist
+CI_STEPS = kit $(CI_SELFTESTS) signoff-function-part signoff-function-top ci-part-place ci-eqcheck \
+	early-part early-top check-floorplan-part check-withdrawn
+
+.PHONY: ci selftest
+selftest:
+	scripts/ci_steps.sh $(INFRA)/ci/logs $(CI_SELFTESTS)
+
+ci:
+	scripts/ci_steps.sh $(INFRA)/ci/logs $(CI_STEPS)
