@@ -71,14 +71,16 @@ module dmp_lane (
         end
     endgenerate
 
+    integer b;
+
     always @(posedge stage_clk[2]) begin
-        for (a = 0; a < 2; a = a + 1) begin
-            labels2[a] <= {gray(order[a][7:6]), gray(order[a][5:4]), gray(order[a][3:2]), gray(order[a][1:0])};
-            near2[a][1] <= sorted[a][1] - sorted[a][0];
-            near2[a][2] <= sorted[a][2] - sorted[a][0];
-            near2[a][3] <= sorted[a][3] - sorted[a][0];
-            second2[a][2] <= sorted[a][2] - sorted[a][1];
-            second2[a][3] <= sorted[a][3] - sorted[a][1];
+        for (b = 0; b < 2; b = b + 1) begin
+            labels2[b] <= {gray(order[b][7:6]), gray(order[b][5:4]), gray(order[b][3:2]), gray(order[b][1:0])};
+            near2[b][1] <= sorted[b][1] - sorted[b][0];
+            near2[b][2] <= sorted[b][2] - sorted[b][0];
+            near2[b][3] <= sorted[b][3] - sorted[b][0];
+            second2[b][2] <= sorted[b][2] - sorted[b][1];
+            second2[b][3] <= sorted[b][3] - sorted[b][1];
         end
     end
 
@@ -97,6 +99,7 @@ module dmp_lane (
     reg [9:0] cross3;
     integer i;
     integer j;
+    integer d;
 
     always @(posedge stage_clk[3]) begin
         for (i = 1; i < 4; i = i + 1) begin
@@ -109,11 +112,11 @@ module dmp_lane (
         cross_first3[2] <= ahead(near2[0][1], second2[1][2], row_tie[1]);
         cross_first3[3] <= ahead(near2[0][1], second2[1][3], row_tie[1]);
         cross3 <= near2[0][1] + near2[1][1];
-        for (a = 0; a < 2; a = a + 1) begin
-            labels3[a] <= labels2[a];
-            near3[a][1] <= near2[a][1];
-            near3[a][2] <= near2[a][2];
-            near3[a][3] <= near2[a][3];
+        for (d = 0; d < 2; d = d + 1) begin
+            labels3[d] <= labels2[d];
+            near3[d][1] <= near2[d][1];
+            near3[d][2] <= near2[d][2];
+            near3[d][3] <= near2[d][3];
         end
     end
 
@@ -169,12 +172,13 @@ module dmp_lane (
     reg [3:0] label4 [0:3];
     reg [9:0] distance4 [1:3];
     reg [7:0] gain;
+    integer e;
 
     always @(posedge stage_clk[4]) begin
         label4[0] <= {labels3[0][1:0], labels3[1][1:0]};
-        for (p = 1; p < 4; p = p + 1) begin
-            label4[p] <= label_pick[p];
-            distance4[p] <= distance_pick[p];
+        for (e = 1; e < 4; e = e + 1) begin
+            label4[e] <= label_pick[e];
+            distance4[e] <= distance_pick[e];
         end
     end
 
@@ -188,17 +192,19 @@ module dmp_lane (
     // stage 5: min(31, (r * g) >> 12) with r = 64 times the distance
     reg [17:0] product [1:3];
     reg [30:0] record_reg;
+    integer f;
+    integer h;
 
     always @(*) begin
-        for (p = 1; p < 4; p = p + 1) begin
-            product[p] = distance4[p] * gain;
+        for (f = 1; f < 4; f = f + 1) begin
+            product[f] = distance4[f] * gain;
         end
     end
 
     always @(posedge stage_clk[5]) begin
         record_reg[15:0] <= {label4[3], label4[2], label4[1], label4[0]};
-        for (p = 1; p < 4; p = p + 1) begin
-            record_reg[16 + 5*(p-1) +: 5] <= (product[p][17:11] != 7'd0) ? 5'd31 : product[p][10:6];
+        for (h = 1; h < 4; h = h + 1) begin
+            record_reg[16 + 5*(h-1) +: 5] <= (product[h][17:11] != 7'd0) ? 5'd31 : product[h][10:6];
         end
     end
 
