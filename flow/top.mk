@@ -1,0 +1,93 @@
+include flow/kit.mk
+include flow/top/config.mk
+
+TOP_DIR     := $(BUILD)/top
+TOP_SDC     := constraints/dmp_top.sdc
+TOP_PINS    := views/dmp_top.pins
+TOP_RTL     ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+TOP_SYNTH   := $(TOP_DIR)/synth
+TOP_NETLIST ?= $(TOP_SYNTH)/dmp_top.v
+TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC)
+
+# partition views: the partition flow's own once written, else the early ones
+TOP_EARLY_VIEWS := $(TOP_DIR)/early_views
+PART_VIEW_DIR   ?= $(BUILD)/part/views
+TOP_PART_LEF      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.lef) $(TOP_EARLY_VIEWS)/dmp_part.lef)
+TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_slow.lib) $(TOP_EARLY_VIEWS)/dmp_part_slow.lib)
+TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_fast.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
+TOP_PART_GDS      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.gds $(BUILD)/part/*.gds))
+export TOP_SDC TOP_PINS TOP_RTL TOP_NETLIST TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB
+
+# each stage's settings go to a file, so that a changed value restarts that stage only
+$(shell mkdir -p $(TOP_DIR)/settings)
+$(file >$(TOP_DIR)/settings/floorplan,$(foreach v,$(TOP_FLOORPLAN_SETTINGS),$(v)=$($(v))))
+$(file >$(TOP_DIR)/settings/place,$(foreach v,$(TOP_PLACE_SETTINGS),$(v)=$($(v))))
+
+# synthesis with the partitions as black boxes
+$(eval $(call stamp,top-synth-inputs,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/kit.mk))
+
+$(TOP_SYNTH)/dmp_top.v: $(STAMPS)/top-synth-inputs.sha256
+	@mkdir -p $(TOP_SYNTH)
+	SYNTH_OUT=$(TOP_SYNTH) $(SYNTH_CMD) tools/synth_top.tcl > $(TOP_SYNTH)/synth.log 2>&1 \
+		|| (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
+	@grep -q . $@
+
+# early partition views from the latest partition database, one session a
+# corner, from its constraints without the driving cells
+TOP_PART_DB ?= $(lastword $(sort $(wildcard $(BUILD)/part/[1-6]_*.odb)))
+
+$(TOP_EARLY_VIEWS)/dmp_part.sdc: $(PART_SDC)
+	@mkdir -p $(TOP_EARLY_VIEWS)
+	grep -v set_driving_cell $(PART_SDC) > $@
+
+$(TOP_EARLY_VIEWS)/dmp_part_%.lib: $(TOP_PART_DB) $(TOP_EARLY_VIEWS)/dmp_part.sdc flow/top/early_views.tcl
+	VIEW_CORNER=$* VIEW_DB=$(TOP_PART_DB) VIEW_SDC=$(TOP_EARLY_VIEWS)/dmp_part.sdc VIEW_DIR=$(TOP_EARLY_VIEWS) \
+		$(PNR_CMD) flow/top/early_views.tcl > $(TOP_EARLY_VIEWS)/$*.log 2>&1 \
+		|| (tail -30 $(TOP_EARLY_VIEWS)/$*.log; exit 1)
+
+$(TOP_EARLY_VIEWS)/dmp_part.lef: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib
+
+.PHONY: top-early-views
+top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib
+
+# layout stages
+$(eval $(call stamp,top-netlist,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS)))
+$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
+
+$(eval $(call stamp,top-floorplan,$(TOP_FLOW) $(TOP_DIR)/settings/floorplan \
+	flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl))
+$(eval $(call stamp,top-place,$(TOP_FLOW) $(TOP_DIR)/settings/place \
+	flow/top/place.tcl flow/top/scan_stitch.tcl))
+$(eval $(call stamp,top-floorplan-db,$(TOP_DIR)/1_floorplan.odb))
+$(STAMPS)/top-floorplan-db.sha256: $(TOP_DIR)/1_floorplan.odb
+
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs
+	STAGE_OUT=$@ $(if $(2),STAGE_IN=$(2)) $(PNR_CMD) flow/top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+		|| (tail -40 $(TOP_DIR)/logs/$(1).log; exit 1)
+	@grep -h -A6 "^stage " $(TOP_DIR)/reports/$(basename $(notdir $@)).summary 2>/dev/null || true
+endef
+
+$(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-netlist.sha256 $(STAMPS)/top-floorplan.sha256
+	$(call top_stage,floorplan)
+
+$(TOP_DIR)/2_place.odb: $(STAMPS)/top-floorplan-db.sha256 $(STAMPS)/top-place.sha256
+	$(call top_stage,place,$(TOP_DIR)/1_floorplan.odb)
+
+.PHONY: synth-top top-floorplan top-place early-top
+synth-top: $(TOP_SYNTH)/dmp_top.v
+synth: synth-top
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-place: $(TOP_DIR)/2_place.odb
+
+# constraints and taps of the placed top, or of its netlist before that
+TOP_EARLY_INPUT ?= $(TOP_DIR)/2_place.def
+
+early-top: $(TOP_EARLY_INPUT)
+	@if [ -f signoff/dmp_top.toml ]; then \
+		signoff run signoff/dmp_top.toml --early $(TOP_EARLY_INPUT); \
+	else \
+		echo "early-top: signoff/dmp_top.toml is not written yet"; \
+	fi
+
+$(TOP_DIR)/2_place.def: $(TOP_DIR)/2_place.odb
