@@ -11,7 +11,7 @@ module dmp_part_tb;
   localparam integer LAG_LINES = 320;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real WRITE_SETTLE_NS = 110.0;
-  localparam real RING_RESET_SETTLE_NS = 190.0;
+  localparam real RING_RESET_SETTLE_NS = 140.0;
   localparam [35:0] RESET_CONFIG = 36'h810101010;
 
   reg clk = 1'b0;
@@ -376,9 +376,9 @@ module dmp_part_tb;
     ring_idle();
     @(posedge ring_clk);
     ring_reset_left = length;
+    settle_until = $realtime + RING_RESET_SETTLE_NS;
     @(negedge ring_clk);
     shadow_reset();
-    settle_until = $realtime + RING_RESET_SETTLE_NS;
     while (ring_reset_left > 0 || ring_rst_n == 1'b0)
       @(negedge ring_clk);
   endtask
@@ -389,6 +389,9 @@ module dmp_part_tb;
     @(negedge clk);
     while (core_reset_left > 0 || rst_n == 1'b0)
       @(negedge clk);
+
+    // the core takes a fresh copy of the ring registers before it accepts input
+    settle_until = 0.0;
   endtask
 
   task automatic check_rw_registers;
@@ -505,6 +508,7 @@ module dmp_part_tb;
       apply_config(cfg_mem[0]);
     else
       wait_cfg_ready();
+    @(negedge clk);
     line = 0;
     exp_index = 0;
     block_position = 0;
@@ -561,6 +565,8 @@ module dmp_part_tb;
     reg [15:0] data;
     fork
       begin
+        if (cfg_ready !== 1'b0)
+          fail("cfg_ready high in the first cycle after core reset");
         cr_valid = 1'b1;
         cr_block_start = 1'b1;
         cr_data = 64'h1f2e_3d4c_5b6a_7988;
@@ -575,8 +581,6 @@ module dmp_part_tb;
           fail($sformatf("register %0d reads %h after core reset, expected %h", address, data, shadow[address]));
       end
     join
-    if (cfg_ready !== 1'b0)
-      fail("cfg_ready high right after core reset");
   endtask
 
   // runs
