@@ -1,0 +1,41 @@
+include = "signoff/dmp_top.limits.toml"
+design = "designs/dmp_top.json"
+patience = 3
+
+[files]
+synth = "build/top/synth/dmp_top.v"
+def = "build/top/final/dmp_top.def"
+gds = "build/top/final/dmp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmp_top.sdc"]
+vars = { DMP_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmp_top.sdc"]
+vars = { DMP_MODE = "shift" }
+
+# the hardened partition, eight copies
+[[macro]]
+name = "dmp_part"
+lef = "build/part/views/dmp_part.lef"
+gds = "build/part/final/dmp_part.gds"
+lib = { slow = "build/part/views/dmp_part_SS.lib", typical = "build/part/views/dmp_part_TT.lib", fast = "build/part/views/dmp_part_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flip-flops are swapped in after the floorplan and its chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-stage reset synchronizer"
