@@ -290,7 +290,9 @@ module dmp_top_tb;
 
     function automatic void compare_line(input int i, input int p, input int line, input logic [LINE_BITS-1:0] seen);
         logic [LINE_BITS-1:0] want;
+        string configuration;
         want = expected_line(i, p, line);
+        configuration = block_alt[i] && p == ALT_GROUP ? "alternate" : "reset";
         if (seen === want)
             return;
         for (int e = 0; e < 2; e++)
@@ -300,9 +302,9 @@ module dmp_top_tb;
                 want_field = want[14*K*e + 14*k +: 14];
                 seen_field = seen[14*K*e + 14*k +: 14];
                 if (want_field !== seen_field) begin
-                    fail($sformatf("group %0d block %0d (case %0d%s) line %0d element %0d candidate %0d: element %h metric %0d, expected element %h metric %0d",
-                        p, i, block_case[i], block_alt[i] && p == ALT_GROUP ? ", alternate configuration" : "",
-                        line, e, k, seen_field[13:6], seen_field[5:0], want_field[13:6], want_field[5:0]));
+                    fail($sformatf("group %0d block %0d (case %0d, %s configuration) line %0d element %0d candidate %0d: element %h metric %0d, expected element %h metric %0d",
+                        p, i, block_case[i], configuration, line, e, k,
+                        seen_field[13:6], seen_field[5:0], want_field[13:6], want_field[5:0]));
                     return;
                 end
             end
@@ -375,12 +377,14 @@ module dmp_top_tb;
     end
 
     int tail_blocks = 0;
+    int tail_first = -1;
 
     function automatic void check_blocks();
         bit tail_started;
         int tail_seen;
         tail_started = 1'b0;
         tail_seen = 0;
+        tail_first = -1;
         for (int i = 0; i < block_count; i++) begin
             int lines;
             lines = block_lines[i][0];
@@ -398,6 +402,8 @@ module dmp_top_tb;
                     if (lines != 0 && lines != BLOCK_CYCLES)
                         fail($sformatf("block %0d: %0d lines, neither none nor whole", i, lines));
                     if (lines == BLOCK_CYCLES) begin
+                        if (!tail_started)
+                            tail_first = i;
                         tail_started = 1'b1;
                         tail_seen++;
                     end else if (tail_started)
@@ -678,9 +684,9 @@ module dmp_top_tb;
         wait_config();
         skew_pattern = '{0, 2, 1, 3, 0, 2, 1, 3};
         first = cycle + 20;
-        add_blocks(12, first, BLOCK_CYCLES, 1);
+        add_blocks(16, first, BLOCK_CYCLES, 1);
         measure_from = output_edge(2);
-        measure_to = output_edge(11) + BLOCK_CYCLES - 1;
+        measure_to = output_edge(15) + BLOCK_CYCLES - 1;
         wait_outputs();
         begin
             int cycles;
@@ -694,8 +700,8 @@ module dmp_top_tb;
             if (symbols_seen != 4 * GROUPS * cycles)
                 fail($sformatf("%0d symbols in %0d cycles, expected %0d per cycle", symbols_seen, cycles, 4 * GROUPS));
         end
-        check_top_pattern(LOCKED | FORWARDING, 11);
-        check_counters(0, 0, 11);
+        check_top_pattern(LOCKED | FORWARDING, 15);
+        check_counters(0, 0, 15);
     endtask
 
     task automatic run_align_skew0();
@@ -813,6 +819,8 @@ module dmp_top_tb;
         core_reset(first + 4 * BLOCK_CYCLES + 60, first + 5 * BLOCK_CYCLES - 1);
         wait_outputs();
         check_blocks();
+        $display("core reset released at cycle %0d, forwarding resumed with block %0d at cycle %0d",
+            first + 5 * BLOCK_CYCLES - 1, tail_first, tail_first >= 0 ? block_start[tail_first] : -1);
         if (tail_blocks < 2)
             fail($sformatf("%0d whole blocks after the core reset, expected at least 2", tail_blocks));
         check_top_pattern(LOCKED | FORWARDING, tail_blocks);
@@ -869,13 +877,13 @@ module dmp_top_tb;
             queue_write(1 + ALT_GROUP, PART_GAIN0 + l, alt_config[l]);
         queue_write(1 + ALT_GROUP, PART_SCALE, alt_config[4]);
         ring_run("configuration returned_before the sweep");
-        for (int n = 0; n < 10; n++) begin
+        for (int n = 0; n < 26; n++) begin
             queue_write(1 + ALT_GROUP, PART_GAIN0, n % 2 == 1 ? alt_config[0] : 8'h55);
             sent = cycle;
             fork
                 ring_run("write during a core reset");
                 begin
-                    wait_cycle(sent + 40 + 12 * n);
+                    wait_cycle(sent + 35 + 5 * n);
                     core_reset(cycle + 1, cycle + 4);
                 end
             join
@@ -887,12 +895,12 @@ module dmp_top_tb;
         alt_now = 1'b0;
         wait_outputs();
 
-        for (int n = 0; n < 8; n++) begin
+        for (int n = 0; n < 16; n++) begin
             queue_write(1 + ALT_GROUP, PART_SCALE, 3);
             sent = ring_cycle;
             ring_send_queued();
             ring_queued = 0;
-            ring_reset_with_access(sent + 3 + 2 * n, sent + 6 + 2 * n);
+            ring_reset_with_access(sent + 3 + n, sent + 6 + n);
             repeat (20) @(negedge ring_clk);
             check_default_config(ALT_GROUP);
         end

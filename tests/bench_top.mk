@@ -22,18 +22,20 @@ $(BENCH_TOP_DIR)/files.f: $(BENCH_TOP_RTL) $(BENCH_TOP_MODELS) tb/dmp_top_tb.sv
 
 $(BENCH_TOP_BIN): $(BENCH_TOP_DIR)/files.f
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
 	    --top-module dmp_top_tb -Mdir $(BENCH_TOP_DIR)/obj -o Vdmp_top_tb -f $< \
 	    > $(BENCH_TOP_DIR)/build.log 2>&1 || (tail -30 $(BENCH_TOP_DIR)/build.log; exit 1)
 
-# a run passes when its last line of its own is BENCH PASS; lines from the
-# simulator's own $finish report start with "- "
+# every run starts from a random state of the flip-flops and memories; a run
+# passes when its last line of its own is BENCH PASS (lines from the
+# simulator's own $finish report start with "- ")
 .PHONY: bench-top bench-top-sim
 bench-top: $(BENCH_TOP_BIN) $(BENCH_TOP_CASES)
 	@status=0; \
 	for run in $(BENCH_TOP_RUNS); do \
 	    log=$(BENCH_TOP_DIR)/$$run.log; \
 	    start=$$(date +%s.%N); \
-	    timeout 120 $(BENCH_TOP_BIN) +verilator+seed+$(BENCH_TOP_SEED) +test=$$run +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
+	    timeout 120 $(BENCH_TOP_BIN) +verilator+rand+reset+2 +verilator+seed+$(BENCH_TOP_SEED) +test=$$run +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
 	    code=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
