@@ -196,19 +196,27 @@ def partition_cases():
     cases.append(long_missing)
 
     # block 1 follows block 0 without a gap on new gains, block 2 follows
-    # block 1 without a gap on a new scale, block 3 comes after a long gap
+    # block 1 without a gap on a new scale, block 3 comes after a long gap,
+    # and block 4 gets a new scale and gain while it fills, which only
+    # block 5 may use
     change = Case("config_change", 4, gains=(16, 16, 16, 16), scale=8)
     change.block(cycles=1)
     change.write(GAIN_ADDRESS[1], 0x45)
     change.valid(127)
-    change.block()
+    change.block(cycles=1)
     change.write(SCALE_ADDRESS, 0x3)
     change.valid(127)
-    change.block()
+    change.block(cycles=1)
     change.write(GAIN_ADDRESS[3], 0xC8)
     change.valid(127)
     change.idle(700)
-    change.write(SCALE_ADDRESS, 0xF)
+    change.block()
+    change.block(cycles=1)
+    change.write(SCALE_ADDRESS, 0xC)
+    change.valid(39)
+    change.idle(300)
+    change.write(GAIN_ADDRESS[0], 0x07)
+    change.valid(88)
     change.idle(WRITE_SETTLE + 1)
     change.block()
     change.idle(4)

@@ -17,7 +17,7 @@ PART_ICG_MODEL := $(BENCH_PART)/icg_lvt.v
 
 $(PART_ICG_MODEL): $(KIT_SEQ_MODEL)
 	@mkdir -p $(@D)
-	{ awk '/^primitive altos_latch /,/^endprimitive/' $<; \
+	{ awk '/^primitive altos_latch /{found=1} found{print} found && /^endprimitive/{exit}' $<; \
 	  awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' $<; } | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' > $@
 	@grep -q ICGx1_ASAP7_75t_L $@
 
