@@ -3,7 +3,6 @@ include flow/top/config.mk
 
 TOP_DIR     := $(BUILD)/top
 TOP_SDC     := constraints/dmp_top.sdc
-TOP_PINS    := views/dmp_top.pins
 TOP_RTL     ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 TOP_SYNTH   := $(TOP_DIR)/synth
 TOP_NETLIST ?= $(TOP_SYNTH)/dmp_top.v
@@ -13,9 +12,13 @@ TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC)
 TOP_EARLY_VIEWS := $(TOP_DIR)/early_views
 PART_VIEW_DIR   ?= $(BUILD)/part/views
 TOP_PART_LEF      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.lef) $(TOP_EARLY_VIEWS)/dmp_part.lef)
-TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_slow.lib) $(TOP_EARLY_VIEWS)/dmp_part_slow.lib)
-TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_fast.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
-TOP_PART_GDS      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.gds $(BUILD)/part/*.gds))
+TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_SS.lib) $(TOP_EARLY_VIEWS)/dmp_part_slow.lib)
+TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_FF.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
+TOP_PART_GDS      ?= $(BUILD)/part/final/dmp_part.gds
+
+# the pin plan: the committed one, or for early views whose size it does not
+# have yet, one written for that size into the early views
+TOP_PINS ?= $(if $(findstring $(TOP_EARLY_VIEWS),$(TOP_PART_LEF)),$(TOP_EARLY_VIEWS)/dmp_top.pins,views/dmp_top.pins)
 export TOP_SDC TOP_PINS TOP_RTL TOP_NETLIST TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB
 
 # each stage's settings go to a file, so that a changed value restarts that stage only
@@ -47,8 +50,16 @@ $(TOP_EARLY_VIEWS)/dmp_part_%.lib: $(TOP_PART_DB) $(TOP_EARLY_VIEWS)/dmp_part.sd
 
 $(TOP_EARLY_VIEWS)/dmp_part.lef: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib
 
+# channels of at most 12 um on the M5 pitch, a 25.92 um spine and 9 um above
+$(TOP_EARLY_VIEWS)/dmp_top.pins: $(TOP_EARLY_VIEWS)/dmp_part.lef scripts/pin_order.py
+	set -- $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $<); \
+	pitch=$$(awk -v w=$$1 'BEGIN {printf "%.3f", int((w + 12) / 0.048 + 1e-6) * 0.048}'); \
+	outline=$$(awk -v w=$$1 -v h=$$2 -v p=$$pitch 'BEGIN {printf "%.3f %.3f", 7 * p + w + 2 * 5.856, h + 25.92 + 9}'); \
+	$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
+		--top $@ --part $(TOP_EARLY_VIEWS)/dmp_part_plan.pins
+
 .PHONY: top-early-views
-top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib
+top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib $(TOP_EARLY_VIEWS)/dmp_top.pins
 
 # layout stages
 $(eval $(call stamp,top-netlist,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS)))

@@ -9,6 +9,9 @@ foreach lib [concat [lsearch -all -inline -not $::env(FAST_LIBS) *fakeregfile*] 
 
 if {[info exists ::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)
+
+    # signals up to M7; M8 and M9 carry the grid alone
+    set_routing_layers -signal M2-M7 -clock M4-M7
 } else {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
@@ -23,7 +26,6 @@ set ::env(DMP_MODE) flow
 read_sdc $::env(TOP_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # clock wires go on M5, which has under half the platform's default resistance
 set_wire_rc -clock -layer M5

@@ -4,8 +4,43 @@ source flow/top/open.tcl
 # use are no port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# global placement, then the chains by location
+# the buffer of each south pin joins the region of the lane group above it
+set joined 0
+foreach bterm [$block getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found || $y > 1000 || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && [string match spine* [$region getName]]} {
+                    [$block findGroup [$region getName]] addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+}
+puts "place: $joined port buffers joined their lane group's region"
+
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+
+# the regions have put each group in its place; the detailed placer keeps
+# every cell out of a region that it is no member of, so they are released
+# before the repairs add cells that belong to no group
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# chains by location
 source flow/top/scan_stitch.tcl
 
 # scan_en, the partition row's long nets and the chains get their buffer trees here
