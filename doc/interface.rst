@@ -157,8 +157,10 @@ address name             width access use
 0x03    aligned_blocks   16    RO     aligned block starts forwarded, wrapping
 ======= ================ ===== ====== =====================================================
 
-All top registers are cleared by a core reset. The sticky bits stay set until
-the next core reset.
+All top registers are cleared by a core reset, and their ring-side copy by a
+ring reset until the next snapshot arrives. The sticky bits stay set until
+the next core reset. The skew fields keep the values of the last lock after a
+failed attempt.
 
 Timing of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +168,8 @@ Timing of the crossings
 A configuration write reaches the core at most 8 ``ring_clk`` cycles after the
 partition's node serves it, when no other transfer is in flight. A status
 snapshot reaches the ring side within 8 ``ring_clk`` cycles of being taken,
-and snapshots follow each other without a gap. A status read during an update
+and snapshots follow each other without a gap, so a status read returns
+counters at most 32 ``ring_clk`` cycles old. A status read during an update
 returns either the old or the new snapshot, never a mix, because the ring side
 takes a snapshot in one edge.
 
@@ -196,21 +199,25 @@ registers.
 
 1. A lock attempt opens at the first block start seen while unlocked. Its
    window is that cycle and the 7 after it.
-2. If all eight groups show a block start in the window, the aligner locks.
-   The skew of group p is its start's offset in the window, and its delay is
-   the largest skew minus its own, so all groups leave the delay lines
-   together. The locking block itself is not forwarded.
+2. The aligner locks in the cycle in which the last of the eight groups
+   shows its block start inside the window. The skew of group p is its
+   start's offset in the window, and its delay is the largest skew minus its
+   own, so all groups leave the delay lines together. The locking block
+   itself is not forwarded.
 3. If not, the attempt fails. The aligner watches 8 more cycles: if every
    missing group's start arrives in them, it sets skew_over, otherwise
-   missing. The next attempt opens at the next block start after those 8
-   cycles.
+   missing, decided at the end of those cycles. Block starts during them open
+   no attempt. The next attempt opens at the next block start after them.
 4. The first attempt after a reset or after a mismatch sets no error bit,
    because it can begin inside one block's skew window.
 5. While locked, an aligned cycle in which some groups but not all show a
-   block start sets mismatch and unlocks. Forwarding stops at once and the
-   next attempt opens at the next block start seen.
+   block start sets mismatch and unlocks. That cycle is not forwarded,
+   forwarding stops at once, and the next attempt opens at the next block
+   start seen.
 6. Forwarding begins at the first aligned cycle in which all eight groups show
    a block start while locked and every partition's ``cfg_ready`` is high.
+   Each ``cfg_ready`` is registered in the spine, so the aligner sees it one
+   cycle after the partition raises it.
    From then on each group's valid, block start and data pass to its
    partition. aligned_blocks counts the aligned block starts forwarded.
 

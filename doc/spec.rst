@@ -260,12 +260,15 @@ synchronizer and held data, acknowledged by a toggle back.
 * While a receiver is in reset, its last-seen toggle follows its synchronized
   request, so a reset never creates an edge, and a request that arrives during
   the reset is acknowledged without being taken.
-* A sender's request and held data reset to zero together. If the receiver's
-  last-seen toggle was one, the receiver takes the held reset values once,
-  which are the values that the sender's reset establishes anyway.
+* A sender's request resets to zero, and its held data to the reset values
+  of what it carries in the same edge (the reset gains and scale for
+  configuration, zero counters for status). If the receiver's last-seen toggle
+  was one, the receiver takes these held reset values once, which are the
+  values that the sender's reset establishes anyway.
 
 Configuration (partition): the ring side holds the gains and the scale. It
-sends a transfer of all five values when a ring write changes one of them,
+sends a transfer of all five values when a ring write to one of them is
+served (whether or not the value changes),
 after a ring reset (the reset values), and when the core asks for a copy. A
 write that arrives while a transfer is in flight causes one more transfer
 after the acknowledge, so the core always ends with the latest values. The
@@ -274,8 +277,15 @@ core keeps the last values received, and uses them at the next block start.
 Status (both levels): whenever the sender is idle, the core takes a snapshot
 of its counters and flags and sends it. The ring side keeps the last snapshot
 received, and ring reads return it. Every status snapshot of a partition
-carries ``need_config``, set while the core holds no configuration. A
-snapshot with ``need_config`` set makes the ring side send the configuration.
+carries the core's ``cfg_ready``. A snapshot with ``cfg_ready`` clear asks
+the ring side to send the configuration. Snapshots taken before a copy lands
+can cause one or two more identical transfers, which change nothing.
+
+A block's scale travels with the block from its completion to the drain and
+on to the output stage, and its gains are loaded into each lane's metric
+stage with the block's first record. Records of a block abandoned within its
+first four cycles can be scaled with the next block's gains, which shows at
+no port because an abandoned block is never drained.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -293,6 +303,16 @@ Ring reset alone returns the ring registers of every node to their reset
 values, loses the words in flight, clears the status copies on the ring side,
 and sends one configuration transfer with the reset values. The core takes
 these at its next block start. Core traffic is not interrupted.
+
+First cycles after a reset. At a partition, the reset is registered once,
+so the first ``cr_`` cycle or ring word that can be taken is the one sampled
+at the second edge after the reset input rises. At the top, the reset
+synchronizer and the spine register add three edges: the top input register
+first samples ``cr_`` at the fourth ``clk`` edge after ``rst_n`` rises, and
+``ring_in_*`` is first taken at the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises. After a ring reset, the transfer of the reset values
+completes within 14 ``ring_clk`` cycles of the reset's release, and after a
+core reset the copy arrives within 24 ``ring_clk`` cycles.
 
 Minimum lengths. A reset must be asserted for at least 4 rising edges of its
 own clock at each level (``rst_n`` 4 ``clk`` cycles, ``ring_rst_n`` 4
