@@ -17,7 +17,7 @@ $(eval $(call stamp,part-netlist,$(PART_NETLIST)))
 $(STAMPS)/part-netlist.sha256: $(PART_NETLIST)
 
 $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
-	flow/part/floorplan.tcl flow/part/pins.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl))
+	flow/part/floorplan.tcl flow/part/pins.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl $(PART_PINS)))
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
 	flow/part/place.tcl flow/part/scan_stitch.tcl))
 $(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl))
@@ -54,12 +54,8 @@ ci-part-place: $(PART_DIR)/2_place.odb
 	$(PNR_LOG_CHECK) $(PART_DIR)/logs/place.log $(PART_DIR)/logs/check_place.log
 	@tail -8 $(PART_DIR)/logs/check_place.log
 
-early-part: $(PART_DIR)/2_place.odb
-	@if [ -f signoff/dmp_part.toml ]; then \
-		signoff run signoff/dmp_part.toml --early $(PART_DIR)/2_place.def; \
-	else \
-		echo "early-part: signoff/dmp_part.toml is not written yet"; \
-	fi
+early-part: $(PART_DIR)/2_place.odb signoff/dmp_part.toml
+	signoff run signoff/dmp_part.toml --early $(PART_DIR)/2_place.def
 
 # pictures by the open layout viewer
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit

@@ -1,5 +1,9 @@
 source flow/part/open.tcl
 
+# scan flops in place of the plain ones, ahead of the outline so that their
+# area counts
+source flow/part/scan_swap.tcl
+
 set site_width 0.054
 set row_height 0.27
 
@@ -23,15 +27,37 @@ set core_needed [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_needed / $aspect)}]
 set core_width [expr {ceil($core_width / ($site_width * 10)) * $site_width * 10}]
 set core_height [expr {ceil($core_needed / $core_width / ($row_height * 2)) * $row_height * 2}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, sized core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+
+# the die is the outline of the pin-order file, which the block's pins and
+# the top's floorplan follow; it is regenerated when the sized outline moves
+# its utilization out of tolerance
+set pin_file $::env(PART_PINS)
+set handle [open $pin_file]
+set pin_lines [split [read $handle] "\n"]
+close $handle
+set outline [lsearch -inline -glob $pin_lines "# outline *"]
+if {$outline eq ""} {
+    error "floorplan: $pin_file has no outline line"
+}
+lassign [lrange $outline 2 3] die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set outline_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: outline %.3f x %.3f um from %s, utilization %.1f%%" \
+    $die_width $die_height $pin_file [expr {100 * $outline_utilization}]]
+if {abs($outline_utilization - $utilization) > $::env(PART_UTILIZATION_TOLERANCE)} {
+    error "floorplan: the outline of $pin_file misses the utilization target; regenerate it for the sized die"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# the partition routes on M2 to M6 and leaves M1 to the cells' pins and rails
+set_routing_layers -signal M2-M6 -clock M2-M6
 
 # banks: two macros stacked unrotated, along the north edge; banks 0 and 2
 # face each other across the west channel, banks 1 and 3 across the east one
@@ -84,10 +110,8 @@ dict for {bank insts} $bank_macros {
 }
 
 # pins
+set die_box [$block getDieArea]
 source flow/part/pins.tcl
-
-# scan flops in place of the plain ones
-source flow/part/scan_swap.tcl
 
 # rows, taps and grid
 tapcell -distance $::env(TAP_DISTANCE) \
