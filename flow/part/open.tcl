@@ -8,6 +8,7 @@ foreach lib $::env(FAST_LIBS) {
 
 if {[info exists ::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)
+    set_routing_layers -signal M2-M6 -clock M2-M6
 } else {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
