@@ -411,6 +411,10 @@ module dmp_top_tb;
                 end
                 default: ;
             endcase
+            if (block_expect[i] != EXPECT_TAIL) begin
+                tail_started = 1'b0;
+                tail_seen = 0;
+            end
         end
         tail_blocks = tail_seen;
     endfunction
@@ -435,6 +439,7 @@ module dmp_top_tb;
 
     localparam int RING_SERVED = 0;
     localparam int RING_UNSERVED = 1;
+    localparam int RING_PASSED = 2;
 
     always @(negedge ring_clk) begin
         if (!ring_rst_n)
@@ -486,6 +491,14 @@ module dmp_top_tb;
         queue_word(ring_word(1'b0, hop, address, $urandom), RING_UNSERVED, -1);
     endfunction
 
+    // a word sent with done set passes every node unchanged
+    function automatic void queue_done(input bit write, input int hop, input int address);
+        logic [31:0] word;
+        word = ring_word(write, hop, address, $urandom);
+        word[30] = 1'b1;
+        queue_word(word, RING_PASSED, -1);
+    endfunction
+
     task automatic ring_send_queued();
         for (int k = 0; k < ring_queued; k++) begin
             @(negedge ring_clk);
@@ -529,7 +542,10 @@ module dmp_top_tb;
         latency = ring_returned_cycle[(ring_base + k) % RETURN_SIZE] - ring_sent_cycle[k];
         if (latency != RING_LATENCY)
             fail($sformatf("%s: word %0d (%h) took %0d ring cycles", what, k, sent, latency));
-        if (ring_expect_kind[k] == RING_UNSERVED) begin
+        if (ring_expect_kind[k] == RING_PASSED) begin
+            if (back !== sent)
+                fail($sformatf("%s: word %0d sent %h with done set, returned %h", what, k, sent, back));
+        end else if (ring_expect_kind[k] == RING_UNSERVED) begin
             hop_back = (int'(sent[29:24]) - RING_NODES) & 63;
             if (back !== {sent[31], 1'b0, hop_back[5:0], sent[23:0]})
                 fail($sformatf("%s: word %0d sent %h, returned %h, expected done clear and hop %0d",
@@ -747,14 +763,17 @@ module dmp_top_tb;
         check_top_pattern(LOCKED | FORWARDING | SKEW_OVER, 1);
     endtask
 
+    // group 3's block start moves 6 cycles later, after the aligner has seen
+    // the others and unlocked, so the first attempt after the mismatch sees
+    // group 3 alone and must set no error bit
     task automatic run_align_mismatch();
         int first;
         power_up(20, 6);
         wait_config();
         first = cycle + 20;
-        skew_pattern = '{0, 1, 2, 3, 4, 5, 6, 7};
+        skew_pattern = '{0, 1, 0, 1, 0, 1, 0, 1};
         add_blocks(2, first, 400, 1);
-        skew_pattern = '{0, 1, 2, 6, 4, 5, 6, 7};
+        skew_pattern = '{0, 1, 0, 7, 0, 1, 0, 1};
         void'(add_block(first + 800, BLOCK_CYCLES, EXPECT_NONE));
         void'(add_block(first + 1200, BLOCK_CYCLES, EXPECT_NONE));
         void'(add_block(first + 1600, BLOCK_CYCLES, EXPECT_ALL));
@@ -922,6 +941,29 @@ module dmp_top_tb;
         check_blocks();
         if (tail_blocks < 2)
             fail($sformatf("%0d whole blocks after both resets, expected at least 2", tail_blocks));
+
+        // the core leaves its reset while the ring is held in reset, so no
+        // partition holds a configuration and nothing may be forwarded until
+        // the ring reset ends; the core reset waits until the ring reset has
+        // passed the synchronizer and both register stages
+        wait_ring(ring_cycle + 1);
+        #(RING_PERIOD * 0.3);
+        ring_rst_n = 1'b0;
+        repeat (8) @(negedge ring_clk);
+        core_reset(cycle + 2, cycle + 5);
+        first = cycle + 20;
+        for (int n = 0; n < 4; n++)
+            void'(add_block(first + n * 160, BLOCK_CYCLES, EXPECT_NONE));
+        wait_cycle(first + 4 * 160);
+        ring_rst_n = 1'b1;
+        for (int n = 4; n < 9; n++)
+            void'(add_block(first + n * 160, BLOCK_CYCLES, EXPECT_TAIL));
+        wait_outputs();
+        check_blocks();
+        if (tail_blocks < 2)
+            fail($sformatf("%0d whole blocks after the ring reset ended, expected at least 2", tail_blocks));
+        check_top_pattern(LOCKED | FORWARDING, tail_blocks);
+        check_counters(0, 0, tail_blocks);
     endtask
 
     // every register, hop counts 0 to 9, and addresses that name no register
@@ -958,6 +1000,10 @@ module dmp_top_tb;
         queue_unserved(9, 8'h0B);
         queue_unserved(10, 8'h00);
         queue_unserved(63, 8'h00);
+        queue_done(1'b0, 0, TOP_ALIGN_STATUS);
+        queue_done(1'b1, 0, TOP_ALIGNED_BLOCKS);
+        queue_done(1'b1, 1 + 4, PART_SCALE);
+        queue_done(1'b0, 1 + 6, PART_CORE_FLAGS);
         ring_run("words that name no register");
 
         queue_write(0, TOP_ALIGNED_BLOCKS, 16'h1234);
