@@ -584,23 +584,27 @@ module dmp_top_tb;
         fail("cfg_ready was not reported by every partition");
     endtask
 
-    // resets: the pin falls and rises between edges, asynchronously, and is
-    // low at the rising edges first_low to last_low
+    // resets: the pin falls and rises at a random point of the second half
+    // of a cycle, and is low at the rising edges first_low to last_low
+    function automatic real phase();
+        return 0.05 + 0.4 * real'($urandom_range(1000)) / 1000.0;
+    endfunction
+
     task automatic core_reset(input int first_low, input int last_low);
         wait_cycle(first_low - 1);
-        #(period * 0.3);
+        #(period * phase());
         rst_n = 1'b0;
         wait_cycle(last_low);
-        #(period * 0.3);
+        #(period * phase());
         rst_n = 1'b1;
     endtask
 
     task automatic ring_reset(input int first_low, input int last_low);
         wait_ring(first_low - 1);
-        #(RING_PERIOD * 0.3);
+        #(RING_PERIOD * phase());
         ring_rst_n = 1'b0;
         wait_ring(last_low);
-        #(RING_PERIOD * 0.3);
+        #(RING_PERIOD * phase());
         ring_rst_n = 1'b1;
     endtask
 
