@@ -106,11 +106,14 @@ if {$mode eq "func"} {
     set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "flow"} {
     # layout keeps hold on the scan ports and leaves their setup to shift
-    # mode, whose clock is ten times slower; the static test pins get a
-    # whole core cycle, so that scan_en gets its buffer tree
+    # mode, whose clock is ten times slower
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to [get_ports {scan_out[*]}]
+
+    # the test pins are static in both modes; layout needs only their
+    # buffer trees, which the repair of slew and load builds
     set_input_delay {*}$core_edge 0 $test_pins
+    set_false_path -from $test_pins
 }
 
 # clock crossings

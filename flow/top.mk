@@ -6,6 +6,7 @@ TOP_SDC     := constraints/dmp_top.sdc
 TOP_RTL     ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 TOP_SYNTH   := $(TOP_DIR)/synth
 TOP_NETLIST ?= $(TOP_SYNTH)/dmp_top.v
+KLAYOUT_CMD ?= klayout -zz
 TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC)
 
 # partition views: the partition flow's own once written, else the early ones
@@ -25,6 +26,8 @@ export TOP_SDC TOP_PINS TOP_RTL TOP_NETLIST TOP_PART_LEF TOP_PART_SLOW_LIB TOP_P
 $(shell mkdir -p $(TOP_DIR)/settings)
 $(file >$(TOP_DIR)/settings/floorplan,$(foreach v,$(TOP_FLOORPLAN_SETTINGS),$(v)=$($(v))))
 $(file >$(TOP_DIR)/settings/place,$(foreach v,$(TOP_PLACE_SETTINGS),$(v)=$($(v))))
+$(file >$(TOP_DIR)/settings/cts,$(foreach v,$(TOP_CTS_SETTINGS),$(v)=$($(v))))
+$(file >$(TOP_DIR)/settings/route,$(foreach v,$(TOP_ROUTE_SETTINGS),$(v)=$($(v))))
 
 # synthesis with the partitions as black boxes
 $(eval $(call stamp,top-synth-inputs,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/kit.mk))
@@ -39,31 +42,45 @@ $(TOP_SYNTH)/dmp_top.v: $(STAMPS)/top-synth-inputs.sha256
 # corner, from its constraints without the driving cells
 TOP_PART_DB ?= $(lastword $(sort $(wildcard $(BUILD)/part/[1-6]_*.odb)))
 
-$(TOP_EARLY_VIEWS)/dmp_part.sdc: $(PART_SDC)
+$(eval $(call stamp,top-part-sdc,$(PART_SDC)))
+
+$(TOP_EARLY_VIEWS)/dmp_part.sdc: $(STAMPS)/top-part-sdc.sha256
 	@mkdir -p $(TOP_EARLY_VIEWS)
 	grep -v set_driving_cell $(PART_SDC) > $@
 
-$(TOP_EARLY_VIEWS)/dmp_part_%.lib: $(TOP_PART_DB) $(TOP_EARLY_VIEWS)/dmp_part.sdc flow/top/early_views.tcl
+# the database is taken as it stands: the partition's own flow builds it, and
+# only a change of its content makes new views
+$(eval $(call stamp,top-part-db,$(TOP_PART_DB)))
+
+$(TOP_EARLY_VIEWS)/dmp_part_%.lib: $(STAMPS)/top-part-db.sha256 $(TOP_EARLY_VIEWS)/dmp_part.sdc flow/top/early_views.tcl
 	VIEW_CORNER=$* VIEW_DB=$(TOP_PART_DB) VIEW_SDC=$(TOP_EARLY_VIEWS)/dmp_part.sdc VIEW_DIR=$(TOP_EARLY_VIEWS) \
 		$(PNR_CMD) flow/top/early_views.tcl > $(TOP_EARLY_VIEWS)/$*.log 2>&1 \
 		|| (tail -30 $(TOP_EARLY_VIEWS)/$*.log; exit 1)
 
 $(TOP_EARLY_VIEWS)/dmp_part.lef: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib
 
-# channels of at most 12 um on the M5 pitch, a 25.92 um spine and 9 um above
-$(TOP_EARLY_VIEWS)/dmp_top.pins: $(TOP_EARLY_VIEWS)/dmp_part.lef scripts/pin_order.py
-	set -- $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $<); \
-	pitch=$$(awk -v w=$$1 'BEGIN {printf "%.3f", int((w + 12) / 0.048 + 1e-6) * 0.048}'); \
-	outline=$$(awk -v w=$$1 -v h=$$2 -v p=$$pitch 'BEGIN {printf "%.3f %.3f", 7 * p + w + 2 * 5.856, h + 25.92 + 9}'); \
-	$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
-		--top $@ --part $(TOP_EARLY_VIEWS)/dmp_part_plan.pins
+$(eval $(call stamp,top-pin-plan,views/dmp_top.pins scripts/pin_order.py))
+
+# the committed pin plan where it has the early views' size; else one for
+# that size, with channels of at most 12 um on the M5 pitch, a 25.92 um spine
+# and 9 um above the partitions
+$(TOP_EARLY_VIEWS)/dmp_top.pins: $(TOP_EARLY_VIEWS)/dmp_part.lef $(STAMPS)/top-pin-plan.sha256
+	set -- $$(awk '/^ *SIZE/ {printf "%.3f %.3f", $$2, $$4; exit}' $<); \
+	if [ "$$1 $$2" = "$$(awk '$$2 == "partitions" {print $$5, $$6}' views/dmp_top.pins)" ]; then \
+		cp views/dmp_top.pins $@; \
+	else \
+		pitch=$$(awk -v w=$$1 'BEGIN {printf "%.3f", int((w + 12) / 0.048 + 1e-6) * 0.048}'); \
+		outline=$$(awk -v w=$$1 -v h=$$2 -v p=$$pitch 'BEGIN {printf "%.3f %.3f", 7 * p + w + 2 * 5.856, h + 25.92 + 9}'); \
+		$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
+			--top $@ --part $(TOP_EARLY_VIEWS)/dmp_part_plan.pins; \
+	fi
 
 .PHONY: top-early-views
 top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib $(TOP_EARLY_VIEWS)/dmp_top.pins
 
 # layout stages
 $(eval $(call stamp,top-netlist,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS)))
-$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
+$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS))
 
 $(eval $(call stamp,top-floorplan,$(TOP_FLOW) $(TOP_DIR)/settings/floorplan \
 	flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl))
@@ -85,7 +102,37 @@ $(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-netlist.sha256 $(STAMPS)/top-floorplan
 $(TOP_DIR)/2_place.odb: $(STAMPS)/top-floorplan-db.sha256 $(STAMPS)/top-place.sha256
 	$(call top_stage,place,$(TOP_DIR)/1_floorplan.odb)
 
-.PHONY: synth-top top-floorplan top-place early-top
+$(eval $(call stamp,top-cts,$(TOP_FLOW) $(TOP_DIR)/settings/cts flow/top/cts.tcl))
+$(eval $(call stamp,top-route,$(TOP_FLOW) $(TOP_DIR)/settings/route flow/top/route.tcl))
+$(eval $(call stamp,top-final,$(TOP_FLOW) flow/top/final.tcl))
+$(eval $(call stamp,top-place-db,$(TOP_DIR)/2_place.odb))
+$(STAMPS)/top-place-db.sha256: $(TOP_DIR)/2_place.odb
+$(eval $(call stamp,top-cts-db,$(TOP_DIR)/3_cts.odb))
+$(STAMPS)/top-cts-db.sha256: $(TOP_DIR)/3_cts.odb
+$(eval $(call stamp,top-route-db,$(TOP_DIR)/4_route.odb))
+$(STAMPS)/top-route-db.sha256: $(TOP_DIR)/4_route.odb
+
+$(TOP_DIR)/3_cts.odb: $(STAMPS)/top-place-db.sha256 $(STAMPS)/top-cts.sha256
+	$(call top_stage,cts,$(TOP_DIR)/2_place.odb)
+
+$(TOP_DIR)/4_route.odb: $(STAMPS)/top-cts-db.sha256 $(STAMPS)/top-route.sha256
+	$(call top_stage,route,$(TOP_DIR)/3_cts.odb)
+
+$(TOP_DIR)/5_final.odb: $(STAMPS)/top-route-db.sha256 $(STAMPS)/top-final.sha256
+	$(call top_stage,final,$(TOP_DIR)/4_route.odb)
+
+# the layout with the cells' and the partitions' own drawings
+$(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py
+	$(KLAYOUT_CMD) -rd def=$(TOP_DIR)/final/dmp_top.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)" -rd gds="$(CELL_GDS) $(TOP_PART_GDS)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/top/merge_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+		|| (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
+
+.PHONY: synth-top top-floorplan top-place top-cts top-route top-final top-gds early-top
+top-cts: $(TOP_DIR)/3_cts.odb
+top-route: $(TOP_DIR)/4_route.odb
+top-final: $(TOP_DIR)/5_final.odb
+top-gds: $(TOP_DIR)/final/dmp_top.gds
 synth-top: $(TOP_SYNTH)/dmp_top.v
 synth: synth-top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb

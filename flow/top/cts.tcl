@@ -8,10 +8,13 @@ set trunk_y [expr {round($::env(TOP_TRUNK_Y) * 1000)}]
 set trunk_cells {}
 set trunk_nets {}
 
-proc trunk_buffer {name x input} {
+proc trunk_buffer {name x input {rows_below 0} {master ""}} {
     global block trunk_master trunk_y trunk_cells trunk_nets
-    set inst [odb::dbInst_create $block $trunk_master $name]
-    $inst setLocation [expr {round($x * 1000)}] $trunk_y
+    if {$master eq ""} {
+        set master $trunk_master
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * 1000)}] [expr {$trunk_y - $rows_below * 270}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_clk]
@@ -67,23 +70,23 @@ foreach branch $level span $spans {
     lappend taps [trunk_buffer clk_tap[lindex $span 0] $x $input]
 }
 
-# each tap drives its partition's clock pin, the clock gates nearest its
-# column, and one branch buffer for the ungated flops there, so the ungated
-# flops sit one cell and one tree below the tap as the gated ones do
+# each tap drives its partition's clock pin, and through a delay chain the
+# spine's clock gates and one branch buffer for the ungated flops; the chain
+# stands for the partition's own insertion delay, so the spine's flops and
+# the partition's flops take the same edge, and the branch buffer puts the
+# ungated flops one cell and one tree below the chain as the gated ones are
+set delay_master [[ord::get_db] findMaster $::env(TOP_SPINE_DELAY_BUFFER)]
 set branch_master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]
+set spines {}
 set branches {}
 for {set p 0} {$p < 8} {incr p} {
-    set tap [lindex $taps $p]
-    set driver [[lindex [lsearch -all -inline -not [lmap iterm [$tap getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}] 0] getInst]
-    set inst [odb::dbInst_create $block $branch_master clk_branch$p]
-    lassign [$driver getLocation] x y
-    $inst setLocation $x [expr {$y - 270}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $tap
-    set output [odb::dbNet_create $block clk_branch${p}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    lappend branches $output
+    set x [lindex $centres $p]
+    set net [lindex $taps $p]
+    for {set stage 1} {$stage <= $::env(TOP_SPINE_DELAY_STAGES)} {incr stage} {
+        set net [trunk_buffer clk_spine${p}_delay$stage $x $net [expr {2 * $stage}] $delay_master]
+    }
+    lappend spines $net
+    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * $stage}] $branch_master]
 }
 
 set moved [dict create]
@@ -105,9 +108,12 @@ foreach iterm $sinks {
         set column [lsearch $distances [tcl::mathfunc::min {*}$distances]]
     }
     $iterm disconnect
-    if {[string match u_part* [$inst getName]] || [string match ICG* $master_name]} {
+    if {[string match u_part* [$inst getName]]} {
         $iterm connect [lindex $taps $column]
         dict incr moved "tap $column"
+    } elseif {[string match ICG* $master_name]} {
+        $iterm connect [lindex $spines $column]
+        dict incr moved "spine $column"
     } else {
         $iterm connect [lindex $branches $column]
         dict incr moved "branch $column"

@@ -6,11 +6,18 @@ foreach lib $libs {
 }
 read_db $::env(VIEW_DB)
 
+# a database from the clock tree on carries its insertion delay into the view
+set tree_built [regexp {/[3-6]_[^/]*$} $::env(VIEW_DB)]
+set ::clock_tree_built $tree_built
+
 # func timing with the test pins free, so the view keeps the scan arcs
 set ::env(DMP_MODE) flow
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set placed 0

@@ -1,0 +1,25 @@
+set ::clock_tree_built 1
+source flow/top/open.tcl
+set_propagated_clock [all_clocks]
+global_connect
+
+set final_dir [file dirname $::env(STAGE_OUT)]/final
+file mkdir $final_dir
+
+# the database and the DEF before extraction, which drops the router's patches
+write_db $::env(STAGE_OUT)
+write_def $final_dir/dmp_top.def
+write_verilog $final_dir/dmp_top.v
+write_verilog -include_pwr_gnd $final_dir/dmp_top_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final_dir/dmp_top.spef
+read_spef $final_dir/dmp_top.spef
+
+source flow/top/report.tcl
+report_clock_skew > [file dirname $::env(STAGE_OUT)]/reports/5_final.skew.rpt
+foreach corner {slow fast} {
+    report_worst_slack -max -corner $corner > [file dirname $::env(STAGE_OUT)]/reports/5_final.$corner.wns.rpt
+    report_worst_slack -min -corner $corner >> [file dirname $::env(STAGE_OUT)]/reports/5_final.$corner.wns.rpt
+}
