@@ -624,20 +624,39 @@ module dmp_top_tb;
         join
     endtask
 
-    // a ring word in the first ring cycle after the ring reset ends; the
-    // reset synchronizer still holds the top node in reset then, so the word
-    // is ignored
+    // ring words in each of the first 8 ring cycles after the ring reset
+    // ends. The reset synchronizer holds the top node in reset for at least
+    // the first two, so those words are ignored; every word that the top node
+    // takes must then be served by partition 7, and the words of the last
+    // three cycles must be taken.
     task automatic ring_reset_with_access(input int first_low, input int last_low);
         int returned_before;
+        int taken;
         ring_reset(first_low, last_low);
         returned_before = ring_received;
-        ring_in_valid = 1'b1;
-        ring_in_data = ring_word(1'b0, 0, TOP_ALIGN_STATUS, 0);
-        @(negedge ring_clk);
+        ring_queued = 0;
+        for (int k = 0; k < 8; k++)
+            queue_read(GROUPS, PART_SCALE, 8);
+        for (int k = 0; k < 8; k++) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = ring_words[k];
+            ring_sent_cycle[k] = ring_cycle;
+            @(negedge ring_clk);
+        end
         ring_in_valid = 1'b0;
+        ring_in_data = $urandom;
         repeat (2 * RING_LATENCY) @(negedge ring_clk);
-        if (ring_received != returned_before)
-            fail($sformatf("%0d ring words returned from the first cycle after the ring reset", ring_received - returned_before));
+        taken = ring_received - returned_before;
+        if (taken > 6)
+            fail($sformatf("%0d of 8 ring words taken after the ring reset, but the first two cycles are still in reset", taken));
+        else if (taken < 3)
+            fail($sformatf("%0d of 8 ring words returned after the ring reset, those of cycles 6 to 8 were lost", taken));
+        else begin
+            ring_base = returned_before - (8 - taken);
+            for (int k = 8 - taken; k < 8; k++)
+                check_returned("ring words after the ring reset", k);
+        end
+        ring_queued = 0;
     endtask
 
     task automatic check_top(input int status, input int skew_low, input int skew_high, input int aligned);
@@ -867,17 +886,15 @@ module dmp_top_tb;
             void'(add_block(first + n * 400, BLOCK_CYCLES, EXPECT_ALL));
         wait_cycle(first + 4 * 400 + 20);
 
-        // three words in flight are lost
+        // three words in flight are lost; one that survived would show up
+        // among the words checked after the reset
         reset_at = ring_cycle + 4;
         queue_read(0, TOP_ALIGN_STATUS, -1);
         queue_read(1 + ALT_GROUP, PART_SCALE, -1);
         queue_read(8, PART_CORE_FLAGS, -1);
         ring_send_queued();
         ring_queued = 0;
-        ring_base = ring_received;
         ring_reset_with_access(reset_at, reset_at + 5);
-        if (ring_received != ring_base)
-            fail($sformatf("%0d ring words in flight survived the ring reset", ring_received - ring_base));
 
         check_default_config(ALT_GROUP);
         wait_outputs();
