@@ -12,6 +12,7 @@ $(shell mkdir -p $(PART_DIR)/settings)
 $(file >$(PART_DIR)/settings/floorplan,$(foreach v,$(PART_FLOORPLAN_SETTINGS),$(v)=$($(v))))
 $(file >$(PART_DIR)/settings/place,$(foreach v,$(PART_PLACE_SETTINGS),$(v)=$($(v))))
 $(file >$(PART_DIR)/settings/cts,$(foreach v,$(PART_CTS_SETTINGS),$(v)=$($(v))))
+$(file >$(PART_DIR)/settings/route,$(foreach v,$(PART_ROUTE_SETTINGS),$(v)=$($(v))))
 
 $(eval $(call stamp,part-netlist,$(PART_NETLIST)))
 $(STAMPS)/part-netlist.sha256: $(PART_NETLIST)
@@ -21,6 +22,9 @@ $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
 	flow/part/place.tcl flow/part/scan_stitch.tcl))
 $(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl))
+$(eval $(call stamp,part-route,$(PART_FLOW) $(PART_DIR)/settings/route flow/part/route.tcl))
+$(eval $(call stamp,part-cts-db,$(PART_DIR)/3_cts.odb))
+$(STAMPS)/part-cts-db.sha256: $(PART_DIR)/3_cts.odb
 $(eval $(call stamp,part-floorplan-db,$(PART_DIR)/1_floorplan.odb))
 $(STAMPS)/part-floorplan-db.sha256: $(PART_DIR)/1_floorplan.odb
 $(eval $(call stamp,part-place-db,$(PART_DIR)/2_place.odb))
@@ -42,10 +46,48 @@ $(PART_DIR)/2_place.odb: $(STAMPS)/part-floorplan-db.sha256 $(STAMPS)/part-place
 $(PART_DIR)/3_cts.odb: $(STAMPS)/part-place-db.sha256 $(STAMPS)/part-cts.sha256
 	$(call part_stage,cts,$(PART_DIR)/2_place.odb)
 
-.PHONY: part-floorplan part-place part-cts ci-part-place early-part
+$(PART_DIR)/5_route.odb: $(STAMPS)/part-cts-db.sha256 $(STAMPS)/part-route.sha256
+	$(call part_stage,route,$(PART_DIR)/3_cts.odb)
+
+# the routed partition as handed on, with its GDS merged from the kit's
+# drawn cells by the open layout tool
+PART_FINAL := $(PART_DIR)/final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(eval $(call stamp,part-route-db,$(PART_DIR)/5_route.odb))
+$(STAMPS)/part-route-db.sha256: $(PART_DIR)/5_route.odb
+$(eval $(call stamp,part-final,$(PART_FLOW) flow/part/final.tcl))
+
+$(PART_FINAL)/dmp_part.odb: $(STAMPS)/part-route-db.sha256 $(STAMPS)/part-final.sha256
+	@mkdir -p $(PART_FINAL)
+	$(call part_stage,final,$(PART_DIR)/5_route.odb)
+
+$(PART_FINAL)/dmp_part.gds: $(PART_FINAL)/dmp_part.odb flow/part/gds.py
+	GDS_DEF=$(PART_FINAL)/dmp_part.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \
+		$(KLAYOUT_PYTHON) flow/part/gds.py > $(PART_DIR)/logs/gds.log 2>&1 || (tail -20 $(PART_DIR)/logs/gds.log; exit 1)
+	@tail -1 $(PART_DIR)/logs/gds.log
+
+# abstract and timing views for the top, each corner in a session of its own
+PART_VIEWS := $(PART_DIR)/views
+
+$(PART_VIEWS)/dmp_part.sdc: $(PART_SDC)
+	@mkdir -p $(PART_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART_VIEWS)/dmp_part_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB)" VIEW_DB=$(PART_FINAL)/dmp_part.odb \
+		VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(PART_FINAL)/dmp_part.spef VIEW_DIR=$(PART_VIEWS) \
+		$(PNR_CMD) flow/part/views.tcl > $(PART_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(PART_DIR)/logs/views_$*.log; exit 1)
+
+$(PART_VIEWS)/dmp_part.lef: $(PART_VIEWS)/dmp_part_SS.lib
+
+.PHONY: part-floorplan part-place part-cts part-route part-final part-views ci-part-place early-part
 part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-place: $(PART_DIR)/2_place.odb
 part-cts: $(PART_DIR)/3_cts.odb
+part-route: $(PART_DIR)/5_route.odb
+part-final: $(PART_FINAL)/dmp_part.gds $(PART_FINAL)/dmp_part.png
+part-views: $(PART_VIEWS)/dmp_part.lef $(PART_VIEWS)/dmp_part_SS.lib $(PART_VIEWS)/dmp_part_TT.lib $(PART_VIEWS)/dmp_part_FF.lib
 
 # the placed partition: constraints, macros and supplies
 ci-part-place: $(PART_DIR)/2_place.odb
@@ -61,8 +103,8 @@ early-part: $(PART_DIR)/2_place.odb signoff/dmp_part.toml
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 $(PART_DIR)/%.png: $(PART_DIR)/%.odb
-	PICTURE_DEF=$(PART_DIR)/$*.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/part/picture.tcl > $(PART_DIR)/logs/picture_$*.log 2>&1 \
-		|| (tail -20 $(PART_DIR)/logs/picture_$*.log; exit 1)
+	PICTURE_DEF=$(PART_DIR)/$*.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/part/picture.tcl > $(PART_DIR)/logs/picture_$(notdir $*).log 2>&1 \
+		|| (tail -20 $(PART_DIR)/logs/picture_$(notdir $*).log; exit 1)
 
 .PHONY: part-picture
 part-picture: $(PART_DIR)/2_place.png

@@ -94,18 +94,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     dict lappend bank_macros $bank $inst
 }
 
+# the macro's M4 pins lie a whole number of M4 tracks above its origin, and
+# the router reaches only pins on tracks; the upper macro of a bank stands on
+# the next track that keeps its M4 obstruction 72 nm, the wide-metal spacing,
+# from the lower one's, so the two are 80 nm apart
+set m4_pitch 0.048
+set m4_wide_spacing 0.072
+set stack_step [expr {ceil(($macro_height + $m4_wide_spacing) / $m4_pitch - 1e-6) * $m4_pitch}]
+set bank_bottom [expr {floor(($core_top - $macro_height - $stack_step) / $m4_pitch) * $m4_pitch}]
+
 dict for {bank insts} $bank_macros {
     if {[llength $insts] != 2} {
         error "floorplan: bank $bank has [llength $insts] macros"
     }
     lassign [dict get $bank_place $bank] x orient
-    set y [expr {$core_top - 2 * $macro_height}]
+    set y $bank_bottom
     foreach inst $insts {
         $inst setOrient $orient
         $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
         $inst setPlacementStatus FIRM
         puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
-        set y [expr {$y + $macro_height}]
+        set y [expr {$y + $stack_step}]
     }
 }
 

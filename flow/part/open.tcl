@@ -22,9 +22,11 @@ if {[info exists ::env(STAGE_IN)]} {
 set ::env(DMP_MODE) flow
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
-    set_propagated_clock [all_clocks]
 }
 read_sdc $::env(PART_SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

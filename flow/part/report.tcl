@@ -1,6 +1,8 @@
 set report_dir [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $report_dir
-set stage [file rootname [file tail $::env(STAGE_OUT)]]
+if {![info exists stage]} {
+    set stage [file rootname [file tail $::env(STAGE_OUT)]]
+}
 
 # cells and Vt share, taps and fill aside
 set counts [dict create LVT 0 SLVT 0 other 0]
