@@ -1,14 +1,7 @@
-"""Writes the cases of the top-level testbench into tests/cases.
+"""Writes the cases of the top-level testbench from the reference model.
 
 Usage: python3 model/gen_top_cases.py [OUTPUT_FOLDER]   (default tests/cases)
-
-Every lane group has CASE_BLOCKS blocks of its own symbols, which the
-testbench sends in any order. The files, one hexadecimal word a line:
-
-top_symbols.hex       cr_data of group p, block b, cycle j at line (p*4 + b)*128 + j
-top_expected.hex      dec_data at the reset gains and scale, same lines
-top_expected_alt.hex  dec_data of group ALT_GROUP at the other configuration, line b*128 + j
-top_alt_config.hex    that configuration: gain0 to gain3, then the scale
+The format is described in tests/cases/README.rst.
 """
 
 import os

@@ -624,11 +624,10 @@ module dmp_top_tb;
         join
     endtask
 
-    // ring words in each of the first 8 ring cycles after the ring reset
-    // ends. The reset synchronizer holds the top node in reset for at least
-    // the first two, so those words are ignored; every word that the top node
-    // takes must then be served by partition 7, and the words of the last
-    // three cycles must be taken.
+    // ring words in each of the first 8 ring cycles after the ring reset ends:
+    // the reset synchronizer still holds the top node in reset for the first
+    // two, so their words are ignored, and every word that the top node takes
+    // must come back served by partition 7
     task automatic ring_reset_with_access(input int first_low, input int last_low);
         int returned_before;
         int taken;
@@ -846,7 +845,7 @@ module dmp_top_tb;
         check_counters(0, 0, 2);
     endtask
 
-    // core reset alone in mid-traffic, released just returned_before a block start
+    // core reset alone in mid-traffic, released just before a block start
     task automatic run_core_reset();
         int first;
         power_up(20, 6);
