@@ -17,9 +17,7 @@ TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_SS.lib) $(
 TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_FF.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
 TOP_PART_GDS      ?= $(BUILD)/part/final/dmp_part.gds
 
-# the pin plan: the committed one, or for early views whose size it does not
-# have yet, one written for that size into the early views
-TOP_PINS ?= $(if $(findstring $(TOP_EARLY_VIEWS),$(TOP_PART_LEF)),$(TOP_EARLY_VIEWS)/dmp_top.pins,views/dmp_top.pins)
+TOP_PINS ?= $(TOP_DIR)/pins/dmp_top.pins
 export TOP_SDC TOP_PINS TOP_RTL TOP_NETLIST TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB
 
 # each stage's settings go to a file, so that a changed value restarts that stage only
@@ -40,7 +38,7 @@ $(TOP_SYNTH)/dmp_top.v: $(STAMPS)/top-synth-inputs.sha256
 
 # early partition views from the latest partition database, one session a
 # corner, from its constraints without the driving cells
-TOP_PART_DB ?= $(lastword $(sort $(wildcard $(BUILD)/part/[1-6]_*.odb)))
+TOP_PART_DB ?= $(firstword $(wildcard $(BUILD)/part/final/dmp_part.odb) $(lastword $(sort $(wildcard $(BUILD)/part/[1-6]_*.odb))))
 
 $(eval $(call stamp,top-part-sdc,$(PART_SDC)))
 
@@ -61,26 +59,30 @@ $(TOP_EARLY_VIEWS)/dmp_part.lef: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib
 
 $(eval $(call stamp,top-pin-plan,views/dmp_top.pins scripts/pin_order.py))
 
-# the committed pin plan where it has the early views' size; else one for
-# that size, with channels of at most 12 um on the M5 pitch, a 25.92 um spine
-# and 9 um above the partitions
-$(TOP_EARLY_VIEWS)/dmp_top.pins: $(TOP_EARLY_VIEWS)/dmp_part.lef $(STAMPS)/top-pin-plan.sha256
-	set -- $$(awk '/^ *SIZE/ {printf "%.3f %.3f", $$2, $$4; exit}' $<); \
+# the pin plan of the committed order, with the west pins packed into the
+# spine band: in the committed plan they rise to 93 um beside partition 0,
+# where the 3.3 um strip to the die edge has too few vertical tracks for
+# them; for early views of another size, the partition row follows that size
+$(TOP_DIR)/pins/dmp_top.pins: $(TOP_PART_LEF) $(STAMPS)/top-pin-plan.sha256
+	@mkdir -p $(dir $@)
+	set -- $$(awk '/^ *SIZE/ {printf "%.3f %.3f", $$2, $$4; exit}' $(TOP_PART_LEF)); \
 	if [ "$$1 $$2" = "$$(awk '$$2 == "partitions" {print $$5, $$6}' views/dmp_top.pins)" ]; then \
-		cp views/dmp_top.pins $@; \
+		pitch=$$(awk '$$2 == "partitions" {print $$4}' views/dmp_top.pins); \
+		outline=$$(awk '$$2 == "outline" {print $$3, $$4}' views/dmp_top.pins); \
 	else \
 		pitch=$$(awk -v w=$$1 'BEGIN {printf "%.3f", int((w + 12) / 0.048 + 1e-6) * 0.048}'); \
 		outline=$$(awk -v w=$$1 -v h=$$2 -v p=$$pitch 'BEGIN {printf "%.3f %.3f", 7 * p + w + 2 * 5.856, h + 25.92 + 9}'); \
-		$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
-			--top $@ --part $(TOP_EARLY_VIEWS)/dmp_part_plan.pins; \
-	fi
+	fi; \
+	$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
+		--side-step $(TOP_WEST_PIN_STEP) --west-start $(TOP_WEST_PIN_START) \
+		--top $@ --part $(dir $@)dmp_part_unused.pins | grep dmp_top
 
 .PHONY: top-early-views
-top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib $(TOP_EARLY_VIEWS)/dmp_top.pins
+top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_part_fast.lib
 
 # layout stages
 $(eval $(call stamp,top-netlist,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS)))
-$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS))
+$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PINS) $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB))
 
 $(eval $(call stamp,top-floorplan,$(TOP_FLOW) $(TOP_DIR)/settings/floorplan \
 	flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl))

@@ -7,7 +7,7 @@ foreach lib $libs {
 read_db $::env(VIEW_DB)
 
 # a database from the clock tree on carries its insertion delay into the view
-set tree_built [regexp {/[3-6]_[^/]*$} $::env(VIEW_DB)]
+set tree_built [regexp {/([3-6]_[^/]*|final/[^/]*)$} $::env(VIEW_DB)]
 set ::clock_tree_built $tree_built
 
 # func timing with the test pins free, so the view keeps the scan arcs

@@ -71,9 +71,13 @@ for {set p 0} {$p < 8} {incr p} {
 }
 
 # spine: each lane group's cells under its own partition, up to the middle
-# of the channels on either side; names keep the netlist's escapes
+# of the channels on either side; names keep the netlist's escapes. A band
+# along the top of the spine stays free for the cells of no group (ring
+# node, resets, west pin buffers), since the placer keeps those out of
+# every region
 set halo $::env(TOP_MACRO_HALO)
 set spine_top [expr {$spine_height - $halo}]
+set region_top [expr {$spine_top - $::env(TOP_FREE_BAND)}]
 for {set p 0} {$p < 8} {incr p} {
     set x [lindex $part_x $p]
     set left [expr {$p == 0 ? $margin : $x - $channel / 2}]
@@ -81,7 +85,7 @@ for {set p 0} {$p < 8} {incr p} {
     set region [odb::dbRegion_create $block spine$p]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($left * 1000)}] [expr {round($margin * 1000)}] \
-        [expr {round($right * 1000)}] [expr {round($spine_top * 1000)}]
+        [expr {round($right * 1000)}] [expr {round($region_top * 1000)}]
     set group [odb::dbGroup_create $region spine$p]
     set members 0
     foreach inst [$block getInsts] {
@@ -105,7 +109,7 @@ set aligner_left [expr {$die_width / 2 - $aligner_width / 2}]
 set region [odb::dbRegion_create $block aligner]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($aligner_left * 1000)}] [expr {round($margin * 1000)}] \
-    [expr {round(($aligner_left + $aligner_width) * 1000)}] [expr {round($spine_top * 1000)}]
+    [expr {round(($aligner_left + $aligner_width) * 1000)}] [expr {round($region_top * 1000)}]
 set aligner_group [odb::dbGroup_create $region aligner]
 set members 0
 foreach inst [$block getInsts] {
@@ -125,6 +129,17 @@ source flow/top/pins.tcl
 
 # scan flops in place of the plain ones
 source flow/top/scan_swap.tcl
+
+# rows only in the spine band: the channels carry the ring, scan and supply
+# wires across to the neighbours, and cells there block their few tracks
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > round($spine_top * 1000)} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "floorplan: $removed_rows rows above the spine band removed"
 
 # rows, taps and grid
 tapcell -distance $::env(TOP_TAP_DISTANCE) \

@@ -2,7 +2,15 @@ set ::clock_tree_built 1
 source flow/top/open.tcl
 set_propagated_clock [all_clocks]
 
-# the tree's own nets keep their wires wide and apart on the upper layers
+# every west pin above the spine and partition 0's own west pins share the
+# narrow strip between the die edge and partition 0; its vertical layers are
+# given their whole capacity there
+set strip_right [expr {[[[$block findInst u_part0] getBBox] xMin] / 1000.0}]
+set die_top [expr {[[$block getDieArea] yMax] / 1000.0}]
+foreach layer {M3 M5 M7} {
+    set_global_routing_region_adjustment [list 0 0 $strip_right $die_top] -layer $layer -adjustment 0
+}
+
 global_route -congestion_iterations 50 \
     -congestion_report_file [file dirname $::env(STAGE_OUT)]/reports/4_route.congestion.rpt
 estimate_parasitics -global_routing
