@@ -625,9 +625,8 @@ module dmp_top_tb;
     endtask
 
     // ring words in each of the first 8 ring cycles after the ring reset ends:
-    // the reset synchronizer still holds the top node in reset for the first
-    // two, so their words are ignored, and every word that the top node takes
-    // must come back served by partition 7
+    // the top node first takes a word at the fourth edge after the pin rises,
+    // and every word that it takes must come back served by partition 7
     task automatic ring_reset_with_access(input int first_low, input int last_low);
         int returned_before;
         int taken;
@@ -646,10 +645,8 @@ module dmp_top_tb;
         ring_in_data = $urandom;
         repeat (2 * RING_LATENCY) @(negedge ring_clk);
         taken = ring_received - returned_before;
-        if (taken > 6)
-            fail($sformatf("%0d of 8 ring words taken after the ring reset, but the first two cycles are still in reset", taken));
-        else if (taken < 3)
-            fail($sformatf("%0d of 8 ring words returned after the ring reset, those of cycles 6 to 8 were lost", taken));
+        if (taken != 5)
+            fail($sformatf("%0d of the 8 ring words sent in the first cycles after the ring reset returned, expected those of cycles 4 to 8", taken));
         else begin
             ring_base = returned_before - (8 - taken);
             for (int k = 8 - taken; k < 8; k++)
@@ -780,7 +777,7 @@ module dmp_top_tb;
         wait_cycle(first + 250);
         check_status(0, "status after the first attempt");
         wait_cycle(first + 650);
-        check_status(SKEW_OVER, "status after the second attempt");
+        check_top(SKEW_OVER, 0, 0, 0);
         wait_outputs();
         check_top_pattern(LOCKED | FORWARDING | SKEW_OVER, 1);
     endtask
@@ -802,7 +799,7 @@ module dmp_top_tb;
         wait_cycle(first + 650);
         check_status(LOCKED | FORWARDING, "status while locked");
         wait_cycle(first + 1050);
-        check_status(MISMATCH, "status after the mismatch");
+        check_top(MISMATCH, 16'h1010, 16'h1010, 1);
         wait_cycle(first + 1450);
         check_status(LOCKED | MISMATCH, "status after the relock");
         wait_outputs();
@@ -845,7 +842,10 @@ module dmp_top_tb;
         check_counters(0, 0, 2);
     endtask
 
-    // core reset alone in mid-traffic, released just before a block start
+    // core reset alone in mid-traffic, released just before block 5 starts:
+    // the top takes no input before the fourth edge after the release, so
+    // block 5 is seen in part, block 6 locks, and the configuration copy (at
+    // most 24 ring cycles) is in before block 7, which must be forwarded
     task automatic run_core_reset();
         int first;
         power_up(20, 6);
@@ -862,8 +862,8 @@ module dmp_top_tb;
         check_blocks();
         $display("core reset released at cycle %0d, forwarding resumed with block %0d at cycle %0d",
             first + 5 * BLOCK_CYCLES - 1, tail_first, tail_first >= 0 ? block_start[tail_first] : -1);
-        if (tail_blocks < 2)
-            fail($sformatf("%0d whole blocks after the core reset, expected at least 2", tail_blocks));
+        if (tail_first != 7)
+            fail($sformatf("forwarding resumed with block %0d, expected 7", tail_first));
         check_top_pattern(LOCKED | FORWARDING, tail_blocks);
         check_counters(0, 0, tail_blocks);
     endtask
