@@ -51,10 +51,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the macro's clock pins lie on its pin edge near its top
 proc nearest_leaf {inst flops} {
     set box [$inst getBBox]
+    set pin [[$inst findITerm rclk] getBBox]
     set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [$pin yMin]
     set best_distance 1e18
     foreach flop $flops {
         lassign [$flop getLocation] fx fy

@@ -1,7 +1,8 @@
 source flow/part/open.tcl
 
-# a buffer at every port that switches
-buffer_ports -inputs -outputs
+# a buffer at every port that switches; the default would be a delay cell,
+# since those are freed for hold repair
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # global placement, then the chains by location
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -93,11 +93,20 @@ proc stitch {chain flops} {
         set previous [output_net $flop]
     }
 
-    # the scan output is tied low in the netlist until now
+    # the scan output is tied low in the netlist until now, so the port
+    # buffers passed it by; it gets a buffer of its own at the port
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
-    $port connect $previous
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master scan_out_buffer_$chain]
+    set net [odb::dbNet_create $block scan_out_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {[$core xMax] - [$master getWidth]}] [[$port getBBox] yMin]
+    $buffer setPlacementStatus PLACED
     sweep $tied
 
     puts "scan: chain $chain has [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
