@@ -60,3 +60,7 @@ ci-eqcheck: $(BUILD)/part/2_place.odb
 	cd $$(realpath $(PART_EQ)) && $(EQ_CMD) --config job.yaml > eq.log 2>&1; status=$$?; tail -15 eq.log; exit $$status
 
 comma := ,
+
+# gate-level runs with the kit's cell models, cell timing off
+SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
+sim_netlist = $(SIM_NETLIST) --top $(1) -f $(2)
