@@ -18,3 +18,4 @@ include flow/stamp.mk
 -include flow/part.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/own_checks.mk

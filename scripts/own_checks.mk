@@ -1,0 +1,69 @@
+CHECKS := $(BUILD)/checks
+
+# scan shift through every chain
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_CELLS  := $(CHECKS)/cells/asap7_cells.v
+SCAN_TB     := tests/scan/scan_shift_check.sv
+SCAN_TIMEOUT ?= 1800
+
+SCAN_PART_DIR     ?= $(CHECKS)/scan_part
+SCAN_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
+SCAN_PART_CHAINS  ?= $(BUILD)/part/2_place.chains
+SCAN_TOP_DIR      ?= $(CHECKS)/scan_top
+SCAN_TOP_NETLIST  ?= $(BUILD)/top/final/dmp_top.v
+SCAN_TOP_CHAINS   ?= $(BUILD)/top/2_place.chains
+
+# the netlists use L and SL cells, and the kit models only the RVT ones, whose
+# function is the same; the second copy leaves out the shared primitives.
+# Flip-flop outputs get 10 ps, so that no flop behind a deeper buffer of the
+# zero-delay clock tree takes its neighbour's new value.
+FLOP_OUTPUT_DELAY := s/^\([[:space:]]*\)buf (Q\(N\?\), int_fwire_IQ\(N\?\));/\1buf \#0.01 (Q\2, int_fwire_IQ\3);/
+
+$(SCAN_CELLS): $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODELS)/empty.v
+	@mkdir -p $(@D)
+	{ sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '$(FLOP_OUTPUT_DELAY)' $^; \
+	  awk '/^primitive /{skip = 1} !skip{print} /^endprimitive/{skip = 0}' $^ | \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '$(FLOP_OUTPUT_DELAY)'; } > $@.tmp
+	test $$(grep -c 'buf #0.01 (QN' $@.tmp) -gt 0
+	mv $@.tmp $@
+
+# scan_run: folder, testbench, netlists; passes only on SCAN PASS and a clean exit
+define scan_run
+	@for file in $(3); do test -s $$file || { echo "scan shift: $$file is missing"; exit 1; }; done
+	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(3) $(1)/scan_chains.sv $(SCAN_TB) tests/scan/$(2).sv > $(1)/files.f
+	@log=$(1)/shift.log; \
+	timeout $(SCAN_TIMEOUT) $(call sim_netlist,$(2),$(1)/files.f) > $$log 2>&1; \
+	status=$$?; \
+	[ $$status -eq 124 ] && echo "scan shift: timed out after $(SCAN_TIMEOUT) s"; \
+	grep '^chain [0-9]* length\|SCAN ' $$log || tail -20 $$log; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $$log && ! grep -q 'SCAN FAIL' $$log; then \
+	    echo "scan shift: pass ($$log)"; \
+	else \
+	    echo "scan shift: FAIL, exit $$status ($$log)"; exit 1; \
+	fi
+endef
+
+.PHONY: scan-shift-part scan-shift-top scan-shift-selftest
+scan-shift-part: $(SCAN_CELLS)
+	@test -s $(SCAN_PART_CHAINS) || { echo "scan-shift-part: no chain list $(SCAN_PART_CHAINS)"; exit 1; }
+	@mkdir -p $(SCAN_PART_DIR)
+	awk -v expected=9 -f scripts/scan_chains.awk $(SCAN_PART_CHAINS) > $(SCAN_PART_DIR)/scan_chains.sv
+	$(call scan_run,$(SCAN_PART_DIR),scan_shift_part_tb,$(SCAN_PART_NETLIST))
+
+scan-shift-top: $(SCAN_CELLS)
+	@test -s $(SCAN_TOP_NETLIST) || { echo "scan-shift-top: no top netlist $(SCAN_TOP_NETLIST); build the top to its final stage first"; exit 1; }
+	@test -s $(SCAN_PART_CHAINS) -a -s $(SCAN_TOP_CHAINS) || { echo "scan-shift-top: no chain list $(SCAN_PART_CHAINS) or $(SCAN_TOP_CHAINS)"; exit 1; }
+	@mkdir -p $(SCAN_TOP_DIR)
+	awk -v expected=81 -v copies=8 -f scripts/scan_chains.awk $(SCAN_PART_CHAINS) $(SCAN_TOP_CHAINS) > $(SCAN_TOP_DIR)/scan_chains.sv
+	$(call scan_run,$(SCAN_TOP_DIR),scan_shift_top_tb,$(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST))
+
+# a copy of the partition with the scan input of its 3000th flop tied low
+SCAN_BAD_DIR := $(CHECKS)/scan_bad
+
+scan-shift-selftest:
+	@test -s $(SCAN_PART_NETLIST) || { echo "scan-shift-selftest: no netlist $(SCAN_PART_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_BAD_DIR)
+	perl -pe 'if (/\.SI\(/ && ++$$count == 3000) { s/\.SI\([^)]*\)/.SI(1'"'"'b0)/ }' $(SCAN_PART_NETLIST) > $(SCAN_BAD_DIR)/dmp_part.v
+	! cmp -s $(SCAN_PART_NETLIST) $(SCAN_BAD_DIR)/dmp_part.v
+	scripts/expect_fail.sh "SCAN FAIL" $(MAKE) --no-print-directory scan-shift-part \
+		SCAN_PART_DIR=$(SCAN_BAD_DIR) SCAN_PART_NETLIST=$(SCAN_BAD_DIR)/dmp_part.v
