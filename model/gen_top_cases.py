@@ -14,7 +14,6 @@ import dmp_model as model
 
 GROUPS = 8
 CASE_BLOCKS = 4
-ALT_GROUP = 5
 ALT_GAINS = (40, 9, 200, 23)
 ALT_SCALE = 5
 SEED = 2024
@@ -64,8 +63,6 @@ def main():
             symbols.extend(cycles)
             output = model.block_output(cycles, model.RESET_GAINS, model.RESET_SCALE)
             expected.extend(output)
-            if group != ALT_GROUP:
-                continue
             alt = model.block_output(cycles, ALT_GAINS, ALT_SCALE)
             changed = sum(1 for a, b in zip(output, alt) if a != b)
             assert changed > model.BLOCK_CYCLES // 2, "alternate configuration too close"
@@ -83,8 +80,7 @@ def main():
     with open(os.path.join(folder, "top_alt_config.hex"), "w") as out:
         out.write(header)
         out.writelines("%02x\n" % value for value in ALT_GAINS + (ALT_SCALE,))
-    print("top cases: %d groups, %d blocks each, alternate configuration on group %d"
-          % (GROUPS, CASE_BLOCKS, ALT_GROUP))
+    print("top cases: %d groups, %d blocks each, two configurations" % (GROUPS, CASE_BLOCKS))
 
 
 if __name__ == "__main__":

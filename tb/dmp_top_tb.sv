@@ -139,7 +139,7 @@ module dmp_top_tb;
     // case data
     logic [63:0] symbols [0:CASE_LINES-1];
     logic [LINE_BITS-1:0] expected [0:CASE_LINES-1];
-    logic [LINE_BITS-1:0] expected_alt [0:CASE_BLOCKS*BLOCK_CYCLES-1];
+    logic [LINE_BITS-1:0] expected_alt [0:CASE_LINES-1];
     logic [7:0] alt_config [0:4];
 
     initial begin
@@ -158,13 +158,13 @@ module dmp_top_tb;
     int block_hole_length [MAX_BLOCKS];
     int block_skew [MAX_BLOCKS][GROUPS];
     bit block_missing [MAX_BLOCKS][GROUPS];
-    bit block_alt [MAX_BLOCKS];
+    bit block_alt [MAX_BLOCKS][GROUPS];
     int block_expect [MAX_BLOCKS];
     int block_lines [MAX_BLOCKS][GROUPS];
 
     int skew_pattern [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
     bit missing_pattern [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
-    bit alt_now = 1'b0;
+    bit alt_now [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
     function automatic int add_block(input int start, input int length, input int expect_kind);
         int i;
@@ -178,11 +178,11 @@ module dmp_top_tb;
         block_length[i] = length;
         block_hole_at[i] = 1 << 24;
         block_hole_length[i] = 0;
-        block_alt[i] = alt_now;
         block_expect[i] = expect_kind;
         for (int p = 0; p < GROUPS; p++) begin
             block_skew[i][p] = skew_pattern[p];
             block_missing[i][p] = missing_pattern[p];
+            block_alt[i][p] = alt_now[p];
             block_lines[i][p] = 0;
         end
         block_count++;
@@ -283,8 +283,8 @@ module dmp_top_tb;
     endfunction
 
     function automatic logic [LINE_BITS-1:0] expected_line(input int i, input int p, input int line);
-        if (block_alt[i] && p == ALT_GROUP)
-            return expected_alt[block_case[i] * BLOCK_CYCLES + line];
+        if (block_alt[i][p])
+            return expected_alt[(p * CASE_BLOCKS + block_case[i]) * BLOCK_CYCLES + line];
         return expected[(p * CASE_BLOCKS + block_case[i]) * BLOCK_CYCLES + line];
     endfunction
 
@@ -292,7 +292,7 @@ module dmp_top_tb;
         logic [LINE_BITS-1:0] want;
         string configuration;
         want = expected_line(i, p, line);
-        configuration = block_alt[i] && p == ALT_GROUP ? "alternate" : "reset";
+        configuration = block_alt[i][p] ? "alternate" : "reset";
         if (seen === want)
             return;
         for (int e = 0; e < 2; e++)
@@ -678,13 +678,13 @@ module dmp_top_tb;
         ring_run("partition counters");
     endtask
 
-    task automatic write_alt_config();
+    task automatic write_alt_config(input int p);
         for (int l = 0; l < 4; l++)
-            queue_write(1 + ALT_GROUP, PART_GAIN0 + l, alt_config[l]);
-        queue_write(1 + ALT_GROUP, PART_SCALE, alt_config[4]);
+            queue_write(1 + p, PART_GAIN0 + l, alt_config[l]);
+        queue_write(1 + p, PART_SCALE, alt_config[4]);
         for (int l = 0; l < 4; l++)
-            queue_read(1 + ALT_GROUP, PART_GAIN0 + l, alt_config[l]);
-        queue_read(1 + ALT_GROUP, PART_SCALE, alt_config[4]);
+            queue_read(1 + p, PART_GAIN0 + l, alt_config[l]);
+        queue_read(1 + p, PART_SCALE, alt_config[4]);
         ring_run("alternate configuration");
     endtask
 
@@ -875,12 +875,12 @@ module dmp_top_tb;
         int reset_at;
         power_up(20, 6);
         wait_config();
-        write_alt_config();
+        write_alt_config(ALT_GROUP);
         repeat (20) @(negedge ring_clk);
         first = cycle + 20;
-        alt_now = 1'b1;
+        alt_now[ALT_GROUP] = 1'b1;
         add_blocks(5, first, 400, 1);
-        alt_now = 1'b0;
+        alt_now[ALT_GROUP] = 1'b0;
         for (int n = 5; n < 7; n++)
             void'(add_block(first + n * 400, BLOCK_CYCLES, EXPECT_ALL));
         wait_cycle(first + 4 * 400 + 20);
@@ -929,9 +929,9 @@ module dmp_top_tb;
             wait_config();
         end
         first = cycle + 20;
-        alt_now = 1'b1;
+        alt_now[ALT_GROUP] = 1'b1;
         add_blocks(3, first, 160, 1);
-        alt_now = 1'b0;
+        alt_now[ALT_GROUP] = 1'b0;
         wait_outputs();
 
         for (int n = 0; n < 16; n++) begin
@@ -947,20 +947,21 @@ module dmp_top_tb;
         add_blocks(2, first, 160, 0);
         wait_outputs();
 
-        first = cycle + 6;
+        // a block start in the last cycle that the top ignores after the core
+        // reset, the third edge after the release, must open no lock attempt
+        first = cycle + 8;
         void'(add_block(first, BLOCK_CYCLES, EXPECT_NONE));
+        for (int n = 1; n < 4; n++)
+            void'(add_block(first + n * 600, BLOCK_CYCLES, n == 1 ? EXPECT_NONE : EXPECT_ALL));
         fork
-            core_reset(first - 4, first - 1);
+            core_reset(first - 6, first - 3);
             ring_reset(ring_cycle + 1, ring_cycle + 4);
         join
-        for (int n = 1; n < 5; n++)
-            void'(add_block(first + n * 160, BLOCK_CYCLES, EXPECT_TAIL));
         wait_config();
+        wait_cycle(first + 400);
+        check_status(0, "status after a block start in the third cycle after the core reset");
         check_default_config(ALT_GROUP);
         wait_outputs();
-        check_blocks();
-        if (tail_blocks < 2)
-            fail($sformatf("%0d whole blocks after both resets, expected at least 2", tail_blocks));
 
         // the core leaves its reset while the ring is held in reset, so no
         // partition holds a configuration and nothing may be forwarded until
@@ -1049,8 +1050,9 @@ module dmp_top_tb;
         ring_run("configuration writes");
     endtask
 
-    // new gains and scale on group 5 during a block take effect from its next
-    // block, on that group alone
+    // new gains and scale written to partition 5 during a block take effect
+    // from its next block, on that group alone; the other partitions then get
+    // the same configuration during a later block
     task automatic run_gains();
         int first;
         power_up(20, 6);
@@ -1058,19 +1060,34 @@ module dmp_top_tb;
         first = cycle + 20;
         skew_pattern = '{0, 1, 0, 1, 0, 1, 0, 1};
         add_blocks(3, first, 400, 1);
-        alt_now = 1'b1;
+        alt_now[ALT_GROUP] = 1'b1;
         add_blocks(2, first + 1200, 400, 0);
-        alt_now = 1'b0;
+        alt_now = '{1, 1, 1, 1, 1, 1, 1, 1};
+        add_blocks(2, first + 2400, 400, 0);
         wait_cycle(first + 2 * 400 + 10);
-        write_alt_config();
+        write_alt_config(ALT_GROUP);
+        wait_cycle(first + 4 * 400 + 10);
+        for (int p = 0; p < GROUPS; p++)
+            if (p != ALT_GROUP) begin
+                for (int l = 0; l < 4; l++)
+                    queue_write(1 + p, PART_GAIN0 + l, alt_config[l]);
+                queue_write(1 + p, PART_SCALE, alt_config[4]);
+            end
+        ring_run("alternate configuration of the other partitions");
+        for (int p = 0; p < GROUPS; p++) begin
+            for (int l = 0; l < 4; l++)
+                queue_read(1 + p, PART_GAIN0 + l, alt_config[l]);
+            queue_read(1 + p, PART_SCALE, alt_config[4]);
+        end
+        ring_run("alternate configuration read back");
         wait_outputs();
-        check_top_pattern(LOCKED | FORWARDING, 4);
+        check_top_pattern(LOCKED | FORWARDING, 6);
     endtask
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
         #1;
-        if ($isunknown(symbols[CASE_LINES-1]) || $isunknown(expected[CASE_LINES-1]) || $isunknown(expected_alt[CASE_BLOCKS*BLOCK_CYCLES-1]) || $isunknown(alt_config[4])) begin
+        if ($isunknown(symbols[CASE_LINES-1]) || $isunknown(expected[CASE_LINES-1]) || $isunknown(expected_alt[CASE_LINES-1]) || $isunknown(alt_config[4])) begin
             $display("BENCH FAIL %s: case files in tests/cases missing or short", test_name);
             $finish;
         end
