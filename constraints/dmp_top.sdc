@@ -101,8 +101,9 @@ set_output_delay {*}$ring_edge -max 5000 $ring_scan_out
 set_output_delay {*}$ring_edge -min 0 $ring_scan_out
 
 if {$mode eq "func"} {
-    # the chain ends still drive scan_out while scan is held off, but carry
-    # nothing; shift mode times them against its 10 ns clock
+    # the chains still run from scan_in to scan_out while scan is held off,
+    # but carry nothing; shift mode times them against its 10 ns clock
+    set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "flow"} {
     # layout keeps hold on the scan ports and leaves their setup to shift

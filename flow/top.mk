@@ -7,7 +7,7 @@ TOP_RTL     ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*
 TOP_SYNTH   := $(TOP_DIR)/synth
 TOP_NETLIST ?= $(TOP_SYNTH)/dmp_top.v
 KLAYOUT_CMD ?= klayout -zz
-TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC)
+
 
 # partition views: the partition flow's own once written, else the early ones
 TOP_EARLY_VIEWS := $(TOP_DIR)/early_views
@@ -16,6 +16,11 @@ TOP_PART_LEF      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.lef) $(TOP
 TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_SS.lib) $(TOP_EARLY_VIEWS)/dmp_part_slow.lib)
 TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_FF.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
 TOP_PART_GDS      ?= $(BUILD)/part/final/dmp_part.gds
+
+# every layout stage times with the partition views, which the database
+# does not hold
+TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC) \
+	$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
 
 TOP_PINS ?= $(TOP_DIR)/pins/dmp_top.pins
 export TOP_SDC TOP_PINS TOP_RTL TOP_NETLIST TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB
@@ -46,8 +51,8 @@ $(TOP_EARLY_VIEWS)/dmp_part.sdc: $(STAMPS)/top-part-sdc.sha256
 	@mkdir -p $(TOP_EARLY_VIEWS)
 	grep -v set_driving_cell $(PART_SDC) > $@
 
-# the database is taken as it stands: the partition's own flow builds it, and
-# only a change of its content makes new views
+# the partition's database and views are taken as they stand: its own flow
+# builds them, and only a change of their content restarts the top
 $(eval $(call stamp,top-part-db,$(TOP_PART_DB)))
 
 $(TOP_EARLY_VIEWS)/dmp_part_%.lib: $(STAMPS)/top-part-db.sha256 $(TOP_EARLY_VIEWS)/dmp_part.sdc flow/top/early_views.tcl
@@ -63,7 +68,10 @@ $(eval $(call stamp,top-pin-plan,views/dmp_top.pins scripts/pin_order.py))
 # spine band: in the committed plan they rise to 93 um beside partition 0,
 # where the 3.3 um strip to the die edge has too few vertical tracks for
 # them; for early views of another size, the partition row follows that size
-$(TOP_DIR)/pins/dmp_top.pins: $(TOP_PART_LEF) $(STAMPS)/top-pin-plan.sha256
+$(eval $(call stamp,top-part-lef,$(TOP_PART_LEF)))
+$(STAMPS)/top-part-lef.sha256: $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF))
+
+$(TOP_DIR)/pins/dmp_top.pins: $(STAMPS)/top-part-lef.sha256 $(STAMPS)/top-pin-plan.sha256
 	@mkdir -p $(dir $@)
 	set -- $$(awk '/^ *SIZE/ {printf "%.3f %.3f", $$2, $$4; exit}' $(TOP_PART_LEF)); \
 	if [ "$$1 $$2" = "$$(awk '$$2 == "partitions" {print $$5, $$6}' views/dmp_top.pins)" ]; then \
@@ -126,7 +134,7 @@ $(TOP_DIR)/5_final.odb: $(STAMPS)/top-route-db.sha256 $(STAMPS)/top-final.sha256
 # the layout with the cells' and the partitions' own drawings
 $(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py
 	$(KLAYOUT_CMD) -rd def=$(TOP_DIR)/final/dmp_top.def -rd out=$@ \
-		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)" -rd gds="$(CELL_GDS) $(TOP_PART_GDS)" \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF))" -rd gds="$(CELL_GDS) $(TOP_PART_GDS)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/top/merge_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
 
@@ -151,3 +159,25 @@ early-top: $(TOP_EARLY_INPUT)
 	fi
 
 $(TOP_DIR)/2_place.def: $(TOP_DIR)/2_place.odb
+
+# flat timing: the top's netlist with each partition's netlist and its
+# parasitics by instance path, in both modes at both corners
+FLAT_DIR          := $(TOP_DIR)/flat
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final/dmp_top.v
+FLAT_TOP_SPEF     ?= $(TOP_DIR)/final/dmp_top.spef
+FLAT_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
+FLAT_PART_SPEF    ?= $(BUILD)/part/final/dmp_part.spef
+export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF
+
+.PHONY: flat-timing
+flat-timing: $(TOP_DIR)/5_final.odb
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/$$mode.$$corner \
+				$(PNR_CMD) flow/top/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+			grep -h "^flat" $(FLAT_DIR)/$$mode.$$corner.log || { echo "flat: $$mode $$corner did not run"; tail -5 $(FLAT_DIR)/$$mode.$$corner.log; }; \
+		done; \
+	done; \
+	exit $$status

@@ -82,11 +82,14 @@ set branches {}
 for {set p 0} {$p < 8} {incr p} {
     set x [lindex $centres $p]
     set net [lindex $taps $p]
-    for {set stage 1} {$stage <= $::env(TOP_SPINE_DELAY_STAGES)} {incr stage} {
+    for {set stage 1} {$stage < $::env(TOP_SPINE_DELAY_STAGES)} {incr stage} {
         set net [trunk_buffer clk_spine${p}_delay$stage $x $net [expr {2 * $stage}] $delay_master]
     }
+
+    # the last stage drives the group's clock gates across the whole column
+    set net [trunk_buffer clk_spine$p $x $net [expr {2 * $stage}]]
     lappend spines $net
-    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * $stage}] $branch_master]
+    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * $stage + 2}] $branch_master]
 }
 
 set moved [dict create]
@@ -160,7 +163,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement
 

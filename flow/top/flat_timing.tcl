@@ -16,12 +16,19 @@ read_lef $::env(MACRO_LEF)
 # the top's netlist and the partition's, linked into one flat design
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_PART_NETLIST)
-link_design dmp_top
+link_design -hier dmp_top
 
 set ::clock_tree_built 1
 set ::env(DMP_MODE) $mode
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# port budgets count from the mean clock arrival at the top's own
+# registers, which the top's sign-off measures; read flat, the mean would
+# take in every partition's flops, so only paths between registers, within
+# and across the partitions, are judged here
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
 
 # the register files inside the partitions have a typical view only, so they
 # take twice the derate, as in the partition's own constraints

@@ -35,11 +35,12 @@ drawings.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution
 for path in gds_paths:
     layout.read(path, drawings)
 
-# every cell that the layout places must have a drawing now
+# every cell that the layout places must have a drawing now, but for the
+# kit's register file, which ships as an abstract with no drawing
 empty = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_empty() and cell.child_cells() == 0:
+    if cell.is_empty() and cell.child_cells() == 0 and not cell.name.startswith("fakeregfile_"):
         empty.append(cell.name)
 if empty:
     print("merge_gds: %d cells without a drawing, such as %s" % (len(empty), " ".join(sorted(empty)[:6])))
