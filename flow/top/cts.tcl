@@ -132,7 +132,9 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
 set_dont_touch $trunk_cells
-set_dont_touch $trunk_nets
+
+# the branch nets get their trees below; the rest of the trunk stays as built
+set_dont_touch [lmap net $trunk_nets {expr {$net in $branches ? [continue] : $net}}]
 foreach inst $trunk_cells {
     lassign [$inst getLocation] x y
     puts [format "clock: %s at %.3f %.3f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
