@@ -1052,27 +1052,30 @@ module dmp_top_tb;
 
     // new gains and scale written to partition 5 during a block take effect
     // from its next block, on that group alone; the other partitions then get
-    // the same configuration during a later block
+    // the same configuration during a gap of 400 cycles inside block 4, which
+    // must keep the configuration of its start to its end
     task automatic run_gains();
         int first;
+        int i;
         power_up(20, 6);
         wait_config();
         first = cycle + 20;
         skew_pattern = '{0, 1, 0, 1, 0, 1, 0, 1};
         add_blocks(3, first, 400, 1);
         alt_now[ALT_GROUP] = 1'b1;
-        add_blocks(2, first + 1200, 400, 0);
+        void'(add_block(first + 1200, BLOCK_CYCLES, EXPECT_ALL));
+        i = add_block(first + 1600, BLOCK_CYCLES, EXPECT_ALL);
+        block_hole_at[i] = 20;
+        block_hole_length[i] = 400;
         alt_now = '{1, 1, 1, 1, 1, 1, 1, 1};
         add_blocks(2, first + 2400, 400, 0);
         wait_cycle(first + 2 * 400 + 10);
         write_alt_config(ALT_GROUP);
         wait_cycle(first + 4 * 400 + 10);
-        for (int p = 0; p < GROUPS; p++)
-            if (p != ALT_GROUP) begin
-                for (int l = 0; l < 4; l++)
-                    queue_write(1 + p, PART_GAIN0 + l, alt_config[l]);
-                queue_write(1 + p, PART_SCALE, alt_config[4]);
-            end
+        for (int address = PART_SCALE; address >= PART_GAIN0; address--)
+            for (int p = 0; p < GROUPS; p++)
+                if (p != ALT_GROUP)
+                    queue_write(1 + p, address, alt_config[address]);
         ring_run("alternate configuration of the other partitions");
         for (int p = 0; p < GROUPS; p++) begin
             for (int l = 0; l < 4; l++)
