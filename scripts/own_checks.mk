@@ -15,8 +15,8 @@ SCAN_TOP_CHAINS   ?= $(BUILD)/top/2_place.chains
 
 # the netlists use L and SL cells, and the kit models only the RVT ones, whose
 # function is the same; the second copy leaves out the shared primitives.
-# Flip-flop outputs get 10 ps, so that no flop behind a deeper buffer of the
-# zero-delay clock tree takes its neighbour's new value.
+# flip-flop outputs get 10 ps, so that no flop behind a deeper buffer of the
+# zero-delay clock tree takes its neighbour's new value
 FLOP_OUTPUT_DELAY := s/^\([[:space:]]*\)buf (Q\(N\?\), int_fwire_IQ\(N\?\));/\1buf \#0.01 (Q\2, int_fwire_IQ\3);/
 
 $(SCAN_CELLS): $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODELS)/empty.v
@@ -67,3 +67,64 @@ scan-shift-selftest:
 	! cmp -s $(SCAN_PART_NETLIST) $(SCAN_BAD_DIR)/dmp_part.v
 	scripts/expect_fail.sh "SCAN FAIL" $(MAKE) --no-print-directory scan-shift-part \
 		SCAN_PART_DIR=$(SCAN_BAD_DIR) SCAN_PART_NETLIST=$(SCAN_BAD_DIR)/dmp_part.v
+
+# clock insertion delay and skew of each level's final layout, one corner a session
+CLOCK_DIR     := $(CHECKS)/clock
+CLOCK_CORNERS ?= slow fast
+CLOCK_PART_TARGETS ?= flow/part/targets.json
+CLOCK_TOP_TARGETS  ?= flow/top/targets.json
+PART_VIEWS    := $(BUILD)/part/views
+
+# clock_run: level, DEF, SPEF, SDC, macro LEFs, slow libraries, fast libraries, targets
+define clock_run
+	@test -s $(2) || { echo "clock-$(1): no layout $(2)"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(CLOCK_DIR)/$(1)_$$corner.log; \
+	    libs="$(6)"; [ $$corner = fast ] && libs="$(7)"; \
+	    CLOCK_LEVEL=$(1) CLOCK_CORNER=$$corner CLOCK_DEF=$(2) CLOCK_SPEF=$(3) CLOCK_SDC=$(4) \
+	        CLOCK_MACRO_LEFS="$(5)" CLOCK_LIBS="$$libs" CLOCK_TARGETS=$(8) \
+	        timeout 1200 openroad -exit -no_splash -threads 4 scripts/clock_latency.tcl > $$log 2>&1; \
+	    code=$$?; \
+	    grep '^clock[: ]\|^FIGURE\|^Error' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^FIGURE clock_skew_ps_clk_$$corner " $$log \
+	        || ! grep -q "^FIGURE clock_insertion_ps_clk_$$corner " $$log || ! grep -q '^clock: pass' $$log; then \
+	        echo "clock-$(1): FAIL at $$corner, exit $$code ($$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: clock-part clock-top clock-selftest
+clock-part:
+	$(call clock_run,part,$(BUILD)/part/final/dmp_part.def,$(BUILD)/part/final/dmp_part.spef,constraints/dmp_part.sdc,$(MACRO_LEF),$(SLOW_LIBS),$(FAST_LIBS),$(CLOCK_PART_TARGETS))
+
+clock-top:
+	@test -s $(PART_VIEWS)/dmp_part.lef || { echo "clock-top: no partition abstract in $(PART_VIEWS)"; exit 1; }
+	$(call clock_run,top,$(BUILD)/top/final/dmp_top.def,$(BUILD)/top/final/dmp_top.spef,constraints/dmp_top.sdc,$(PART_VIEWS)/dmp_part.lef,$(call kit_libs,SS) $(PART_VIEWS)/dmp_part_SS.lib,$(call kit_libs,FF) $(PART_VIEWS)/dmp_part_FF.lib,$(CLOCK_TOP_TARGETS))
+
+# the partition's layout against a skew bound of 1 ps
+clock-selftest:
+	scripts/expect_fail.sh "above 1 ps" $(MAKE) --no-print-directory clock-part CLOCK_CORNERS=slow \
+		CLOCK_DIR=$(CHECKS)/clock_bad CLOCK_PART_TARGETS=tests/cases/checks/clock_tight.json
+
+# synthesized cells against the specification's estimate, buffers,
+# inverters, ties and macros aside
+SIZE_PART_NETLIST ?= $(BUILD)/part/synth/dmp_part.v
+SIZE_TOP_NETLIST  ?= $(BUILD)/top/synth/dmp_top.v
+
+.PHONY: size-spec size-spec-selftest
+size-spec:
+	@status=0; \
+	$(PYTHON) scripts/spec_cells.py $(SIZE_PART_NETLIST) flow/part/targets.json --level part --top dmp_part || status=1; \
+	$(PYTHON) scripts/spec_cells.py $(SIZE_TOP_NETLIST) flow/top/targets.json --level top --top dmp_top || status=1; \
+	exit $$status
+
+size-spec-selftest:
+	scripts/expect_fail.sh "above 1.50" $(PYTHON) scripts/spec_cells.py tests/cases/checks/spec_cells_over.v \
+		tests/cases/checks/spec_cells_plan.json --level part --top dmp_part
+	scripts/expect_fail.sh "unparsed statement" $(PYTHON) scripts/spec_cells.py tests/cases/checks/spec_cells_garbled.v \
+		tests/cases/checks/spec_cells_plan.json --level part --top dmp_part
+
+CI_SELFTESTS += size-spec-selftest

@@ -1,5 +1,3 @@
-// drives both shift clocks and every scan input, and compares each scan
-// output with the stream that entered its chain LENGTH[c] shifts earlier
 module scan_shift_check
     import scan_chains::*;
 (
