@@ -1,6 +1,9 @@
 # chains by location: chain p holds the core flops of lane group p and the
 # other core flops nearest its partition's column; chain 8 holds the ring
-# flops; each chain runs west to east in columns that alternate up and down
+# flops. A chain takes the flops of one clock gate after another, west to
+# east by their middle, and each gate's flops in columns that alternate up
+# and down, because a hop between two gated trees needs hold buffers where
+# a hop within one does not
 
 proc clock_port {iterm} {
     set net [$iterm getNet]
@@ -38,6 +41,26 @@ proc snake {flops column_width} {
             lappend ordered [lindex $entry 0]
         }
         set descending [expr {!$descending}]
+    }
+    return $ordered
+}
+
+proc by_clock_gate {flops column_width} {
+    set gates [dict create]
+    foreach flop $flops {
+        dict lappend gates [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set middles {}
+    dict for {gate members} $gates {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex [$flop getLocation] 0]
+        }
+        lappend middles [list $gate [expr {$sum / [llength $members]}]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 1 $middles] {
+        lappend ordered {*}[snake [dict get $gates [lindex $entry 0]] $column_width]
     }
     return $ordered
 }
@@ -156,7 +179,7 @@ dict for {chain members} $chains {
     if {![llength $members]} {
         error "scan: chain $chain has no flops"
     }
-    set flops [stitch $chain [snake $members $column_width]]
+    set flops [stitch $chain [by_clock_gate $members $column_width]]
     puts $chain_file "$chain [lmap flop $flops {$flop getName}]"
 }
 close $chain_file
