@@ -7,4 +7,5 @@ top_route_2,6a01213,top,global route,,,,418 nets on 476 tracks,,,,west pins pack
 top_final_1,4d99901,top,final,94.4,0.0,-5.5,0,0,4940.9,34448,rows only in the spine band; partition views of the partition flow; hold repair stopped at its 20% buffer cap
 top_final_2,dd26274,top,final,125.8,0.0,8.3,0,0,5155.2,39633,hold buffer cap 60%; flat func slow +47.0 setup +15.3 hold; branch nets without trees (140 ps clock slew)
 top_final_3,29aa0b2,top,final,74.9,0.0,8.7,0,0,5249.7,40835,branch nets get trees (register clock slew 36 ps at slow); flat: func slow +47.0/+17.9 fast +435.3/+5.6 shift slow +779.8/+17.9 fast +873.2/+5.6 (setup/hold ps)
-top_final_4,29aa0b2+m7,top,final,51.2,0.0,8.8,0,0,5108.7,39081,M7 straps at 5.44 um pitch; static drop of the top's own cells 1.10% VDD 1.11% VSS (fast corner; partition current not included); flat timing unchanged (worst paths inside the partitions)
+top_final_4,ace9d9e,top,final,51.2,0.0,8.8,0,0,5108.7,39081,M7 straps at 5.44 um pitch; static drop of the top's own cells 1.10% VDD 1.11% VSS (fast corner; partition current not included); flat timing unchanged (worst paths inside the partitions)
+top_final_5,915c1bc,top,final,92.4,0.0,4.4,0,0,4842.4,34904,chains take one clock gate's flops after another; hold buffers 11200 (from 17100); flat timing unchanged

@@ -55,8 +55,10 @@ top_final_1  +94.4        -5.5        34,448   4,941 um2
 top_final_3  +74.9        +8.7        40,835   5,250 um2
 ============ ============ =========== ======== ===========
 
-The hold buffers more than double the top's own cells (13,000 planned). Two
-ways to fewer are open: chains ordered by clock gate, so that a scan hop
-rarely crosses between two gated trees, and gated trees balanced against
-each other. Clock slew at typical and the skew at port registers have not
+The hold buffers more than doubled the top's own cells (13,000 planned).
+Chains now take one clock gate's flops after another, so that a scan hop
+rarely crosses between two gated trees: the hold buffers fell to about
+11,200 and the top's cells to 34,904 (run top_final_5). The rest sit mostly
+on the delay line, whose entries are on separate gates; gated trees balanced
+against each other would remove most of them. Clock slew at typical and the skew at port registers have not
 been judged by sign-off yet.
