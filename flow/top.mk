@@ -181,3 +181,9 @@ flat-timing: $(TOP_DIR)/5_final.odb
 		done; \
 	done; \
 	exit $$status
+
+# the flat check fails where a partition's parasitics are missing
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(TOP_DIR)/5_final.odb
+	scripts/expect_fail.sh "flat: func slow did not run" $(MAKE) --no-print-directory flat-timing \
+		FLAT_DIR=$(TOP_DIR)/flat_selftest FLAT_PART_SPEF=$(TOP_DIR)/flat_selftest/missing.spef
