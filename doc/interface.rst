@@ -116,7 +116,10 @@ done = 0 and hop = 0 serves it if the address is one of its registers: it sets
 done and, for a read, replaces the data with the register's value. Any other
 word with done = 0 is forwarded with hop decremented by one, modulo 64, and
 otherwise unchanged. A word with done = 1 passes unchanged. A word that
-returns with done clear named no register. One word can be sent every
+returns with done clear named no register; at the top's ``ring_out`` its hop
+is the hop sent minus 9, modulo 64, since each of the nine nodes decrements it
+and the return register does not. A served word returns with the hop it had
+at its node. One word can be sent every
 ``ring_clk`` cycle. Writes to read-only registers set done and change
 nothing. Read data above a register's width is zero. Words in flight are lost
 at a ring reset, and ``ring_in_*`` is ignored while the ring is in reset.
@@ -219,6 +222,7 @@ registers.
    Each ``cfg_ready`` is registered in the spine, so the aligner sees it one
    cycle after the partition raises it.
    From then on each group's valid, block start and data pass to its
-   partition. aligned_blocks counts the aligned block starts forwarded.
+   partition. aligned_blocks counts the aligned block starts forwarded, including those of
+   blocks that the partitions later abandon.
 
 While not forwarding, every partition sees ``cr_valid`` low.

@@ -183,6 +183,10 @@ R_n + K + 4   the two lists selected and normalized
 R_n + K + 5   output register: ``dec_data`` valid
 ============= ==========================================================
 
+At the top, a block's first ``dec_valid`` appears at the pins at the edge
+of the earliest group's block start plus the largest skew plus 127 + K + 16,
+plus any input gap cycles within the block.
+
 The read latency, from read issue to the K-th candidate at the partition's
 output, is K + 5 cycles (13 at K = 8). The requirement is at most K + 6. The
 partition testbench computes R_n from the ports as above and reports the
@@ -310,7 +314,9 @@ at the second edge after the reset input rises. At the top, the reset
 synchronizer and the spine register add three edges: the top input register
 first samples ``cr_`` at the fourth ``clk`` edge after ``rst_n`` rises, and
 ``ring_in_*`` is first taken at the fourth ``ring_clk`` edge after
-``ring_rst_n`` rises. After a ring reset, the transfer of the reset values
+``ring_rst_n`` rises. After a core reset at the top, ``dec_valid`` is low
+and ``dec_data`` zero from the second ``clk`` edge with ``rst_n`` low. After a
+ring reset, the transfer of the reset values
 completes within 14 ``ring_clk`` cycles of the reset's release, and after a
 core reset the copy arrives within 24 ``ring_clk`` cycles.
 
