@@ -13,6 +13,7 @@ $(file >$(PART_DIR)/settings/floorplan,$(foreach v,$(PART_FLOORPLAN_SETTINGS),$(
 $(file >$(PART_DIR)/settings/place,$(foreach v,$(PART_PLACE_SETTINGS),$(v)=$($(v))))
 $(file >$(PART_DIR)/settings/cts,$(foreach v,$(PART_CTS_SETTINGS),$(v)=$($(v))))
 $(file >$(PART_DIR)/settings/route,$(foreach v,$(PART_ROUTE_SETTINGS),$(v)=$($(v))))
+$(file >$(PART_DIR)/settings/eco,$(foreach v,$(PART_ECO_SETTINGS),$(v)=$($(v))))
 
 $(eval $(call stamp,part-netlist,$(PART_NETLIST)))
 $(STAMPS)/part-netlist.sha256: $(PART_NETLIST)
@@ -56,11 +57,18 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call stamp,part-route-db,$(PART_DIR)/5_route.odb))
 $(STAMPS)/part-route-db.sha256: $(PART_DIR)/5_route.odb
+$(eval $(call stamp,part-eco,$(PART_FLOW) $(PART_DIR)/settings/eco flow/part/eco.tcl))
+$(eval $(call stamp,part-eco-db,$(PART_DIR)/6_eco.odb))
+$(STAMPS)/part-eco-db.sha256: $(PART_DIR)/6_eco.odb
 $(eval $(call stamp,part-final,$(PART_FLOW) flow/part/final.tcl))
 
-$(PART_FINAL)/dmp_part.odb: $(STAMPS)/part-route-db.sha256 $(STAMPS)/part-final.sha256
+# repairs on the extracted wires of the routed partition
+$(PART_DIR)/6_eco.odb: $(STAMPS)/part-route-db.sha256 $(STAMPS)/part-eco.sha256
+	$(call part_stage,eco,$(PART_DIR)/5_route.odb)
+
+$(PART_FINAL)/dmp_part.odb: $(STAMPS)/part-eco-db.sha256 $(STAMPS)/part-final.sha256
 	@mkdir -p $(PART_FINAL)
-	$(call part_stage,final,$(PART_DIR)/5_route.odb)
+	$(call part_stage,final,$(PART_DIR)/6_eco.odb)
 
 $(PART_FINAL)/dmp_part.gds: $(PART_FINAL)/dmp_part.odb flow/part/gds.py
 	GDS_DEF=$(PART_FINAL)/dmp_part.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \
@@ -81,11 +89,12 @@ $(PART_VIEWS)/dmp_part_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.
 
 $(PART_VIEWS)/dmp_part.lef: $(PART_VIEWS)/dmp_part_SS.lib
 
-.PHONY: part-floorplan part-place part-cts part-route part-final part-views ci-part-place early-part
+.PHONY: part-floorplan part-place part-cts part-route part-eco part-final part-views ci-part-place early-part
 part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-place: $(PART_DIR)/2_place.odb
 part-cts: $(PART_DIR)/3_cts.odb
 part-route: $(PART_DIR)/5_route.odb
+part-eco: $(PART_DIR)/6_eco.odb
 part-final: $(PART_FINAL)/dmp_part.gds $(PART_FINAL)/dmp_part.png
 part-views: $(PART_VIEWS)/dmp_part.lef $(PART_VIEWS)/dmp_part_SS.lib $(PART_VIEWS)/dmp_part_TT.lib $(PART_VIEWS)/dmp_part_FF.lib
 
