@@ -9,3 +9,15 @@ top_final_2,dd26274,top,final,125.8,0.0,8.3,0,0,5155.2,39633,hold buffer cap 60%
 top_final_3,29aa0b2,top,final,74.9,0.0,8.7,0,0,5249.7,40835,branch nets get trees (register clock slew 36 ps at slow); flat: func slow +47.0/+17.9 fast +435.3/+5.6 shift slow +779.8/+17.9 fast +873.2/+5.6 (setup/hold ps)
 top_final_4,ace9d9e,top,final,51.2,0.0,8.8,0,0,5108.7,39081,M7 straps at 5.44 um pitch; static drop of the top's own cells 1.10% VDD 1.11% VSS (fast corner; partition current not included); flat timing unchanged (worst paths inside the partitions)
 top_final_5,915c1bc,top,final,92.4,0.0,4.4,0,0,4842.4,34904,chains take one clock gate's flops after another; hold buffers 11200 (from 17100); flat timing unchanged
+part_synth_1,a98e340,part,synth,-65.1,-2020.6,,,,5814.0,24840,ideal clocks and fan-out wires; 6975 registers; SLVT 2.5%
+part_layout_1,10f9d8b,part,place,66.7,0.0,-9.7,,,6496.9,26333,ideal clocks; utilization 55.7%; SLVT 4.0%
+part_layout_1,10f9d8b,part,cts,43.9,0.0,10.0,,,6777.9,29462,2466 hold buffers (1949 on scan inputs); SLVT 3.6%
+part_layout_1,10f9d8b,part,route,39.4,0.0,5.4,0,0,6828.1,30317,extracted; utilization 58.5%; SLVT 3.7%
+part_layout_1,10f9d8b,part,signoff,45.4,0.0,3.0,,,,,electrical fails: scan_out[0 1 2 8] without a port buffer; clocks pass; skew 51.9 ps
+part_layout_2,9f52395,part,place,62.9,0.0,-6.9,,,6513.1,26431,ideal clocks; utilization 55.8%; SLVT 2.9%
+part_layout_2,9f52395,part,cts,41.8,0.0,10.0,,,6807.7,29738,macro clock buffers BUFx12 at the clock pins; SLVT 1.5%
+part_layout_2,9f52395,part,global route,42.5,0.0,10.2,0,,6863.1,30664,tightest gcell 103% of capacity
+part_layout_2,9f52395,part,route,46.9,0.0,4.2,0,0,6863.1,30664,extracted; utilization 58.8%; SLVT 1.5%
+part_layout_2,9f52395,part,signoff,53.0,0.0,5.1,,,,,electrical fails: 6 hold cells over the 320 ps slew limit (worst 363 ps)
+part_eco_1,55ad0c1,part,eco,47.0,0.0,10.7,,0,6903.0,31347,slew misses resized; 683 hold buffers (583 on scan inputs)
+part_eco_1,55ad0c1,part,signoff,53.0,0.0,10.6,,,,,slack electrical clocks pass; skew 40.3 ps; port skew 6.4 ps; clock slew 24 ps
