@@ -95,6 +95,7 @@ foreach {iterm root} $macro_clocks {
     }
     $iterm connect $macro_nets($name)
 }
+global_connect
 
 # port budgets now count from the tree's mean arrival
 set_propagated_clock [all_clocks]

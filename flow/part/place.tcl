@@ -7,6 +7,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # global placement, then the chains by location
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/part/scan_stitch.tcl
+global_connect
 
 # scan_en and long nets get their buffer trees here
 estimate_parasitics -placement

@@ -1,6 +1,9 @@
 # chains by location: core flops in eight bands of equal count, south to
-# north, each run west to east in columns that alternate up and down; the
-# ring flops in one chain of their own
+# north, and the ring flops in one chain of their own. Within a band a chain
+# takes the flops of one clock gate after another, west to east by their
+# middle, and each gate's flops in columns that alternate up and down,
+# because a hop between two gated trees needs hold buffers where a hop
+# within one does not
 
 proc clock_port {iterm} {
     set net [$iterm getNet]
@@ -38,6 +41,26 @@ proc snake {flops column_width} {
             lappend ordered [lindex $entry 0]
         }
         set descending [expr {!$descending}]
+    }
+    return $ordered
+}
+
+proc by_clock_gate {flops column_width} {
+    set gates [dict create]
+    foreach flop $flops {
+        dict lappend gates [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set middles {}
+    dict for {gate members} $gates {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex [$flop getLocation] 0]
+        }
+        lappend middles [list $gate [expr {$sum / [llength $members]}]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 1 $middles] {
+        lappend ordered {*}[snake [dict get $gates [lindex $entry 0]] $column_width]
     }
     return $ordered
 }
@@ -139,9 +162,9 @@ set band [expr {int(ceil([llength $by_height] / double($core_chains)))}]
 set chain_file [open [file rootname $::env(STAGE_OUT)].chains w]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set members [lmap entry [lrange $by_height [expr {$chain * $band}] [expr {($chain + 1) * $band - 1}]] {lindex $entry 0}]
-    set flops [stitch $chain [snake $members $column_width]]
+    set flops [stitch $chain [by_clock_gate $members $column_width]]
     puts $chain_file "$chain [lmap flop $flops {$flop getName}]"
 }
-set flops [stitch 8 [snake $ring_flops $column_width]]
+set flops [stitch 8 [by_clock_gate $ring_flops $column_width]]
 puts $chain_file "8 [lmap flop $flops {$flop getName}]"
 close $chain_file
