@@ -89,7 +89,13 @@ for {set p 0} {$p < 8} {incr p} {
     # the last stage drives the group's clock gates across the whole column
     set net [trunk_buffer clk_spine$p $x $net [expr {2 * $stage}]]
     lappend spines $net
-    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * $stage + 2}] $branch_master]
+
+    # a clock gate takes longer than a buffer, so the branch gets a few
+    # delay stages ahead of its own buffer to stay within the port skew
+    for {set delay 1} {$delay <= $::env(TOP_BRANCH_DELAY_STAGES)} {incr delay} {
+        set net [trunk_buffer clk_branch${p}_delay$delay $x $net [expr {2 * ($stage + $delay)}] $delay_master]
+    }
+    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * ($stage + $delay)}] $branch_master]
 }
 
 set moved [dict create]
