@@ -21,3 +21,8 @@ part_layout_2,9f52395,part,route,46.9,0.0,4.2,0,0,6863.1,30664,extracted; utiliz
 part_layout_2,9f52395,part,signoff,53.0,0.0,5.1,,,,,electrical fails: 6 hold cells over the 320 ps slew limit (worst 363 ps)
 part_eco_1,55ad0c1,part,eco,47.0,0.0,10.7,,0,6903.0,31347,slew misses resized; 683 hold buffers (583 on scan inputs)
 part_eco_1,55ad0c1,part,signoff,53.0,0.0,10.6,,,,,slack electrical clocks pass; skew 40.3 ps; port skew 6.4 ps; clock slew 24 ps
+part_layout_3,6910178,part,place,65.5,0.0,-6.9,,,6510.2,26436,chains by clock gate; utilization 55.8%; SLVT 4.6%
+part_layout_3,6910178,part,cts,54.2,0.0,10.1,,,6628.2,27071,407 hold buffers; SLVT 1.9%
+part_layout_3,6910178,part,route,57.6,0.0,3.1,0,0,6674.7,27832,extracted; utilization 57.2%
+part_layout_3,6910178,part,eco,57.6,0.0,11.3,,0,6683.7,27985,SLVT 1.9%
+part_layout_3,6910178,part,signoff,63.0,0.0,11.2,,,,,slack electrical clocks pass; skew 40.3 ps; port skew 7.7 ps; clock slew 28 ps
