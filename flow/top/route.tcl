@@ -14,6 +14,7 @@ foreach layer {M3 M5 M7} {
 global_route -congestion_iterations 50 \
     -congestion_report_file [file dirname $::env(STAGE_OUT)]/reports/4_route.congestion.rpt
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement
