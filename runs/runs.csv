@@ -26,3 +26,4 @@ part_layout_3,6910178,part,cts,54.2,0.0,10.1,,,6628.2,27071,407 hold buffers; SL
 part_layout_3,6910178,part,route,57.6,0.0,3.1,0,0,6674.7,27832,extracted; utilization 57.2%
 part_layout_3,6910178,part,eco,57.6,0.0,11.3,,0,6683.7,27985,SLVT 1.9%
 part_layout_3,6910178,part,signoff,63.0,0.0,11.2,,,,,slack electrical clocks pass; skew 40.3 ps; port skew 7.7 ps; clock slew 28 ps
+top_final_6,0932a94,top,final,89.3,0.0,12.2,0,0,4876.1,35959,branch delay stages and hold margin 15 ps; repair after global routing; sign-off slack +92.9 setup +13.3 hold and electrical pass; clocks (port skew) passed on the layout before the last route change
