@@ -20,6 +20,6 @@ read_spef $final_dir/dmp_top.spef
 source flow/top/report.tcl
 report_clock_skew > [file dirname $::env(STAGE_OUT)]/reports/5_final.skew.rpt
 foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner > [file dirname $::env(STAGE_OUT)]/reports/5_final.$corner.wns.rpt
-    report_worst_slack -min -corner $corner >> [file dirname $::env(STAGE_OUT)]/reports/5_final.$corner.wns.rpt
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 3 \
+        > [file dirname $::env(STAGE_OUT)]/reports/5_final.$corner.ends.rpt
 }
