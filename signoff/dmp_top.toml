@@ -18,6 +18,27 @@ sdc = ["constraints/dmp_top.sdc"]
 vars = { DMP_MODE = "shift" }
 
 # the hardened partition, eight copies
+# shift mode: the functional ports keep their budgets, the chains take half the 10 ns shift period
+[[timing.port]]
+name = ["cr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "dmp_part"
 lef = "build/part/views/dmp_part.lef"
