@@ -82,7 +82,7 @@ $(TOP_DIR)/pins/dmp_top.pins: $(STAMPS)/top-part-lef.sha256 $(STAMPS)/top-pin-pl
 		outline=$$(awk -v w=$$1 -v h=$$2 -v p=$$pitch 'BEGIN {printf "%.3f %.3f", 7 * p + w + 2 * 5.856, h + 25.92 + 9}'); \
 	fi; \
 	$(PYTHON) scripts/pin_order.py --outline $$outline --partition $$1 $$2 --pitch $$pitch \
-		--side-step $(TOP_WEST_PIN_STEP) --west-start $(TOP_WEST_PIN_START) \
+		--west-step $(TOP_WEST_PIN_STEP) --west-start $(TOP_WEST_PIN_START) \
 		--top $@ --part $(dir $@)dmp_part_unused.pins | grep dmp_top
 
 .PHONY: top-early-views

@@ -135,7 +135,7 @@ def block_pins(layers, args, partition):
             + ["ring_out_valid"] + bus("ring_out_data", 32) + bus("scan_in", CHAINS_TOP)
             + bus("scan_out", CHAINS_TOP) + ["scan_en", "test_mode"])
     position = um(args.west_start)
-    side_step = um(args.side_step)
+    side_step = um(args.west_step)
     for index, name in enumerate(west):
         layer = "M4" if index % 2 == 0 else "M6"
         pins.append(["west", name, layer, snap(layers[layer], "west", position)])
@@ -283,13 +283,14 @@ def check_block_order(path, part_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--outline", nargs=2, type=float, default=[606.0, 205.0], metavar=("W", "H"))
-    parser.add_argument("--partition", nargs=2, type=float, default=[64.0, 170.0], metavar=("W", "H"))
+    parser.add_argument("--partition", nargs=2, type=float, default=[69.12, 178.2], metavar=("W", "H"))
     parser.add_argument("--pitch", type=float, default=75.744, help="partition pitch in um")
     parser.add_argument("--step", type=float, default=0.192, help="south pin step in um")
     parser.add_argument("--clock-gap", type=float, default=1.92, help="clear space each side of clk in um")
     parser.add_argument("--side-step", type=float, default=0.384, help="west and east pin step in um")
     parser.add_argument("--side-start", type=float, default=6.0, help="lowest partition side pin in um")
-    parser.add_argument("--west-start", type=float, default=2.0, help="lowest block west pin in um")
+    parser.add_argument("--west-step", type=float, default=0.1, help="block west pin step in um")
+    parser.add_argument("--west-start", type=float, default=1.0, help="lowest block west pin in um")
     parser.add_argument("--top", default="views/dmp_top.pins")
     parser.add_argument("--part", default="views/dmp_part.pins")
     parser.add_argument("--check", action="store_true", help="check the files instead of writing them")
