@@ -17,6 +17,7 @@ include flow/stamp.mk
 -include tests/bench_top.mk
 -include flow/part.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 

@@ -1,0 +1,18 @@
+# one corner a session, as for the partition's views
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# constraints without their driving cells
+set ::env(DMP_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+set view_dir $::env(VIEW_DIR)
+write_timing_model -library_name dmp_top_$::env(VIEW_CORNER) $view_dir/dmp_top_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/dmp_top.lef
+}
