@@ -9,6 +9,14 @@ SIM_X_CMD  = poppy sim
 EQ_CMD     = eqcheck
 export PNR_CMD
 
+# options of the router's own that the top's layout steps append: clock
+# trees balanced for skew alone, where the tree builder would otherwise
+# spend skew on timing, and hold repair after global routing only at the
+# ends under the margin, where it would otherwise pad every end near it
+PNR_TREE_ARGS = -no_timing
+PNR_HOLD_ARGS = -hold_missed_only
+export PNR_TREE_ARGS PNR_HOLD_ARGS
+
 # partition synthesis
 PART_RTL    ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 PART_SDC    := constraints/dmp_part.sdc
