@@ -71,34 +71,23 @@ foreach branch $level span $spans {
 }
 
 # each tap drives its partition's clock pin, and through a delay chain the
-# spine's clock gates and one branch buffer for the ungated flops; the chain
-# stands for the partition's own insertion delay, so the spine's flops and
-# the partition's flops take the same edge, and the branch buffer puts the
-# ungated flops one cell and one tree below the chain as the gated ones are
+# spine's clock gates and its ungated flops; the chain stands for the
+# partition's own insertion delay, so the spine's flops and the partition's
+# flops take the same edge
 set delay_master [[ord::get_db] findMaster $::env(TOP_SPINE_DELAY_BUFFER)]
-set branch_master [[ord::get_db] findMaster $::env(TOP_BRANCH_BUFFER)]
 set spines {}
-set branches {}
 for {set p 0} {$p < 8} {incr p} {
     set x [lindex $centres $p]
     set net [lindex $taps $p]
     for {set stage 1} {$stage < $::env(TOP_SPINE_DELAY_STAGES)} {incr stage} {
         set net [trunk_buffer clk_spine${p}_delay$stage $x $net [expr {2 * $stage}] $delay_master]
     }
-
-    # the last stage drives the group's clock gates across the whole column
-    set net [trunk_buffer clk_spine$p $x $net [expr {2 * $stage}]]
-    lappend spines $net
-
-    # a clock gate takes longer than a buffer, so the branch gets a few
-    # delay stages ahead of its own buffer to stay within the port skew
-    for {set delay 1} {$delay <= $::env(TOP_BRANCH_DELAY_STAGES)} {incr delay} {
-        set net [trunk_buffer clk_branch${p}_delay$delay $x $net [expr {2 * ($stage + $delay)}] $delay_master]
-    }
-    lappend branches [trunk_buffer clk_branch$p $x $net [expr {2 * ($stage + $delay)}] $branch_master]
+    lappend spines [trunk_buffer clk_spine$p $x $net [expr {2 * $stage}]]
 }
+set spine_rows [expr {2 * $::env(TOP_SPINE_DELAY_STAGES)}]
 
 set moved [dict create]
+set gates {}
 foreach iterm $sinks {
     if {[$iterm isOutputSignal]} {
         continue
@@ -107,7 +96,6 @@ foreach iterm $sinks {
     if {[lsearch $trunk_cells $inst] >= 0} {
         continue
     }
-    set master_name [[$inst getMaster] getName]
     if {[regexp {^u_part(\d)$} [$inst getName] -> p]} {
         set column $p
     } else {
@@ -120,16 +108,28 @@ foreach iterm $sinks {
     if {[string match u_part* [$inst getName]]} {
         $iterm connect [lindex $taps $column]
         dict incr moved "tap $column"
-    } elseif {[string match ICG* $master_name]} {
+    } else {
         $iterm connect [lindex $spines $column]
         dict incr moved "spine $column"
-    } else {
-        $iterm connect [lindex $branches $column]
-        dict incr moved "branch $column"
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst $column
+        }
     }
 }
 dict for {place count} $moved {
     puts "clock: $place drives $count sinks"
+}
+
+# placed by their enables, the clock gates lay up to a column's width apart
+# and their trees came out up to 65 ps apart; in two rows under the spine
+# buffer every gated tree starts where that of the ungated flops does
+set gate_counts [dict create]
+foreach {inst column} $gates {
+    dict incr gate_counts $column
+    set k [expr {[dict get $gate_counts $column] - 1}]
+    set x [expr {[lindex $centres $column] + (($k % 5) - 2) * 1.08}]
+    $inst setLocation [expr {round($x * 1000)}] [expr {$trunk_y - ($spine_rows + 2 + 2 * ($k / 5)) * 270}]
+    $inst setPlacementStatus PLACED
 }
 
 global_connect
@@ -139,30 +139,28 @@ foreach inst $trunk_cells {
 }
 set_dont_touch $trunk_cells
 
-# the branch nets get their trees below; the rest of the trunk stays as built
-set_dont_touch [lmap net $trunk_nets {expr {$net in $branches ? [continue] : $net}}]
+# the spine nets get their trees below; the rest of the trunk stays as built
+set_dont_touch [lmap net $trunk_nets {expr {$net in $spines ? [continue] : $net}}]
 foreach inst $trunk_cells {
     lassign [$inst getLocation] x y
     puts [format "clock: %s at %.3f %.3f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# trees behind the clock gates and the branch buffers, and the ring clock's
-set tree_nets $branches
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
-    }
-}
+# trees behind the clock gates first, then one tree from each spine buffer
+# over its gates and ungated flops, which balances through the gates' own
+# trees; both without skew on purpose, which had set gated trees of the
+# same size up to 50 ps apart
+set gate_nets [lmap {inst column} $gates {[$inst findITerm GCLK] getNet}]
+clock_tree_synthesis -clk_nets [lmap net $gate_nets {$net getName}] \
+    -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
+    -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) {*}$::env(PNR_TREE_ARGS)
+
+set tree_nets $spines
 lappend tree_nets [[$block findBTerm ring_clk] getNet]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
-    -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW)
+    -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) {*}$::env(PNR_TREE_ARGS)
 set_propagated_clock [all_clocks]
-
-# the trees behind the clock gates were built apart from those of the taps,
-# so their levels are evened out against each other
-estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) -judge_by skew
 
 # port budgets now count from the mean arrival of the tree that stands
 set ::clock_tree_built 1
