@@ -65,6 +65,27 @@ class SymbolSource:
         return data
 
 
+class BoundarySource:
+    """Symbols on the levels, the midpoints between them and the ends of the
+    range, each also one step off; over 640 cycles every lane gets every pair."""
+
+    AXIS = (-128, -127, -97, -96, -95, -65, -64, -63, -33, -32, -31, -1, 0, 1,
+            31, 32, 33, 63, 64, 65, 95, 96, 97, 126, 127)
+
+    def __init__(self, seed):
+        self.pairs = [(i, q) for i in self.AXIS for q in self.AXIS]
+        random.Random(seed).shuffle(self.pairs)
+        self.index = 0
+
+    def cycle(self):
+        data = 0
+        for lane in range(4):
+            i, q = self.pairs[(self.index + 160 * lane) % len(self.pairs)]
+            data |= (((i & 0xFF) << 8) | (q & 0xFF)) << (16 * lane)
+        self.index += 1
+        return data
+
+
 class Case:
     """One partition case: input cycles, ring events and the expected output."""
 
@@ -254,7 +275,49 @@ def partition_cases():
     one_gain.block()
     one_gain.idle(4)
     cases.append(one_gain)
+
+    # odd gains, so that the lowest gain bit shows in the metrics
+    boundaries = Case("boundaries", 10, gains=(0x0B, 0x25, 0x43, 0x1D), scale=8)
+    boundaries.source = BoundarySource(10)
+    for _ in range(5):
+        boundaries.block()
+    boundaries.idle(4)
+    cases.append(boundaries)
     return cases
+
+
+def write_race_case(folder):
+    """One block and its output at the three configurations that a race of
+    two writes can leave in the core: before both, after the first, after
+    both. The first write sets gain3 and the second gain0."""
+    seed = 11
+    before = ((0x10, 0x10, 0x10, 0x10), 8)
+    first = ((0x10, 0x10, 0x10, 0x2B), 8)
+    both = ((0x35, 0x10, 0x10, 0x2B), 8)
+    case = Case("write_race", seed, *before)
+    case.block()
+    case.idle(4)
+    expected, _ = case.run()
+    cycles = [data for flags, _, data, _ in case.lines if flags & FLAG_VALID]
+    header = "// made by model/gen_cases.py, case write_race, seed %d\n" % seed
+    with open(os.path.join(folder, "write_race.stim"), "w") as stim:
+        stim.write(header)
+        for flags, ring, data, counters in case.lines:
+            short, dropped, completed = counters
+            stim.write("%04x%04x%04x%06x%02x%016x\n" % (short, dropped, completed, ring, flags, data))
+        stim.write("%04x%04x%04x%06x%02x%016x\n" % (0, 0, 0, 0, FLAG_END, 0))
+    last_line = expected[0][0]
+    with open(os.path.join(folder, "write_race.exp"), "w") as exp:
+        exp.write(header)
+        for gains, scale in (before, first, both):
+            for m, word in enumerate(model.block_output(cycles, gains, scale)):
+                exp.write("%04x%02x%056x\n" % (last_line, 1 if m == 0 else 0, word))
+        exp.write("%04x%02x%056x\n" % (0, FLAG_END, 0))
+    with open(os.path.join(folder, "write_race.cfg"), "w") as cfg:
+        cfg.write(header)
+        for gains, scale in (before, before, first, both):
+            cfg.write("%09x\n" % pack_config(gains, scale))
+    return len(case.lines), 3
 
 
 def check_noiseless_labels(case):
@@ -338,6 +401,8 @@ def main():
         if case.name == "noiseless_gains":
             check_noiseless_labels(case)
         print("%-16s %5d lines %2d blocks" % (case.name, lines, blocks))
+    lines, blocks = write_race_case(folder)
+    print("%-16s %5d lines %2d blocks" % ("write_race", lines, blocks))
     top = TopCase("top_workload", 8, skews=(0, 3, 7, 1, 5, 2, 6, 4), blocks=4,
                   gains=(16, 23, 61, 200), scale=8)
     lines, blocks = top.write_files(folder)

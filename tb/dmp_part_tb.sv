@@ -160,6 +160,23 @@ module dmp_part_tb;
     end
   endfunction
 
+  reg capture_active = 1'b0;
+  integer capture_count = 0;
+  reg [WIDTH-1:0] capture [0:BLOCK_CYCLES-1];
+
+  task automatic capture_valid_cycle;
+    if (capture_count >= BLOCK_CYCLES) begin
+      fail("dec_valid after the captured block");
+    end else begin
+      if (dec_block_start !== (capture_count == 0))
+        fail($sformatf("dec_block_start %b at drain cycle %0d", dec_block_start, capture_count));
+      capture[capture_count] = dec_data;
+      capture_count = capture_count + 1;
+    end
+    valid_cycles = valid_cycles + 1;
+    dec_hold = dec_data;
+  endtask
+
   task automatic check_valid_cycle;
     reg [247:0] entry;
     integer latency;
@@ -219,7 +236,10 @@ module dmp_part_tb;
       exp_active = 1'b0;
       block_position = 0;
     end else if (dec_valid === 1'b1) begin
-      check_valid_cycle();
+      if (capture_active)
+        capture_valid_cycle();
+      else
+        check_valid_cycle();
     end else begin
       if (dec_valid !== 1'b0)
         fail("dec_valid unknown");
@@ -605,6 +625,154 @@ module dmp_part_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // status copies around a change of the counters. Reads served while a
+  // dropped cycle is counted return the old or the new count and never go
+  // back. During a long core reset the ring side takes at most the sender's
+  // reset snapshot, so all copies read either the last snapshot before the
+  // reset or zero, never a mix of the two.
+  task automatic status_copies;
+    reg [15:0] data;
+    reg [15:0] old_count;
+    reg [15:0] copy [0:3];
+    reg [31:0] word;
+    reg changed;
+    integer trial;
+    integer first;
+    integer seq;
+    integer k;
+    for (trial = 0; trial < 6; trial = trial + 1) begin
+      if (trial > 0) begin
+        wait_cfg_ready();
+        old_count = base[1];
+        for (k = 0; k < 8; k = k + 1)
+          ring_post(ring_format(1'b0, 6'd0, 8'h09, 16'd0), 1'b1, seq);
+        first = seq - 7;
+        while (ring_head < first + 2)
+          @(negedge clk);
+        cr_valid = 1'b1;
+        repeat (trial) @(negedge clk);
+        cr_valid = 1'b0;
+        base[1] = old_count + 4 * trial;
+        ring_wait(seq, word);
+        changed = 1'b0;
+        for (k = 0; k < 8; k = k + 1) begin
+          data = ring_return[(first + k) % RING_DEPTH][15:0];
+          if (data === base[1])
+            changed = 1'b1;
+          else if (changed || data !== old_count)
+            fail($sformatf("dropped_records read %0d after %0d dropped cycles returns %0d, expected %0d or %0d",
+                           k, trial, data, old_count, base[1]));
+        end
+        repeat (40) @(negedge ring_clk);
+      end
+      read_status(copy[0], copy[1], copy[2], copy[3]);
+      if (copy[1] !== base[1] || copy[3] !== 16'h0001)
+        fail($sformatf("dropped_records %0d and core_flags %h before the core reset, expected %0d and 0001",
+                       copy[1], copy[3], base[1]));
+
+      fork
+        core_reset(300 + 7 * trial);
+        begin
+          repeat (15) @(negedge ring_clk);
+          read_status(copy[0], copy[1], copy[2], copy[3]);
+        end
+      join
+      if ({copy[0], copy[1], copy[2], copy[3]} !== {base[0], base[1], base[2], 16'h0001} &&
+          {copy[0], copy[1], copy[2], copy[3]} !== 64'd0)
+        fail($sformatf("status copies in a core reset read %0d %0d %0d %h, neither the last snapshot nor zero",
+                       copy[0], copy[1], copy[2], copy[3]));
+      base[0] = 16'd0;
+      base[1] = 16'd0;
+      base[2] = 16'd0;
+    end
+  endtask
+
+  task automatic run_long_missing;
+    play("long_missing", 1'b1);
+    status_copies();
+  endtask
+
+  // two writes in consecutive ring cycles, the second served while the
+  // first one's transfer is in flight. The core clock runs at 20 ns here, so
+  // the core takes a transfer after the ring cycle that serves the second
+  // write. Every block must use one of the three configurations that the
+  // writes can leave, and the one after the first write alone must be seen.
+  task automatic write_race;
+    integer offset;
+    integer line;
+    integer waited;
+    integer which;
+    integer choice;
+    integer index;
+    integer count [0:2];
+    reg same;
+    real nominal_ns;
+    load_case("write_race");
+    nominal_ns = period_ns;
+    period_ns = 20.0;
+    for (choice = 0; choice < 3; choice = choice + 1)
+      count[choice] = 0;
+    for (offset = 0; offset < 14; offset = offset + 1) begin
+      apply_config(cfg_mem[1]);
+      ring_write(8'h03, {8'd0, cfg_mem[2][31:24]}, 1'b0);
+      ring_write(8'h00, {8'd0, cfg_mem[3][7:0]}, 1'b0);
+      while (ring_head < ring_tail - 1)
+        @(negedge clk);
+      repeat (offset) @(negedge clk);
+
+      capture_count = 0;
+      capture_active = 1'b1;
+      for (line = 0; line < BLOCK_CYCLES; line = line + 1) begin
+        cr_data = stim_mem[line][63:0];
+        cr_valid = stim_mem[line][64];
+        cr_block_start = stim_mem[line][65];
+        @(negedge clk);
+      end
+      cr_data = 64'd0;
+      cr_valid = 1'b0;
+      cr_block_start = 1'b0;
+      waited = 0;
+      while (capture_count < BLOCK_CYCLES && waited < 400) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      repeat (4) @(negedge clk);
+      capture_active = 1'b0;
+
+      which = -1;
+      for (choice = 0; choice < 3; choice = choice + 1) begin
+        same = capture_count == BLOCK_CYCLES;
+        for (index = 0; index < BLOCK_CYCLES; index = index + 1)
+          if (capture[index] !== exp_mem[BLOCK_CYCLES * choice + index][WIDTH-1:0])
+            same = 1'b0;
+        if (same)
+          which = choice;
+      end
+      if (which < 0)
+        fail($sformatf("write race, block %0d cycles after the first write: %0d output cycles match none of the three configurations",
+                       offset, capture_count));
+      else
+        count[which] = count[which] + 1;
+      if (offset == 13 && which != 2)
+        fail("write race: the last block does not use the newest configuration");
+    end
+    $display("write race: %0d blocks before the writes, %0d after the first, %0d after both",
+             count[0], count[1], count[2]);
+    if (count[1] == 0)
+      fail("write race: no block used the configuration of the first write alone");
+    period_ns = nominal_ns;
+  endtask
+
+  task automatic run_config;
+    play("config_change", 1'b1);
+    write_race();
+  endtask
+
+  task automatic run_gain_labels;
+    play("noiseless_gains", 1'b1);
+    play("boundaries", 1'b1);
+  endtask
+
   task automatic run_core_reset;
     fork
       play("workload", 1'b1);
@@ -812,9 +980,9 @@ module dmp_part_tb;
     case (test)
       "workload": run_workload();
       "short_blocks": play("short_blocks", 1'b1);
-      "long_missing": play("long_missing", 1'b1);
-      "config": play("config_change", 1'b1);
-      "gain_labels": play("noiseless_gains", 1'b1);
+      "long_missing": run_long_missing();
+      "config": run_config();
+      "gain_labels": run_gain_labels();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring_regs": run_ring_regs();
