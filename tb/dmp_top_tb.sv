@@ -1085,6 +1085,30 @@ module dmp_top_tb;
         ring_run("alternate configuration read back");
         wait_outputs();
         check_top_pattern(LOCKED | FORWARDING, 6);
+
+        // the core clock at 20 ns, slower than the ring clock: every
+        // partition must take each configuration transfer, wherever its
+        // request falls between the core's clock edges
+        begin
+            real nominal;
+            nominal = period;
+            period = 20.0;
+            for (int n = 0; n < 4; n++) begin
+                for (int p = 0; p < GROUPS; p++)
+                    for (int address = PART_GAIN0; address <= PART_SCALE; address++)
+                        if (n % 2 == 1)
+                            queue_write(1 + p, address, alt_config[address]);
+                        else
+                            queue_write(1 + p, address, address == PART_SCALE ? 8 : 16);
+                ring_run("configuration at a slow core clock");
+                repeat (40) @(negedge ring_clk);
+                alt_now = n % 2 == 1 ? '{1, 1, 1, 1, 1, 1, 1, 1} : '{0, 0, 0, 0, 0, 0, 0, 0};
+                void'(add_block(cycle + 20, BLOCK_CYCLES, EXPECT_ALL));
+                wait_outputs();
+            end
+            check_top_pattern(LOCKED | FORWARDING, 10);
+            period = nominal;
+        end
     endtask
 
     initial begin
