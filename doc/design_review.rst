@@ -56,7 +56,8 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - serious
      - The output is 28K bits per partition. K = 8 was kept after the first
        synthesis, so the 1,792 bits hold.
-     - First synthesis record in runs/.
+     - First synthesis record (runs, partition synthesis 1): 24,840 cells
+       at K = 8.
    * - R5
      - Clock gates closed by low valids with synchronous reset: a core reset
        in mid-drain leaves ``dec_valid`` high and stale data; gated
@@ -64,15 +65,16 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - serious
      - Every clock gate's enable includes its domain's reset, and valid and
        block-start flip-flops are never gated.
-     - Partition bench run ``core_reset``; the four-state reset simulation
-       at both levels.
+     - Partition bench run ``core_reset``, top bench run ``core_reset``;
+       the four-state reset simulation at both levels (``make reset-x``).
    * - R6
      - Status crossing without acknowledge: counter updates less than about
        three ring cycles apart are lost or caught while changing.
      - minor
      - Status has its own request and acknowledge, and the core holds its
        snapshot until acknowledged.
-     - Partition bench status reads during sustained traffic.
+     - Partition bench runs ``workload`` and ``long_missing``: status reads
+       during sustained traffic against the model's counters.
    * - R7
      - A scale written during traffic takes effect at the next input block
        start while the previous block's outputs are still leaving.
@@ -88,15 +90,17 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - minor
      - The plan carries about 28k cells and 5.8k flip-flops per partition.
        The cell limit is unchanged.
-     - First synthesis count and the first placement's utilization in runs/.
+     - First synthesis count (24,840 cells, 6,975 flip-flops) and the first
+       placement's utilization (55.8%) in the run records.
    * - R9
      - Eight macros rotated to face south fit two across 64 um, and the
        upper rows' pins must cross the row below on M5 alone.
      - minor
      - Each bank is two unrotated macros stacked; banks 0 and 2 face each
        other across a channel of about 15 um, and banks 1 and 3 likewise.
-     - Partition floorplan and global route (congestion and overflow in
-       runs/).
+     - Partition floorplan and global route: no overflow, the fullest
+       global-route cell at 103% at the mouth of the west channel (run
+       records, partition layout 1).
    * - S1
      - Symbols scaled by the lane gain but compared with unscaled
        constellation points: at gain 2 a noiseless +1 lands midway to +3,
@@ -114,8 +118,8 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - The receiver's last-seen toggle is the acknowledge, in reset too, and
        the core's request for a copy stays pending until a transfer
        completes (specification, Crossings).
-     - Partition bench run ``cdc_resets``: ``ring_rst_n`` released 100 ns
-       before ``rst_n``, and the reverse.
+     - Partition bench runs ``reset_lengths`` (``ring_rst_n`` released
+       100 ns before ``rst_n``, and the reverse) and ``cdc_resets``.
    * - S3
      - After a core reset, partitions finish their configuration copies up
        to a ring cycle apart, and the aligner's next block start reaches
