@@ -22,21 +22,23 @@ GDS step and the ECO stage mended all of them.
     PASS  mutants      2 of 2 items passed, 532 s
     SIGNOFF PASS dmp_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================= =========== ===========
-figure                            sign-off 1  sign-off 2
-================================= =========== ===========
-verdict                           FAIL (7)    PASS
-setup slack, func SS (ps)         +63         +63.0
-hold slack, func FF (ps)          +11         +11.2
-slew misses                       6           0
-placed cells                      27,985      27,985
-utilization (%)                   57.2        57.2
-static drop (%, limit 0.8)        0.61        0.61
-power (mW, workload)              64.9        64.9
-clock skew / latency, SS (ps)     40 / 237    40 / 237
-lines / branches covered (%)      100 / 98.9  100 / 98.3
-mutants caught, all / control (%) 86.7 / 95   96.7 / 95
-================================= =========== ===========
+=================================== ============ ============
+figure                              sign-off 1   sign-off 2
+=================================== ============ ============
+verdict                             FAIL, 7      PASS
+slew misses (worst, ns)             6 (0.363)    0
+setup slack, func SS (ps)           passed       +63.0
+hold slack, func FF (ps)            passed       +11.2
+placed cells                        not kept     27,985
+utilization (%)                     not kept     57.2
+static drop (%, limit 0.8)          passed       0.61
+power (mW, workload)                passed       64.9
+clock skew / latency, SS (ps)       passed       40 / 237
+mutants caught, all / control (%)   passed       96.7 / 95
+=================================== ============ ============
+
+Sign-off 1's figures were not kept: its report was overwritten by the next
+run, and only its log lines remain.
 
 Power and drop rest on the register file's typical-only view and the
 1.2 mW per macro that the specification states, so both are estimates.
