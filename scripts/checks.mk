@@ -66,14 +66,14 @@ vt-share-selftest:
 # sign-off checks of the sources, each level in its own folder
 .PHONY: signoff-function-part signoff-function-top
 signoff-function-part signoff-function-top: signoff-function-%:
-	signoff run signoff/dmp_$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
+	signoff run signoff/dmp_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
 
 # continuous integration; other make includes may add their own self-tests
 CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-selftest \
 	check-floorplan-selftest vt-share-selftest
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
-CI_STEPS = kit $(CI_SELFTESTS) signoff-function-part signoff-function-top ci-part-place ci-eqcheck \
+CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest signoff-function-part signoff-function-top ci-part-place ci-eqcheck \
 	early-part early-top check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest
