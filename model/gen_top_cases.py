@@ -13,10 +13,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dmp_model as model
 
 GROUPS = 8
-CASE_BLOCKS = 4
+RANDOM_BLOCKS = 4
+BOUNDARY_BLOCKS = 5
+CASE_BLOCKS = RANDOM_BLOCKS + BOUNDARY_BLOCKS
 ALT_GAINS = (40, 9, 200, 23)
 ALT_SCALE = 5
 SEED = 2024
+BOUNDARY_AXIS = (-128, -127, -97, -96, -95, -65, -64, -63, -33, -32, -31, -1, 0, 1,
+                 31, 32, 33, 63, 64, 65, 95, 96, 97, 126, 127)
 
 
 def symbol(source):
@@ -47,6 +51,22 @@ def block_cycles(source):
     return cycles
 
 
+def boundary_blocks(source):
+    """Symbols on the levels, the midpoints between them and the ends of the
+    range, each also one step off; over the five blocks every lane gets every
+    pair."""
+    pairs = [(i, q) for i in BOUNDARY_AXIS for q in BOUNDARY_AXIS]
+    source.shuffle(pairs)
+    cycles = []
+    for index in range(BOUNDARY_BLOCKS * model.BLOCK_CYCLES):
+        data = 0
+        for lane in range(4):
+            i, q = pairs[(index + 160 * lane) % len(pairs)]
+            data |= (((i & 0xFF) << 8) | (q & 0xFF)) << (16 * lane)
+        cycles.append(data)
+    return [cycles[b * model.BLOCK_CYCLES:(b + 1) * model.BLOCK_CYCLES] for b in range(BOUNDARY_BLOCKS)]
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -54,12 +74,15 @@ def main():
     source = random.Random(SEED)
     header = "// made by model/gen_top_cases.py, seed %d\n" % SEED
 
+    blocks = [[block_cycles(source) for _ in range(RANDOM_BLOCKS)] for _ in range(GROUPS)]
+    for group in range(GROUPS):
+        blocks[group].extend(boundary_blocks(source))
+
     symbols = []
     expected = []
     expected_alt = []
     for group in range(GROUPS):
-        for block in range(CASE_BLOCKS):
-            cycles = block_cycles(source)
+        for cycles in blocks[group]:
             symbols.extend(cycles)
             output = model.block_output(cycles, model.RESET_GAINS, model.RESET_SCALE)
             expected.extend(output)
@@ -80,7 +103,8 @@ def main():
     with open(os.path.join(folder, "top_alt_config.hex"), "w") as out:
         out.write(header)
         out.writelines("%02x\n" % value for value in ALT_GAINS + (ALT_SCALE,))
-    print("top cases: %d groups, %d blocks each, two configurations" % (GROUPS, CASE_BLOCKS))
+    print("top cases: %d groups, %d random and %d boundary blocks each, two configurations"
+          % (GROUPS, RANDOM_BLOCKS, BOUNDARY_BLOCKS))
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ module dmp_top_tb;
     localparam int GROUPS = 8;
     localparam int LINE_BITS = 28 * K;
     localparam int BLOCK_CYCLES = 128;
-    localparam int CASE_BLOCKS = 4;
+    localparam int CASE_BLOCKS = 9;
     localparam int CASE_LINES = GROUPS * CASE_BLOCKS * BLOCK_CYCLES;
     localparam int ALT_GROUP = 5;
     localparam int MAX_BLOCKS = 48;
