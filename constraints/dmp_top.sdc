@@ -115,6 +115,10 @@ if {$mode eq "func"} {
     # buffer trees, which the repair of slew and load builds
     set_input_delay {*}$core_edge 0 $test_pins
     set_false_path -from $test_pins
+
+    # the router's timer reads hold at these inputs 8 to 14 ps better than
+    # sign-off does, so layout pads them against an edge 15 ps earlier
+    set_input_delay {*}$core_edge -min -15 $cr_inputs
 }
 
 # clock crossings
