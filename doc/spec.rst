@@ -389,7 +389,23 @@ south edge and the engines between them and the banks. Partitions route on M1
 to M6 with supply pins on M6. The top routes signals on M1 to M7, and M8 and
 M9 carry power only, joined to the partitions' M6 by M7. The clock enters at
 the west edge and runs along the spine on a balanced trunk to each
-partition's clock pin and to the spine's registers.
+partition's clock pin and, through a chain that stands for the partition's
+own insertion delay, to the spine's registers. Below that chain each lane
+group has one tree over its clock gates and ungated flip-flops, balanced
+through the gates' own trees. The gates stand under the end of the chain.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows of the spine band. M7 straps (0.544 um wide,
+5.44 um pitch) cross the whole block and meet the partitions' M6 supply pins.
+M8 straps (1.6 um, 21.6 um pitch) and M9 straps (1.6 um, a VDD and a VSS
+strap in each 43.2 um) carry power only, and the M9 straps are the block's
+supply pins. The block is fed on its M9 straps in four rows, at y = 12.5,
+62.5, 112.5 and 162.5 um. Along a row the feed points alternate between the
+VDD and VSS straps, and the next row is shifted by one pitch, so every strap
+is fed in two rows and each net has 28 feed points. The sign-off drop
+analysis takes these points as its sources.
 
 Budgets
 -------
