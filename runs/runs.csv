@@ -27,3 +27,10 @@ part_layout_3,6910178,part,route,57.6,0.0,3.1,0,0,6674.7,27832,extracted; utiliz
 part_layout_3,6910178,part,eco,57.6,0.0,11.3,,0,6683.7,27985,SLVT 1.9%
 part_layout_3,6910178,part,signoff,63.0,0.0,11.2,,,,,slack electrical clocks pass; skew 40.3 ps; port skew 7.7 ps; clock slew 28 ps
 top_final_6,0932a94,top,final,89.3,0.0,12.2,0,0,4876.1,35959,branch delay stages and hold margin 15 ps; repair after global routing; sign-off slack +92.9 setup +13.3 hold and electrical pass; clocks (port skew) passed on the layout before the last route change
+top_final_7,9bcb2f8,top,cts,55.5,0.0,15.0,,,4356.4,26574,gated trees first then one tree per lane group through its gates; gates under the spine buffer; trees for skew alone; 3029 hold cells
+top_final_7,9bcb2f8,top,route,89.0,0.0,8.4,0,0,4474.0,28621,hold repair only at ends under the margin; 933 hold cells
+top_final_7,9bcb2f8,top,final,104.8,0.0,9.9,0,0,4474.0,28621,3962 hold cells (11307 before); flip-flop skew 29.9 ps slow 26.4 ps fast (93.5 and 62.5 before)
+top_final_7,9bcb2f8,top,signoff,107.5,0.0,-0.3,,0,,,whole run: hold misses by 0.3 ps at FF on cr_data[171] and [184]; crossings unlisted; levels (partition run PARTIAL); IR 1.25% VDD 1.16% VSS without partition power
+top_final_8,4c342b2,top,cts,55.5,0.0,15.0,,,4383.7,26895,layout pads the carrier-recovery inputs' hold against an edge 15 ps earlier
+top_final_8,4c342b2,top,final,110.2,0.0,13.0,0,0,4482.8,28829,4220 hold cells; flip-flop skew 30.2 ps slow 28.3 ps fast; flat func slow +57.6/+27.6 fast +442.9/+11.3 (setup/hold ps)
+top_final_8,4c342b2,top,signoff,110.8,0.0,3.7,,,,,slack crossings clocks electrical pass (hold +14.0 func +3.7 shift at FF); IR 15.9% VDD 11.9% VSS with 64.9 mW a partition; drc and mutants not finished when recorded
