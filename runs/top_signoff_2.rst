@@ -58,5 +58,5 @@ partition power counted  none           64.9 mW each
 ======================== ============== ==============
 
 In the first run the flip-flop skew was 30.5 ps and the port skew 13.7 ps.
-The second run passed every check up to drc and mutants apart from ir and
-levels; those two had not finished when this record was written.
+In the second run every check that had finished when this record was
+written passed except ir. Drc, mutants, levels and record had not finished.
