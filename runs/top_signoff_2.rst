@@ -57,6 +57,8 @@ IR drop VDD / VSS        1.25% / 1.16%  15.9% / 11.9%
 partition power counted  none           64.9 mW each
 ======================== ============== ==============
 
-In the first run the flip-flop skew was 30.5 ps and the port skew 13.7 ps.
-In the second run every check that had finished when this record was
-written passed except ir. Drc, mutants, levels and record had not finished.
+In the first run the flip-flop skew was 30.5 ps and the port skew 13.7 ps,
+and in the second 31.6 ps and 14.3 ps. The second run failed ir alone: drc,
+lvs, routing, mutants and levels passed (the partition's own run had passed
+by then, and all levels count 217,079 cells), and record wrote the top's
+first row.
