@@ -9,12 +9,20 @@ TOP_NETLIST ?= $(TOP_SYNTH)/dmp_top.v
 KLAYOUT_CMD ?= klayout -zz
 
 
-# partition views: the partition flow's own once written, else the early ones
+# partition views: the partition flow's own, which make builds first; the
+# early ones from a partition database only with TOP_EARLY=1
 TOP_EARLY_VIEWS := $(TOP_DIR)/early_views
 PART_VIEW_DIR   ?= $(BUILD)/part/views
-TOP_PART_LEF      ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part.lef) $(TOP_EARLY_VIEWS)/dmp_part.lef)
-TOP_PART_SLOW_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_SS.lib) $(TOP_EARLY_VIEWS)/dmp_part_slow.lib)
-TOP_PART_FAST_LIB ?= $(firstword $(wildcard $(PART_VIEW_DIR)/dmp_part_FF.lib) $(TOP_EARLY_VIEWS)/dmp_part_fast.lib)
+TOP_EARLY       ?= 0
+ifeq ($(TOP_EARLY),1)
+TOP_PART_LEF      ?= $(TOP_EARLY_VIEWS)/dmp_part.lef
+TOP_PART_SLOW_LIB ?= $(TOP_EARLY_VIEWS)/dmp_part_slow.lib
+TOP_PART_FAST_LIB ?= $(TOP_EARLY_VIEWS)/dmp_part_fast.lib
+else
+TOP_PART_LEF      ?= $(PART_VIEW_DIR)/dmp_part.lef
+TOP_PART_SLOW_LIB ?= $(PART_VIEW_DIR)/dmp_part_SS.lib
+TOP_PART_FAST_LIB ?= $(PART_VIEW_DIR)/dmp_part_FF.lib
+endif
 TOP_PART_GDS      ?= $(BUILD)/part/final/dmp_part.gds
 
 # every layout stage times with the partition views, which the database
@@ -69,7 +77,7 @@ $(eval $(call stamp,top-pin-plan,views/dmp_top.pins scripts/pin_order.py))
 # where the 3.3 um strip to the die edge has too few vertical tracks for
 # them; for early views of another size, the partition row follows that size
 $(eval $(call stamp,top-part-lef,$(TOP_PART_LEF)))
-$(STAMPS)/top-part-lef.sha256: $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF))
+$(STAMPS)/top-part-lef.sha256: $(TOP_PART_LEF)
 
 $(TOP_DIR)/pins/dmp_top.pins: $(STAMPS)/top-part-lef.sha256 $(STAMPS)/top-pin-plan.sha256
 	@mkdir -p $(dir $@)
@@ -90,7 +98,7 @@ top-early-views: $(TOP_EARLY_VIEWS)/dmp_part_slow.lib $(TOP_EARLY_VIEWS)/dmp_par
 
 # layout stages
 $(eval $(call stamp,top-netlist,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) $(TOP_PINS)))
-$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PINS) $(filter $(TOP_EARLY_VIEWS)/%,$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB))
+$(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PINS) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
 
 $(eval $(call stamp,top-floorplan,$(TOP_FLOW) $(TOP_DIR)/settings/floorplan \
 	flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl))
@@ -132,7 +140,7 @@ $(TOP_DIR)/5_final.odb: $(STAMPS)/top-route-db.sha256 $(STAMPS)/top-final.sha256
 	$(call top_stage,final,$(TOP_DIR)/4_route.odb)
 
 # the layout with the cells' and the partitions' own drawings
-$(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py
+$(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py $(TOP_PART_GDS)
 	$(KLAYOUT_CMD) -rd def=$(TOP_DIR)/final/dmp_top.def -rd out=$@ \
 		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF))" -rd gds="$(CELL_GDS) $(TOP_PART_GDS)" \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/top/merge_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
