@@ -209,7 +209,9 @@ write port, one clock, one-cycle read, with the ports of the withdrawn
 ``fakeregfile_64x64`` macros. Address bit 6 selects the macro for a write,
 and for a read it is registered at read issue and drives the 2:1 select of
 the read data. The select is quiet for a whole drain because a drain reads one
-half.
+half. Each macro's read and write clocks are gated by its read and write
+enables, so the wrapper also takes ``rst_n`` and ``scan_en`` for its clock
+gates.
 
 ``rdata`` holds its value between reads. A read and a write of one word in
 the same cycle return an unknown value. The drain schedule never does this.

@@ -129,6 +129,8 @@ module dmp_buffer (
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             dmp_bank u_bank (
                 .clk(clk),
+                .rst_n(rst_n),
+                .scan_en(scan_en),
                 .ren(drain_active & ((b < 2) ? ~drain_count[0] : drain_count[0])),
                 .raddr(read_address),
                 .rdata(read_data[b]),

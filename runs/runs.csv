@@ -34,3 +34,9 @@ top_final_7,9bcb2f8,top,signoff,107.5,0.0,-0.3,,0,,,whole run: hold misses by 0.
 top_final_8,4c342b2,top,cts,55.5,0.0,15.0,,,4383.7,26895,layout pads the carrier-recovery inputs' hold against an edge 15 ps earlier
 top_final_8,4c342b2,top,final,110.2,0.0,13.0,0,0,4482.8,28829,4220 hold cells; flip-flop skew 30.2 ps slow 28.3 ps fast; flat func slow +57.6/+27.6 fast +442.9/+11.3 (setup/hold ps)
 top_final_8,4c342b2,top,signoff,110.8,0.0,3.7,,,,,slack crossings clocks electrical pass (hold +14.0 func +3.7 shift at FF); IR 15.9% VDD 11.9% VSS with 64.9 mW a partition fails; every other check passes, levels included
+part_gating_1,781995c,part,eco,53.6,0.0,11.1,,0,6696.5,27674,register file clocks gated; gates on the nearest leaf buffer's input net; gate clock slew up to 136 ps typical
+part_gating_1,781995c,part,signoff,59.5,0.0,10.8,,,,,whole run fails only record; power 28.8 mW (64.9 before); register files 18.9 mW; drop 0.45%; skew 73.4 ps
+part_gating_2,f479a29,part,cts,49.2,0.0,10.0,,,6653.3,26980,each macro's gates under a BUFx12 one level above the nearest leaf buffer; gate clock slew 15 ps typical
+part_gating_2,f479a29,part,route,54.9,0.0,1.7,1,0,6691.0,27609,extracted; utilization 57.3%
+part_gating_2,f479a29,part,eco,54.9,0.0,10.6,,0,6697.2,27714,SLVT 2.1%
+part_gating_2,f479a29,part,signoff,61.6,0.0,10.5,,,,,whole run PASS; power 28.8 mW; register files 18.9 mW; drop 0.24%; skew 47.4 ps; port skew 10.6 ps; clock slew 23 ps

@@ -1,19 +1,53 @@
 source flow/part/open.tcl
 
-# the register files' clock pins leave the tree builder, which would give
-# them a tree of their own well ahead of the flops; each macro then gets a
-# buffer of its own at the depth of the flops' leaf buffers
-set macro_clocks {}
+# the register files' clock gates leave the tree builder, which would give
+# them a tree of their own well ahead of the flops, and stand beside the
+# macro's clock pins, which they drive directly. Each becomes the kit's
+# strongest gate, because the wrapper's x1 gate gives a macro clock pin
+# (25 fF) about 180 ps of slew
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+set row_height 270
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        lappend macro_clocks $iterm [$iterm getNet]
-        $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
     }
 }
+set macro_gates {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set row 0
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        set gate ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin has no clock gate"
+        }
+
+        # the stronger gate under the same name
+        set name [$gate getName]
+        set strong [odb::dbInst_create $block $gate_master ${name}_strong]
+        foreach gate_pin {ENA SE GCLK} {
+            [$strong findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+        }
+        odb::dbInst_destroy $gate
+        $strong rename $name
+
+        set offset [expr {[$inst getOrient] eq "MY" ? 1500 : -1500 - [$gate_master getWidth]}]
+        set x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) + $offset}]
+        set y [expr {[[$iterm getBBox] yMin] - $row * $row_height}]
+        $strong setLocation $x $y
+        $strong setPlacementStatus PLACED
+        lappend macro_gates $inst $strong
+        incr row
+    }
+}
+detailed_placement
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -69,31 +103,41 @@ proc nearest_leaf {inst flops} {
     return [list $best $x $y]
 }
 
+# each macro's two gates stand at the depth of the flops' leaf buffers,
+# under a buffer of their own that hangs one level above the nearest leaf
+# buffer. Hung on the leaf buffer's input net directly, the gates and their
+# wires slowed that net to 136 ps of slew at the typical corner
+proc driver_input {net} {
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            set input [[$driver getInst] findITerm A]
+            if {$input ne "NULL"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return $net
+}
+
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-foreach {iterm root} $macro_clocks {
-    set inst [$iterm getInst]
+foreach {inst gate} $macro_gates {
     set name [$inst getName]
     if {![info exists macro_nets($name)]} {
         lassign [nearest_leaf $inst $leaf_flops] leaf x y
-        set parent $root
-        foreach driver [$leaf getITerms] {
-            if {[$driver isOutputSignal]} {
-                set parent [[[$driver getInst] findITerm A] getNet]
-            }
-        }
+        set parent [driver_input [driver_input $leaf]]
         set index [array size macro_nets]
         set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
         set net [odb::dbNet_create $block macro_clock_$index]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
-        set offset [expr {[$inst getOrient] eq "MY" ? 1500 : -1500 - [$macro_buffer getWidth]}]
+        set offset [expr {[$inst getOrient] eq "MY" ? 1500 + [$gate_master getWidth] : -1500 - [$gate_master getWidth] - [$macro_buffer getWidth]}]
         $buffer setLocation [expr {$x + $offset}] $y
         $buffer setPlacementStatus PLACED
         set macro_nets($name) $net
         puts "cts: $name clocked by macro_clock_buffer_$index from [$parent getName]"
     }
-    $iterm connect $macro_nets($name)
+    [$gate findITerm CLK] connect $macro_nets($name)
 }
 global_connect
 
