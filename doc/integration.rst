@@ -54,8 +54,11 @@ the 64 ``cr_data`` bits, ``cr_valid``, ``cr_block_start``, the 224
 on M5. Clock, reset, ring and scan pins are on the west edge, on M4 and M6.
 ``views/dmp_top.pins`` gives every pin's edge, layer and offset.
 
-The block routes signals on M2 to M7. M8 and M9 carry power only. The supply
-pins are the M9 straps, and the chip's grid must feed every strap.
+The block routes signals on M2 to M7. M8 and M9 carry power only, and the
+supply pins are the M9 straps. The block's drop was signed off with
+flip-chip bumps on 16 um pads over its whole area, each net on an array of
+37.872 by 42 um with its columns tied to the partition pitch (specification,
+Power grid), so the package must give it at least those bumps.
 
 Clocks and resets
 -----------------

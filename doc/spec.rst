@@ -399,15 +399,37 @@ through the gates' own trees. The gates stand under the end of the chain.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows of the spine band. M7 straps (0.544 um wide,
-5.44 um pitch) cross the whole block and meet the partitions' M6 supply pins.
-M8 straps (1.6 um, 21.6 um pitch) and M9 straps (1.6 um, a VDD and a VSS
-strap in each 43.2 um) carry power only, and the M9 straps are the block's
-supply pins. The block is fed on its M9 straps in four rows, at y = 12.5,
-62.5, 112.5 and 162.5 um. Along a row the feed points alternate between the
-VDD and VSS straps, and the next row is shifted by one pitch, so every strap
-is fed in two rows and each net has 28 feed points. The sign-off drop
-analysis takes these points as its sources.
+M1 and M2 rails follow the rows of the spine band. M7 straps (0.544 um wide)
+cross the whole block and meet the partitions' M6 supply pins. Their pitch,
+5.41 um, is a fourteenth of the partition pitch, so every partition has the
+same straps above it, with a VSS and a VDD strap 0.4 um either side of its
+middle. M8 (horizontal) and M9 (vertical) carry power only. Each is covered
+by 2 um straps of the two nets in turn, 1 um apart, because the kit allows no
+wider strap on these layers. Each net so has a strap every 6 um, and two
+thirds of each layer is metal. The M9 straps are the block's supply pins.
+
+The block is fed by flip-chip bumps on 16 um pads over its whole area. Bump
+columns stand a quarter of the partition pitch apart (18.936 um, from x =
+9.468 um) and rows 21 um apart (from y = 8 um), and every other site holds a
+bump: VDD on even rows and odd columns, VSS on odd rows and even columns.
+Each net so has an array of 37.872 by 42 um with 80 bumps, every partition
+has a column of each net 9.468 um from its middle, and bumps of different
+nets are at least 28.3 um apart. A pad joins every M9 strap of its net that
+it covers. The sign-off drop analysis takes that contact as points on those
+straps under the pad, one strap width apart (``signoff/dmp_top.bumps.toml``,
+written by ``make top-bumps``).
+
+The top's share of the drop is 11.9 mV (1.7% of 0.7 V). The block draws
+250 mW (0.36 A), 28.8 mW (41 mA) of it in each partition. A net's straps on
+M8 or M9 have 1.2 ohm a square (0.4 ohm a square over a third of the layer),
+and each bump carries about 4.5 mA, so the spread from a pad to the points
+between bumps costs about 1 mV. The analysis takes a partition's load at the
+middle of each of its M6 pins, so that current also crosses up to 9.5 um
+sideways in M8 and those pins, and then the M7 straps and vias at the
+partition's middle. The bump columns and M7 straps repeat with the partition
+pitch for that reason, so that every partition sees the same path. Sign-off
+reads 0.48% on VDD and 0.47% on VSS, and 1.08% and 1.05% with each partition
+taken at 64.9 mW, its power before the macros' clocks were gated.
 
 Budgets
 -------

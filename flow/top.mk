@@ -156,6 +156,11 @@ synth: synth-top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/2_place.odb
 
+# the package's bumps, which the drop analysis takes as its feed points
+.PHONY: top-bumps
+top-bumps:
+	BUMPS_OUT=signoff/dmp_top.bumps.toml tclsh flow/top/bumps.tcl
+
 # constraints and taps of the placed top, or of its netlist before that
 TOP_EARLY_INPUT ?= $(TOP_DIR)/2_place.def
 

@@ -1,4 +1,4 @@
-include = "signoff/dmp_top.limits.toml"
+include = ["signoff/dmp_top.limits.toml", "signoff/dmp_top.bumps.toml"]
 design = "designs/dmp_top.json"
 patience = 3
 
@@ -78,26 +78,3 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
 reason = "the partitions' scan inputs: in func mode scan_en holds every scan multiplexer inside the partition on its data input, and shift mode times the chains against the shift clock"
-
-# feed points on the M9 straps in rows 50 um apart (specification, Power
-# grid); along a row they alternate between the nets, so each strap is fed
-# in two rows
-[power]
-sources.VDD = [
-    ["M9", 13.68, 12.5], ["M9", 100.08, 12.5], ["M9", 186.48, 12.5], ["M9", 272.88, 12.5],
-    ["M9", 359.28, 12.5], ["M9", 445.68, 12.5], ["M9", 532.08, 12.5], ["M9", 56.88, 62.5],
-    ["M9", 143.28, 62.5], ["M9", 229.68, 62.5], ["M9", 316.08, 62.5], ["M9", 402.48, 62.5],
-    ["M9", 488.88, 62.5], ["M9", 575.28, 62.5], ["M9", 13.68, 112.5], ["M9", 100.08, 112.5],
-    ["M9", 186.48, 112.5], ["M9", 272.88, 112.5], ["M9", 359.28, 112.5], ["M9", 445.68, 112.5],
-    ["M9", 532.08, 112.5], ["M9", 56.88, 162.5], ["M9", 143.28, 162.5], ["M9", 229.68, 162.5],
-    ["M9", 316.08, 162.5], ["M9", 402.48, 162.5], ["M9", 488.88, 162.5], ["M9", 575.28, 162.5],
-]
-sources.VSS = [
-    ["M9", 54.28, 12.5], ["M9", 140.68, 12.5], ["M9", 227.08, 12.5], ["M9", 313.48, 12.5],
-    ["M9", 399.88, 12.5], ["M9", 486.28, 12.5], ["M9", 572.68, 12.5], ["M9", 11.08, 62.5],
-    ["M9", 97.48, 62.5], ["M9", 183.88, 62.5], ["M9", 270.28, 62.5], ["M9", 356.68, 62.5],
-    ["M9", 443.08, 62.5], ["M9", 529.48, 62.5], ["M9", 54.28, 112.5], ["M9", 140.68, 112.5],
-    ["M9", 227.08, 112.5], ["M9", 313.48, 112.5], ["M9", 399.88, 112.5], ["M9", 486.28, 112.5],
-    ["M9", 572.68, 112.5], ["M9", 11.08, 162.5], ["M9", 97.48, 162.5], ["M9", 183.88, 162.5],
-    ["M9", 270.28, 162.5], ["M9", 356.68, 162.5], ["M9", 443.08, 162.5], ["M9", 529.48, 162.5],
-]

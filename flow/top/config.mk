@@ -7,15 +7,17 @@ export TOP_MACRO_HALO    ?= 1.0
 export TOP_TAP_DISTANCE  ?= 25
 export TOP_ALIGNER_WIDTH ?= 40.0
 export TOP_FREE_BAND     ?= 4.32
+# M7 pitch one fourteenth of the partition pitch, so that every partition has
+# a VDD and a VSS strap over its middle
 export TOP_PDN_M7_WIDTH  ?= 0.544
-export TOP_PDN_M7_PITCH  ?= 5.44
-export TOP_PDN_M7_OFFSET ?= 6.0
-export TOP_PDN_M8_WIDTH  ?= 1.6
-export TOP_PDN_M8_PITCH  ?= 21.6
-export TOP_PDN_M8_OFFSET ?= 5.0
-export TOP_PDN_M9_WIDTH  ?= 1.6
-export TOP_PDN_M9_PITCH  ?= 43.2
-export TOP_PDN_M9_OFFSET ?= 10.0
+export TOP_PDN_M7_PITCH  ?= 5.41
+export TOP_PDN_M7_OFFSET ?= 3.932
+export TOP_PDN_M8_WIDTH  ?= 2.0
+export TOP_PDN_M8_PITCH  ?= 6.0
+export TOP_PDN_M8_OFFSET ?= 1.92
+export TOP_PDN_M9_WIDTH  ?= 2.0
+export TOP_PDN_M9_PITCH  ?= 6.0
+export TOP_PDN_M9_OFFSET ?= 4.92
 
 TOP_FLOORPLAN_SETTINGS := TOP_WEST_PIN_STEP TOP_WEST_PIN_START TOP_SPINE_HEIGHT TOP_CORE_MARGIN TOP_MACRO_HALO TOP_TAP_DISTANCE TOP_ALIGNER_WIDTH TOP_FREE_BAND \
 	TOP_PDN_M7_WIDTH TOP_PDN_M7_PITCH TOP_PDN_M7_OFFSET TOP_PDN_M8_WIDTH TOP_PDN_M8_PITCH \
