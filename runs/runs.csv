@@ -40,3 +40,9 @@ part_gating_2,f479a29,part,cts,49.2,0.0,10.0,,,6653.3,26980,each macro's gates u
 part_gating_2,f479a29,part,route,54.9,0.0,1.7,1,0,6691.0,27609,extracted; utilization 57.3%
 part_gating_2,f479a29,part,eco,54.9,0.0,10.6,,0,6697.2,27714,SLVT 2.1%
 part_gating_2,f479a29,part,signoff,61.6,0.0,10.5,,,,,whole run PASS; power 28.8 mW; register files 18.9 mW; drop 0.24%; skew 47.4 ps; port skew 10.6 ps; clock slew 23 ps
+top_final_9,08d32e6,top,final,108.1,0.0,13.1,0,0,4482.8,28829,M8 and M9 2 um straps every 6 um a net; M7 still 5.44 um
+top_final_9,08d32e6,top,signoff,,,,,,,,grid power ir only: IR 1.57% VDD 1.50% VSS with 64.9 mW a partition; bumps on a 42 um square array a net
+top_final_10,08d32e6,top,final,112.3,0.0,8.9,0,0,4421.5,28023,M7 pitch 5.41 um with a strap pair over each partition's middle
+top_final_10,08d32e6,top,signoff,112.9,0.0,10.2,,,,,drc (257 windows) lvs routing slack electrical pass; IR 1.21% VDD 1.13% VSS with 64.9 mW a partition
+top_final_11,08d32e6,top,final,149.6,0.0,8.1,0,0,4593.1,30409,on the gated partition's views; bump columns tied to the partition pitch
+top_final_11,08d32e6,top,signoff,140.4,0.0,2.1,,,,,whole run PASS; IR 0.48% VDD 0.47% VSS at 250 mW; 1.08% and 1.05% with 64.9 mW a partition
