@@ -42,8 +42,8 @@ PNR_LOG_CHECK = tools/check_pnr_log.sh
 # checker refuses linked paths and inputs in its own folder
 PART_EQ := $(BUILD)/part/eq
 
-.PHONY: ci-eqcheck
-ci-eqcheck: $(BUILD)/part/2_place.odb
+.PHONY: ci-equivalence
+ci-equivalence: $(BUILD)/part/2_place.odb
 	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
 	$(SYNTH_CMD) ref --top dmp_part $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(PART_EQ)/in/ref.v $(PART_RTL) > $(PART_EQ)/ref.log 2>&1 || (tail -20 $(PART_EQ)/ref.log; exit 1)
