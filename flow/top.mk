@@ -164,12 +164,9 @@ top-bumps:
 # constraints and taps of the placed top, or of its netlist before that
 TOP_EARLY_INPUT ?= $(TOP_DIR)/2_place.def
 
-early-top: $(TOP_EARLY_INPUT)
-	@if [ -f signoff/dmp_top.toml ]; then \
-		signoff run signoff/dmp_top.toml --early $(TOP_EARLY_INPUT); \
-	else \
-		echo "early-top: signoff/dmp_top.toml is not written yet"; \
-	fi
+# the sign-off configuration reads the partition's views at every corner
+early-top: $(TOP_EARLY_INPUT) part-views signoff/dmp_top.toml
+	signoff run signoff/dmp_top.toml --early $(TOP_EARLY_INPUT)
 
 $(TOP_DIR)/2_place.def: $(TOP_DIR)/2_place.odb
 
