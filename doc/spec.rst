@@ -369,6 +369,18 @@ south edge holds the input registers, the aligner, the output registers and
 the reset and valid pipes, each under its partition. Channels between
 partitions are at most 12 um and carry the ring, scan and power.
 
+The outlines fixed at RTL freeze follow from the synthesized partition at 54%:
+
+============================ ===========================================
+item                         size
+============================ ===========================================
+partition die                69.12 x 178.2 um (core 66.96 x 176.04 um)
+partition pitch              75.744 um, partition 0 at x = 3.312 um
+channels                     6.624 um
+spine band                   25.92 um, on the row and track grids
+block                        606 x 205 um (2.96:1)
+============================ ===========================================
+
 ======== ===================================================================
 edge     pins
 ======== ===================================================================
