@@ -38,3 +38,9 @@ min = 4
 figure = "read_latency_over_k"
 value = "bench_read_latency_cycles - bench_candidates_per_element"
 max = 6
+
+# outline fixed at RTL freeze: 69.12 x 178.2 um, sized at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12300
+max = 12330

@@ -58,3 +58,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 32
+
+# outline fixed at RTL freeze: 606 x 205 um, about 3:1
+[[goal]]
+figure = "die_area_um2"
+min = 124100
+max = 124360
