@@ -18,6 +18,8 @@ include flow/stamp.mk
 -include flow/part.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
+-include flow/models.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 

@@ -18,13 +18,3 @@ $(TOP_VIEWS)/dmp_top.lef: $(TOP_VIEWS)/dmp_top_SS.lib
 top-views: $(TOP_VIEWS)/dmp_top.lef $(TOP_VIEWS)/dmp_top_SS.lib $(TOP_VIEWS)/dmp_top_TT.lib $(TOP_VIEWS)/dmp_top_FF.lib
 
 handoff: top-gds top-views part-final part-views
-
-# the small picture that the README shows, from the final layouts
-$(BUILD)/top/final/dmp_top.png: $(BUILD)/top/5_final.odb flow/top/picture.tcl
-	PICTURE_DEF=$(BUILD)/top/final/dmp_top.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/top/picture.tcl \
-		> $(BUILD)/top/logs/picture_final.log 2>&1 || (tail -20 $(BUILD)/top/logs/picture_final.log; exit 1)
-
-.PHONY: pictures
-pictures: $(BUILD)/top/final/dmp_top.png
-	@mkdir -p doc/images
-	convert $(BUILD)/top/final/dmp_top.png -resize 700x doc/images/dmp_top.png
