@@ -28,8 +28,10 @@ $(eval $(call stamp,part-synth-inputs,$(PART_RTL) $(PART_SDC) tools/synth_part.t
 
 $(PART_NETLIST): $(STAMPS)/part-synth-inputs.sha256
 	@mkdir -p $(PART_SYNTH)
+	$(PYTHON) scripts/check_withdrawn.py $(PART_RTL)
 	SYNTH_OUT=$(PART_SYNTH) $(SYNTH_CMD) tools/synth_part.tcl > $(PART_SYNTH)/synth.log 2>&1 || (tail -30 $(PART_SYNTH)/synth.log; exit 1)
 	@grep -q . $@
+	$(PYTHON) scripts/check_withdrawn.py $@
 
 .PHONY: synth-part synth
 synth-part: $(PART_NETLIST)
