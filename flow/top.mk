@@ -45,9 +45,11 @@ $(eval $(call stamp,top-synth-inputs,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl f
 
 $(TOP_SYNTH)/dmp_top.v: $(STAMPS)/top-synth-inputs.sha256
 	@mkdir -p $(TOP_SYNTH)
+	$(PYTHON) scripts/check_withdrawn.py $(TOP_RTL)
 	SYNTH_OUT=$(TOP_SYNTH) $(SYNTH_CMD) tools/synth_top.tcl > $(TOP_SYNTH)/synth.log 2>&1 \
 		|| (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	@grep -q . $@
+	$(PYTHON) scripts/check_withdrawn.py $@
 
 # early partition views from the latest partition database, one session a
 # corner, from its constraints without the driving cells

@@ -102,3 +102,10 @@ reason = "configuration held until acknowledged; the core takes it when the sync
 what = "unread_input"
 names = ["test_mode"]
 reason = "a mode pin of the block's test interface; inside the partition only scan_en acts, on the clock gates and the scan flip-flops, and the pin stays so that the partition's test ports match the block's"
+
+# the partition's netlist build stops when a bank is built on the withdrawn macro
+[[fault]]
+name = "withdrawn_bank"
+patch = "tests/faults/part_withdrawn_bank.patch"
+command = "make synth-part"
+says = "instance u_low of fakeregfile_128x64"

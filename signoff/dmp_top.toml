@@ -78,3 +78,10 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
 reason = "the partitions' scan inputs: in func mode scan_en holds every scan multiplexer inside the partition on its data input, and shift mode times the chains against the shift clock"
+
+# the top's netlist build stops when it instantiates the withdrawn macro
+[[fault]]
+name = "withdrawn_instance"
+patch = "tests/faults/top_withdrawn_instance.patch"
+command = "make synth-top"
+says = "instance u_spare_memory of fakeregfile_128x64"
