@@ -20,6 +20,7 @@ include flow/stamp.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/models.mk
+-include flow/paths.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 
