@@ -38,4 +38,5 @@ signoff-top: kit top-gds signoff-part
 	signoff run signoff/dmp_top.toml -j $(THREADS)
 
 own-checks: check-withdrawn size-spec vt-share-part vt-share-top check-floorplan-part \
-	check-floorplan-top clock-part clock-top scan-shift-part scan-shift-top reset-x flat-timing
+	check-floorplan-top clock-part clock-top scan-shift-part scan-shift-top reset-x flat-timing \
+	model-check clock-insertion

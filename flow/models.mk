@@ -1,0 +1,139 @@
+include flow/kit.mk
+
+# timing models against each level's own timing, at every corner: the
+# level's final layout with its parasitics and its constraints in
+# functional mode, without driving cells, as the views are written
+MODEL_DIR         ?= $(BUILD)/models
+MODEL_CORNERS     ?= SS TT FF
+MODEL_LEVELS      ?= part top
+MODEL_PART_VIEWS  ?= $(BUILD)/part/views
+MODEL_TOP_VIEWS   ?= $(BUILD)/top/views
+MODEL_PART_MODELS ?= $(MODEL_PART_VIEWS)
+MODEL_TOP_MODELS  ?= $(MODEL_TOP_VIEWS)
+MODEL_PART_DB     ?= $(BUILD)/part/final/dmp_part.odb
+MODEL_PART_SPEF   ?= $(BUILD)/part/final/dmp_part.spef
+MODEL_TOP_DB      ?= $(BUILD)/top/5_final.odb
+MODEL_TOP_SPEF    ?= $(BUILD)/top/final/dmp_top.spef
+MODEL_RUNS        := $(MODEL_DIR)/runs
+
+MODEL_PART_INPUTS  := cr_data[0] clk cr_data[63] clk cr_valid clk cr_block_start clk rst_n clk \
+	ring_in_data[0] ring_clk ring_in_data[31] ring_clk ring_in_valid ring_clk ring_rst_n ring_clk \
+	scan_in[0] clk scan_in[8] ring_clk
+MODEL_PART_OUTPUTS := dec_data[0] clk dec_data[223] clk dec_valid clk dec_block_start clk cfg_ready clk \
+	ring_out_data[0] ring_clk ring_out_valid ring_clk scan_out[0] clk scan_out[8] ring_clk
+MODEL_TOP_INPUTS   := cr_data[0] clk cr_data[511] clk cr_valid[0] clk cr_block_start[7] clk rst_n clk \
+	ring_in_data[0] ring_clk ring_in_data[31] ring_clk ring_in_valid ring_clk ring_rst_n ring_clk \
+	scan_in[0] clk scan_in[80] ring_clk
+MODEL_TOP_OUTPUTS  := dec_data[0] clk dec_data[1791] clk dec_valid[7] clk dec_block_start[0] clk \
+	ring_out_data[0] ring_clk ring_out_data[31] ring_clk ring_out_valid ring_clk scan_out[0] clk scan_out[80] ring_clk
+
+# the top's scan ports are false paths in functional mode, and a reset's
+# assertion is checked nowhere
+MODEL_ABSENT := top:scan_in[0] top:scan_in[80] \
+	$(foreach reset,rst_n ring_rst_n,top:$(reset):setup_fall top:$(reset):hold_rise top:$(reset):hold_fall)
+
+# the top bounds each reset's release by set_max_delay -ignore_clock_latency,
+# which no Liberty check can hold: the model's arc is the plain setup at the
+# synchronizer, latency counted, and the chip must repeat the bound at the pin
+MODEL_RESET_REASON := the release bound ignores clock latency, the setup arc counts it
+MODEL_EXPLAINED := $(foreach reset,rst_n ring_rst_n,--explained 'top:$(reset):setup_rise=$(MODEL_RESET_REASON)')
+
+model_libs_part = $(call kit_libs,$(1)) $(MACRO_LIB)
+model_libs_top  = $(call kit_libs,$(1)) $(MACRO_LIB) $(MODEL_PART_VIEWS)/dmp_part_$(1).lib
+
+# model_run: level, corner, database, parasitics, model; each session that
+# fails leaves a log without its last line, which the comparison fails on
+define model_run
+	MODEL_LIBS="$(call model_libs_$(1),$(2))" MODEL_DB=$(3) MODEL_SPEF=$(4) MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
+		MODEL_INPUTS='$(MODEL_$(call model_level_name,$(1))_INPUTS)' MODEL_OUTPUTS='$(MODEL_$(call model_level_name,$(1))_OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_level.tcl > $(MODEL_RUNS)/$(1)_$(2).level.log 2>&1 \
+		|| echo "model: $(1) $(2) level session failed ($(MODEL_RUNS)/$(1)_$(2).level.log)"
+	MODEL_LIB=$(5) MODEL_CELL=dmp_$(1) MODEL_WRAPPER=$(MODEL_RUNS)/dmp_$(1)_$(2)_wrapper.v MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
+		MODEL_INPUTS='$(MODEL_$(call model_level_name,$(1))_INPUTS)' MODEL_OUTPUTS='$(MODEL_$(call model_level_name,$(1))_OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_wrapper.tcl > $(MODEL_RUNS)/$(1)_$(2).model.log 2>&1 \
+		|| echo "model: $(1) $(2) model session failed ($(MODEL_RUNS)/$(1)_$(2).model.log)"
+endef
+model_level_name = $(if $(filter part,$(1)),PART,TOP)
+
+define model_newline
+
+
+endef
+
+model_inputs_part = $(MODEL_PART_DB) $(MODEL_PART_SPEF) $(foreach corner,$(MODEL_CORNERS),$(MODEL_PART_MODELS)/dmp_part_$(corner).lib)
+model_inputs_top  = $(MODEL_TOP_DB) $(MODEL_TOP_SPEF) $(foreach corner,$(MODEL_CORNERS),$(MODEL_TOP_MODELS)/dmp_top_$(corner).lib \
+	$(MODEL_PART_VIEWS)/dmp_part_$(corner).lib)
+
+.PHONY: model-check model-check-selftest
+model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(if $(filter $(BUILD)/part/views,$(MODEL_PART_MODELS)),part-views)
+	@status=0; for file in $(foreach level,$(MODEL_LEVELS),$(model_inputs_$(level))); do \
+		test -s $$file || { echo "model: FAIL $$file is missing"; status=1; }; done; exit $$status
+	@mkdir -p $(MODEL_RUNS)
+	rm -f $(MODEL_RUNS)/*.log $(MODEL_DIR)/model_check.rst
+	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
+	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_DIR)/dmp_top.sdc
+	$(foreach corner,$(MODEL_CORNERS),$(if $(filter part,$(MODEL_LEVELS)),\
+		$(call model_run,part,$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/dmp_part_$(corner).lib))$(model_newline))
+	$(foreach corner,$(MODEL_CORNERS),$(if $(filter top,$(MODEL_LEVELS)),\
+		$(call model_run,top,$(corner),$(MODEL_TOP_DB),$(MODEL_TOP_SPEF),$(MODEL_TOP_MODELS)/dmp_top_$(corner).lib))$(model_newline))
+	$(PYTHON) scripts/model_check.py --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/model_check.rst \
+		$(foreach absent,$(filter $(addsuffix :%,$(MODEL_LEVELS)),$(MODEL_ABSENT)),--absent '$(absent)') \
+		$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),\
+			$(level),$(corner),$(MODEL_RUNS)/$(level)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(corner).model.log)) \
+		$(if $(filter top,$(MODEL_LEVELS)),$(MODEL_EXPLAINED))
+
+# the partition's slow model with the tables of one output pin scaled by 1.2
+MODEL_BAD_DIR := $(MODEL_DIR)/selftest
+
+model-check-selftest:
+	@test -s $(MODEL_PART_VIEWS)/dmp_part_SS.lib || { echo "model: FAIL no partition model $(MODEL_PART_VIEWS)/dmp_part_SS.lib"; exit 1; }
+	@mkdir -p $(MODEL_BAD_DIR)
+	perl -pe 'if (/^\s*pin\("dec_data\[0\]"\)/) { $$in = 1 } elsif (/^\s*pin\(/) { $$in = 0 }' \
+		-e 'if ($$in && /^\s*(values\(|")/) { s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 * 1.2)/ge }' \
+		$(MODEL_PART_VIEWS)/dmp_part_SS.lib > $(MODEL_BAD_DIR)/dmp_part_SS.lib
+	! cmp -s $(MODEL_PART_VIEWS)/dmp_part_SS.lib $(MODEL_BAD_DIR)/dmp_part_SS.lib
+	scripts/expect_fail.sh "model: FAIL part SS dec_data[0] out_max_rise" $(MAKE) --no-print-directory model-check \
+		MODEL_DIR=$(MODEL_BAD_DIR) MODEL_LEVELS=part MODEL_CORNERS=SS MODEL_PART_MODELS=$(MODEL_BAD_DIR)
+
+# clock insertion from the block's pins to every register, the partitions'
+# own through the flat hierarchy, and the partition's from its own pins
+INSERTION_DIR   ?= $(MODEL_DIR)/insertion
+INSERTION_MODES ?= func shift
+
+# insertion_run: level, mode, corner, netlists, top parasitics, partition parasitics
+define insertion_run
+	INSERTION_CORNER=$(3) INSERTION_MODE=$(2) INSERTION_LIBS="$(call model_libs_part,$(3))" INSERTION_NETLISTS="$(4)" \
+		INSERTION_TOP=dmp_$(1) INSERTION_SDC=$(MODEL_DIR)/dmp_$(1).sdc INSERTION_SPEF=$(5) INSERTION_PART_SPEF=$(6) \
+		MACRO_NAME=$(MACRO_NAME) $(PNR_CMD) scripts/clock_insertion.tcl > $(INSERTION_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+		|| echo "insertion: $(1) $(2) $(3) failed ($(INSERTION_DIR)/$(1)_$(2)_$(3).log)"
+endef
+
+.PHONY: clock-insertion
+clock-insertion:
+	@status=0; for file in $(BUILD)/part/final/dmp_part.v $(MODEL_PART_SPEF) $(BUILD)/top/final/dmp_top.v $(MODEL_TOP_SPEF); do \
+		test -s $$file || { echo "insertion: FAIL $$file is missing"; status=1; }; done; exit $$status
+	@mkdir -p $(INSERTION_DIR)
+	rm -f $(INSERTION_DIR)/*.log
+	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
+	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_DIR)/dmp_top.sdc
+	$(foreach mode,$(INSERTION_MODES),$(foreach corner,$(MODEL_CORNERS),\
+		$(call insertion_run,part,$(mode),$(corner),$(BUILD)/part/final/dmp_part.v,$(MODEL_PART_SPEF),)$(model_newline)\
+		$(call insertion_run,top,$(mode),$(corner),$(BUILD)/top/final/dmp_top.v $(BUILD)/part/final/dmp_part.v,$(MODEL_TOP_SPEF),$(MODEL_PART_SPEF))$(model_newline)))
+	@status=0; for level in part top; do for mode in $(INSERTION_MODES); do for corner in $(MODEL_CORNERS); do \
+		log=$(INSERTION_DIR)/$${level}_$${mode}_$${corner}.log; \
+		grep -q "^insertion: done $$mode $$corner" $$log || { echo "insertion: FAIL $$level $$mode $$corner did not finish ($$log)"; status=1; }; \
+		grep -h '^INSERTION' $$log | sed "s/^INSERTION/$$level/"; \
+	done; done; done; exit $$status
+
+# the block's models written afresh by its own view script from the final
+# layout, into this folder, to tell a stale view from a faulty one
+MODEL_FRESH_TOP := $(MODEL_DIR)/top_views
+
+.PHONY: model-top-views
+model-top-views:
+	@mkdir -p $(MODEL_FRESH_TOP)
+	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_FRESH_TOP)/dmp_top.sdc
+	$(foreach corner,$(MODEL_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call model_libs_top,$(corner))" \
+		VIEW_DB=$(MODEL_TOP_DB) VIEW_SDC=$(MODEL_FRESH_TOP)/dmp_top.sdc VIEW_SPEF=$(MODEL_TOP_SPEF) VIEW_DIR=$(MODEL_FRESH_TOP) \
+		$(PNR_CMD) flow/top/views.tcl > $(MODEL_FRESH_TOP)/views_$(corner).log 2>&1 \
+		|| { tail -20 $(MODEL_FRESH_TOP)/views_$(corner).log; exit 1; }$(model_newline))
