@@ -128,3 +128,13 @@ size-spec-selftest:
 		tests/cases/checks/spec_cells_plan.json --level part --top dmp_part
 
 CI_SELFTESTS += size-spec-selftest
+
+# cells by unit for the specification's sizes tables
+.PHONY: size-units size-units-selftest
+size-units:
+	$(PYTHON) scripts/unit_cells.py --build $(BUILD)
+
+size-units-selftest:
+	scripts/expect_fail.sh "missing" $(PYTHON) scripts/unit_cells.py --build tests/cases/checks/no_build
+
+CI_SELFTESTS += size-units-selftest
