@@ -1,0 +1,55 @@
+PATHS_DIR := $(BUILD)/paths
+
+# hold cells of the top's final layout, each by the port class of its path
+HOLD_LAYOUT ?= $(BUILD)/top/5_final.odb
+HOLD_DIR    ?= $(PATHS_DIR)/hold_cells
+
+.PHONY: hold-cells-top hold-cells-selftest
+hold-cells-top:
+	@mkdir -p $(HOLD_DIR)
+	@HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_OUT=$(HOLD_DIR)/hold_cells.tsv HOLD_LEFS="$(TOP_PART_LEF)" \
+		$(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_DIR)/hold_cells.log 2>&1; \
+	status=$$?; \
+	grep '^hold cells\|^  ' $(HOLD_DIR)/hold_cells.log || tail -20 $(HOLD_DIR)/hold_cells.log; \
+	exit $$status
+
+# a missing layout, and a small placed design without a hold cell
+hold-cells-selftest:
+	scripts/expect_fail.sh "FAIL no layout" $(MAKE) --no-print-directory hold-cells-top \
+		HOLD_DIR=$(PATHS_DIR)/hold_selftest HOLD_LAYOUT=$(PATHS_DIR)/hold_selftest/missing.odb
+	scripts/expect_fail.sh "FAIL no cell named hold" $(MAKE) --no-print-directory hold-cells-top \
+		HOLD_DIR=$(PATHS_DIR)/hold_selftest HOLD_LAYOUT=tests/cases/checks/no_hold_cells.def
+
+# the layout's own timer on the same paths, in the mode that layout times
+HOLD_SPEF ?= $(BUILD)/top/final/dmp_top.spef
+
+.PHONY: hold-flow-view
+hold-flow-view:
+	@mkdir -p $(HOLD_DIR)
+	@test -s $(HOLD_LAYOUT) -a -s $(HOLD_SPEF) || { echo "hold-flow-view: no layout $(HOLD_LAYOUT) or parasitics $(HOLD_SPEF)"; exit 1; }
+	STAGE_IN=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) $(PNR_CMD) scripts/hold_flow_view.tcl > $(HOLD_DIR)/flow_view.log 2>&1 \
+		|| (tail -20 $(HOLD_DIR)/flow_view.log; exit 1)
+	@grep -q "^flow view: worst" $(HOLD_DIR)/flow_view.log || { echo "hold-flow-view: no result in $(HOLD_DIR)/flow_view.log"; exit 1; }
+	@grep -A12 "^flow view" $(HOLD_DIR)/flow_view.log | grep -v "^ *$$"
+
+# worst paths of both levels from the sign-off's own timer scripts, rerun
+# on copies that report more paths, each split into clock, cell and wire time
+PATHS_SIGNOFF ?= $(BUILD)/signoff
+
+.PHONY: worst-paths worst-paths-selftest hold-budget-top
+worst-paths:
+	@mkdir -p $(PATHS_DIR)/sta
+	$(PYTHON) scripts/worst_paths.py --signoff $(PATHS_SIGNOFF) --out $(PATHS_DIR)/sta --jobs $(THREADS)
+
+worst-paths-selftest:
+	scripts/expect_fail.sh "no timer script" $(PYTHON) scripts/worst_paths.py \
+		--signoff $(PATHS_DIR)/selftest/missing --out $(PATHS_DIR)/selftest --parse-only
+
+# hold slack of the top's hold-cell ends with and without their cells, and
+# what a larger minimum delay at the ports would let go
+hold-budget-top:
+	@mkdir -p $(PATHS_DIR)/hold_budget
+	$(PYTHON) scripts/hold_budget.py --signoff $(PATHS_SIGNOFF)/dmp_top --cells $(HOLD_DIR)/hold_cells.tsv \
+		--out $(PATHS_DIR)/hold_budget
+
+CI_SELFTESTS += hold-cells-selftest worst-paths-selftest
