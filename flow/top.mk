@@ -181,18 +181,39 @@ FLAT_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
 FLAT_PART_SPEF    ?= $(BUILD)/part/final/dmp_part.spef
 export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF
 
+# shift mode holds scan_en high, and the timer then drops each clock gate's
+# arc from CLK to GCLK, whose condition names the test enable, so every
+# gated register would lose its clock; shift mode reads copies of the
+# sequential libraries without that condition
+SHIFT_LIB_DIR := $(BUILD)/kit/shift
+SHIFT_GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(SHIFT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	grep -vF '$(SHIFT_GATE_CONDITION)' $< > $@.tmp
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
+	if [ $$removed -eq 0 ]; then echo "shift libs: FAIL no clock gate condition in $<"; rm -f $@.tmp; exit 1; fi; \
+	echo "shift libs: $(notdir $@) without $$removed clock gate conditions"
+	@mv $@.tmp $@
+
+flat_libs_func_slow  = $(SLOW_LIBS)
+flat_libs_func_fast  = $(FAST_LIBS)
+flat_libs_shift_slow = $(call shift_libs,$(SLOW_LIBS))
+flat_libs_shift_fast = $(call shift_libs,$(FAST_LIBS))
+
+define flat_run
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(flat_libs_$(1)_$(2))" FLAT_OUT=$(FLAT_DIR)/$(1).$(2) \
+		$(PNR_CMD) flow/top/flat_timing.tcl > $(FLAT_DIR)/$(1).$(2).log 2>&1 || status=1; \
+	grep -h "^flat" $(FLAT_DIR)/$(1).$(2).log || { echo "flat: $(1) $(2) did not run"; tail -5 $(FLAT_DIR)/$(1).$(2).log; status=1; }; \
+
+endef
+
 .PHONY: flat-timing
-flat-timing: $(TOP_DIR)/5_final.odb
+flat-timing: $(TOP_DIR)/5_final.odb $(filter $(SHIFT_LIB_DIR)/%,$(flat_libs_shift_slow) $(flat_libs_shift_fast))
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	for mode in func shift; do \
-		for corner in slow fast; do \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/$$mode.$$corner \
-				$(PNR_CMD) flow/top/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
-			grep -h "^flat" $(FLAT_DIR)/$$mode.$$corner.log || { echo "flat: $$mode $$corner did not run"; tail -5 $(FLAT_DIR)/$$mode.$$corner.log; }; \
-		done; \
-	done; \
-	exit $$status
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))exit $$status
 
 # the flat check fails where a partition's parasitics are missing
 .PHONY: flat-timing-selftest

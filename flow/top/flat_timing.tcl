@@ -3,8 +3,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 
-set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
-foreach lib $libs {
+foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
 read_lef $::env(TECH_LEF)
