@@ -18,3 +18,149 @@ $(TOP_VIEWS)/dmp_top.lef: $(TOP_VIEWS)/dmp_top_SS.lib
 top-views: $(TOP_VIEWS)/dmp_top.lef $(TOP_VIEWS)/dmp_top_SS.lib $(TOP_VIEWS)/dmp_top_TT.lib $(TOP_VIEWS)/dmp_top_FF.lib
 
 handoff: top-gds top-views part-final part-views
+
+# hand-off constraints: one file a level and mode, written by the timer from
+# the final database after the clock tree
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_LOGS  := $(BUILD)/handoff_check/logs
+HANDOFF_MODES := func shift
+handoff_corner_libs = $(foreach corner,SS TT FF,HANDOFF_$(corner)_LIBS="$(call kit_libs,$(corner)) $(MACRO_LIB) $(subst CORNER,$(corner),$(1))")
+
+$(HANDOFF)/dmp_part/dmp_part_%.sdc: $(PART_FINAL)/dmp_part.odb $(PART_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_DESIGN=dmp_part HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(PART_FINAL)/dmp_part.spef \
+		HANDOFF_CONSTRAINTS=$(PART_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,) \
+		$(PNR_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/dmp_part_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/dmp_part_$*.log; exit 1)
+	@tail -1 $(HANDOFF_LOGS)/dmp_part_$*.log
+
+$(HANDOFF)/dmp_top/dmp_top_%.sdc: $(TOP_DIR)/5_final.odb $(TOP_SDC) flow/handoff_sdc.tcl \
+		$(PART_VIEWS)/dmp_part_SS.lib $(PART_VIEWS)/dmp_part_TT.lib $(PART_VIEWS)/dmp_part_FF.lib
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_DESIGN=dmp_top HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(TOP_DIR)/final/dmp_top.spef \
+		HANDOFF_CONSTRAINTS=$(TOP_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,$(PART_VIEWS)/dmp_part_CORNER.lib) \
+		$(PNR_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/dmp_top_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/dmp_top_$*.log; exit 1)
+	@tail -1 $(HANDOFF_LOGS)/dmp_top_$*.log
+
+HANDOFF_SDC := $(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC)
+
+# read-back of the hand-off constraints in a session of their own: the
+# level's final netlist, one corner's libraries, and either the level's own
+# parasitics or those that sign-off extracted, against sign-off's worst
+# setup and hold of the same level, mode and corner
+HANDOFF_CHECK     ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_SDC ?= $(HANDOFF)
+HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
+
+# the open timer that sign-off itself runs: the router's own takes a port
+# delay's reference pin at its early arrival for setup at an output, where
+# sign-off takes the late one, and read 36 ps apart at the top's fast corner
+HANDOFF_STA_CMD = openroad -threads $(THREADS) -no_splash -exit
+
+# shift mode holds scan_en high, and the timer then disables the kit's clock
+# gates from clock to gated clock through the condition on that arc, so
+# every gated register loses its clock; sign-off times with copies of the
+# kit's libraries without those conditions, and so does the read-back
+HANDOFF_LIBERTY ?= signoff
+readback_kit_libs = $(if $(filter signoff,$(HANDOFF_LIBERTY)),\
+	$(foreach lib,$(call kit_libs,$(2)),$(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/liberty$(lib)) $(lib))),\
+	$(call kit_libs,$(2)))
+
+readback_netlist_dmp_part := $(PART_FINAL)/dmp_part.v
+readback_netlist_dmp_top  := $(TOP_DIR)/final/dmp_top.v
+readback_lefs_dmp_part    := $(CELL_LEFS) $(MACRO_LEF)
+readback_lefs_dmp_top     := $(CELL_LEFS) $(PART_VIEWS)/dmp_part.lef
+readback_libs_dmp_part     = $(call readback_kit_libs,dmp_part,$(1)) $(MACRO_LIB)
+readback_libs_dmp_top      = $(call readback_kit_libs,dmp_top,$(1)) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$(1).lib
+readback_spef_flow         = $(if $(filter dmp_top,$(1)),$(TOP_DIR)/final/dmp_top.spef,$(PART_FINAL)/dmp_part.spef)
+readback_spef_signoff      = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+
+# level, mode, corner, parasitics
+define handoff_readback
+$(HANDOFF_CHECK)/$(1).$(2).$(3).$(4).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(1)_$(2).sdc $(readback_netlist_$(1)) $(call readback_spef_$(4),$(1),$(3)) flow/handoff_readback.tcl
+	@mkdir -p $$(@D)
+	CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PARASITICS=$(4) CHECK_LIBS="$(call readback_libs_$(1),$(3))" \
+		CHECK_LEFS="$(readback_lefs_$(1))" CHECK_NETLIST=$(readback_netlist_$(1)) CHECK_SDC=$$< \
+		CHECK_SPEF=$(call readback_spef_$(4),$(1),$(3)) CHECK_OUT=$$(basename $$@) \
+		$$(HANDOFF_STA_CMD) flow/handoff_readback.tcl > $$(basename $$@).log 2>&1 || (tail -20 $$(basename $$@).log; exit 1)
+endef
+
+HANDOFF_READBACKS :=
+$(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach parasitics,flow signoff,\
+	$(eval HANDOFF_READBACKS += $(HANDOFF_CHECK)/$(level).$(mode).$(corner).$(parasitics).tsv)\
+	$(eval $(call handoff_readback,$(level),$(mode),$(corner),$(parasitics)))))))
+
+.PHONY: handoff-sdc-check handoff-sdc-check-selftest
+# tolerances: the port delays count from one reference pin for every
+# corner, which sign-off's own latencies put up to 4.5 ps from the pin that
+# it picks at each corner; the flow's parasitics, extracted without
+# sign-off's via resistances, read the top's clock trunk 16 ps faster and
+# move its figures by up to 18 ps
+HANDOFF_TOLERANCE := signoff=5 flow=20
+
+handoff-sdc-check: $(HANDOFF_READBACKS)
+	$(PYTHON) scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --table $(HANDOFF_CHECK)/readback.rst \
+		$(foreach item,$(HANDOFF_TOLERANCE),--tolerance $(item)) $(HANDOFF_READBACKS)
+
+# the check fails on the partition's functional constraints with the core
+# clock cut by 100 ps, on the constraints and on the figures
+HANDOFF_BAD := $(HANDOFF_CHECK)/selftest
+
+handoff-sdc-check-selftest: $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_BAD)/sdc/dmp_part $(HANDOFF_BAD)/sdc/dmp_top
+	cp $(HANDOFF)/dmp_top/*.sdc $(HANDOFF_BAD)/sdc/dmp_top/
+	cp $(HANDOFF)/dmp_part/dmp_part_shift.sdc $(HANDOFF_BAD)/sdc/dmp_part/
+	sed 's/^create_clock -name clk -period 969.697000 /create_clock -name clk -period 869.697000 /' \
+		$(HANDOFF)/dmp_part/dmp_part_func.sdc > $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func.sdc
+	! cmp -s $(HANDOFF)/dmp_part/dmp_part_func.sdc $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func.sdc
+	scripts/expect_fail.sh "read-backs differ from sign-off" $(MAKE) --no-print-directory handoff-sdc-check \
+		HANDOFF_CHECK=$(HANDOFF_BAD)/check HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/sdc
+
+# the hand-off folder: every view of the block and of its partition, the
+# pin order and the kit set-up script, and a manifest that make writes.
+# Both levels' parasitics are extracted with the kit's one RC set
+# (rcx_patterns.rules, model 0), which sign-off also takes for every corner.
+HANDOFF_ROWS :=
+
+# path in the hand-off, source, level, view, corner or mode
+define handoff_view
+HANDOFF_ROWS += $(1)|$(3)|$(4)|$(5)
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_view,dmp_top/dmp_top.gds,$(TOP_DIR)/final/dmp_top.gds,dmp_top,layout,-))
+$(eval $(call handoff_view,dmp_top/dmp_top.lef,$(TOP_VIEWS)/dmp_top.lef,dmp_top,abstract,-))
+$(eval $(call handoff_view,dmp_top/dmp_top.v,$(TOP_DIR)/final/dmp_top.v,dmp_top,netlist,-))
+$(eval $(call handoff_view,dmp_top/dmp_top_nominal.spef,$(TOP_DIR)/final/dmp_top.spef,dmp_top,parasitics,nominal))
+$(eval $(call handoff_view,dmp_part/dmp_part.gds,$(PART_FINAL)/dmp_part.gds,dmp_part,layout,-))
+$(eval $(call handoff_view,dmp_part/dmp_part.lef,$(PART_VIEWS)/dmp_part.lef,dmp_part,abstract,-))
+$(eval $(call handoff_view,dmp_part/dmp_part.v,$(PART_FINAL)/dmp_part.v,dmp_part,netlist,-))
+$(eval $(call handoff_view,dmp_part/dmp_part_nominal.spef,$(PART_FINAL)/dmp_part.spef,dmp_part,parasitics,nominal))
+$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_view,dmp_top/dmp_top_$(corner).lib,$(TOP_VIEWS)/dmp_top_$(corner).lib,dmp_top,timing,$(corner)))\
+	$(eval $(call handoff_view,dmp_part/dmp_part_$(corner).lib,$(PART_VIEWS)/dmp_part_$(corner).lib,dmp_part,timing,$(corner))))
+$(eval $(call handoff_view,common/dmp_top.pins,views/dmp_top.pins,dmp_top,pins,-))
+$(eval $(call handoff_view,common/dmp_part.pins,views/dmp_part.pins,dmp_part,pins,-))
+$(eval $(call handoff_view,common/kit_setup.sh,scripts/kit_setup.sh,common,setup,-))
+$(foreach level,dmp_top dmp_part,$(foreach mode,$(HANDOFF_MODES),\
+	$(eval HANDOFF_ROWS += $(level)/$(level)_$(mode).sdc|$(level)|constraints|$(mode))))
+
+# one row a file; the commit is that of the tree that wrote the manifest
+HANDOFF_PATHS = $(foreach row,$(HANDOFF_ROWS),$(HANDOFF)/$(firstword $(subst |, ,$(row))))
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_PATHS) FORCE
+	@commit=$$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo -dirty); \
+	{ printf 'path\tlevel\tview\tcorner_or_mode\tsize\tsha256\tcommit\n'; \
+	$(foreach row,$(HANDOFF_ROWS),\
+		file='$(word 1,$(subst |, ,$(row)))'; \
+		printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$$file" '$(word 2,$(subst |, ,$(row)))' '$(word 3,$(subst |, ,$(row)))' \
+			'$(lastword $(subst |, ,$(row)))' $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum < $(HANDOFF)/$$file | cut -c1-64) "$$commit";) \
+	} > $@.new
+	@mv $@.new $@
+	@echo "handoff: $$(($$(wc -l < $@) - 1)) files in $(HANDOFF), commit $$(cut -f7 $@ | tail -1)"
+
+handoff: $(HANDOFF)/MANIFEST.tsv
