@@ -56,8 +56,10 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - serious
      - The output is 28K bits per partition. K = 8 was kept after the first
        synthesis, so the 1,792 bits hold.
-     - First synthesis record (runs, partition synthesis 1): 24,840 cells
-       at K = 8.
+     - Sign-off size check on the final netlist: 24,672 cells at K = 8,
+       within the specification's size check (run record sizes 1), and the
+       bench's candidates-per-element figure of 8 in every whole sign-off
+       run.
    * - R5
      - Clock gates closed by low valids with synchronous reset: a core reset
        in mid-drain leaves ``dec_valid`` high and stale data; gated
@@ -90,17 +92,20 @@ covers it. Rows S1 to S4 come from a second review of the plan.
      - minor
      - The plan carries about 28k cells and 5.8k flip-flops per partition.
        The cell limit is unchanged.
-     - First synthesis count (24,840 cells, 6,975 flip-flops) and the first
-       placement's utilization (55.8%) in the run records.
+     - Planned size corrected by unit from the final netlists and layouts
+       (run record sizes 1, specification, Parameters and sizes); the final
+       partition places at 55.2% and routes at 57.4% (sign-off placement
+       check).
    * - R9
      - Eight macros rotated to face south fit two across 64 um, and the
        upper rows' pins must cross the row below on M5 alone.
      - minor
      - Each bank is two unrotated macros stacked; banks 0 and 2 face each
        other across a channel of about 15 um, and banks 1 and 3 likewise.
-     - Partition floorplan and global route: no overflow, the fullest
-       global-route cell at 103% at the mouth of the west channel (run
-       records, partition layout 1).
+     - Final partition layout: global route without overflow, the fullest
+       cell at 103% of what detailed routing can fill, on 0.1% of the die;
+       detailed routing and sign-off routing and DRC clean (run record
+       partition gating 1, whole sign-off runs).
    * - S1
      - Symbols scaled by the lane gain but compared with unscaled
        constellation points: at gain 2 a noiseless +1 lands midway to +3,
