@@ -52,4 +52,5 @@ hold-budget-top:
 	$(PYTHON) scripts/hold_budget.py --signoff $(PATHS_SIGNOFF)/dmp_top --cells $(HOLD_DIR)/hold_cells.tsv \
 		--out $(PATHS_DIR)/hold_budget
 
-CI_SELFTESTS += hold-cells-selftest worst-paths-selftest
+# the hold-cell self-test reads the partition's abstract, which CI does not build
+CI_SELFTESTS += worst-paths-selftest
