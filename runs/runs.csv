@@ -46,3 +46,10 @@ top_final_10,08d32e6,top,final,112.3,0.0,8.9,0,0,4421.5,28023,M7 pitch 5.41 um w
 top_final_10,08d32e6,top,signoff,112.9,0.0,10.2,,,,,drc (257 windows) lvs routing slack electrical pass; IR 1.21% VDD 1.13% VSS with 64.9 mW a partition
 top_final_11,08d32e6,top,final,149.6,0.0,8.1,0,0,4593.1,30409,on the gated partition's views; bump columns tied to the partition pitch
 top_final_11,08d32e6,top,signoff,140.4,0.0,2.1,,,,,whole run PASS; IR 0.48% VDD 0.47% VSS at 250 mW; 1.08% and 1.05% with 64.9 mW a partition
+sizes_1,645955f,both,analysis,,,,,,,252121,cells by unit from the synthesized netlists and final DEFs of f2adc20; partition 27714 placed (estimate 26000); top 30409 (13000); planned size corrected in the specification
+models_1,86672e4,both,check,,,,,,,,timing models against each level's own timing at SS TT FF: partition within 0.4 ps; block views stale (off by 195 ps) until rewritten from the final layout, then within 1.3 ps
+worst_paths_1,14d8acd,both,analysis,54.9,0.0,2.1,,,,,three worst setup at SS and hold at FF per level and mode; top shift FF hold +2.1 ps at scan_in[2]; flat func and shift at both corners
+top_hold_cells_1,14d8acd,top,analysis,,,,,,,5780,hold cells by class: cr_ 1645 dec_ 1119 scan 694 ring 18 partition outputs 2246 other 58; 731/1720/2343 freed by a 20/40/60 ps chip minimum (estimate)
+handoff_sdc_1,b9ece99,both,check,,,-1.6,,,,,hand-off constraints read back: within 4.9 ps of sign-off on its parasitics and 17.8 ps on the flow's; top shift FF hold -1.6 ps with the hand-off reference pin
+release_bars_1,69c1abf,part,signoff,61.6,0.0,10.5,,,,,whole run --record PASS 29 checks; --release PASS 30; die area 12317 um2 within the outline goal; faults pass
+release_bars_1,69c1abf,top,signoff,140.4,0.0,2.1,,,,,whole run --record PASS 30 checks; --release PASS 31; die area 124230 um2 within the outline goal; faults pass
