@@ -153,5 +153,5 @@ Not checked
 
 The figures before repair and the cells that could go are estimates from the
 repaired layout, not from a layout built without them. Hold at SS and the TT
-corner were not studied. The README's figure of about 4,200 hold cells comes
-from an earlier layout (top_final_8). The final top has 5,780.
+corner were not studied. The figure of about 4,200 hold cells given before
+this count came from an earlier layout (top_final_8).
