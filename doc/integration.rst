@@ -58,8 +58,8 @@ written in functional mode only, and shift mode is timed from the netlists
 with the shift constraints. The block's model also carries a clock to output
 arc at ``scan_out``, which functional mode does not time and which can only
 make the chip's timing tighter. Each model matches its level's own timing
-within 1.4 ps at SS, TT and FF, apart from the block's reset pins (see Port
-timing), by ``make model-check`` on the layouts of commit f2adc20 (run record
+within 1.4 ps at SS, TT and FF, and the block's model carries no check at
+its reset pins (see Port timing), by ``make model-check`` on the layouts of commit f2adc20 (run record
 of the timing-model check).
 
 The constraints are written by the timer from each level's final database
@@ -260,9 +260,10 @@ The scan ports are not timed in functional mode, and ``scan_en`` and
 hold check, since each synchronizer asserts at once. Their release must
 reach the synchronizer within one period of its clock, counted without clock
 latency (``set_max_delay -ignore_clock_latency``). A Liberty arc cannot hold
-that bound, so the timing models give a plain setup arc there, 488 ps
-(``rst_n``) and 340 ps (``ring_rst_n``) looser at SS, and the chip's
-constraints must repeat the bound at these two pins (run record of the
+that bound, so the block's timing models carry no check at these two pins,
+and the chip's constraints must apply the bound there (the hand-off
+constraints hold it). A plain setup arc would have been 488 ps (``rst_n``)
+and 340 ps (``ring_rst_n``) looser at SS than the bound (run record of the
 timing-model check).
 
 Because the minimum delay is 0 ps against the mean arrival, every port path

@@ -2,9 +2,19 @@
 # session of its own, with the partitions by their views of that corner
 TOP_VIEWS := $(BUILD)/top/views
 
-$(TOP_VIEWS)/dmp_top.sdc: constraints/dmp_top.sdc
+# the views' constraints leave out the driving cells, which would be counted
+# into every arc, and the resets' release bound, which ignores clock latency
+# and so fits no Liberty check: the models carry no check at the resets, and
+# the hand-off constraints keep the bound
+VIEW_RESET_PORTS := rst_n ring_rst_n
+define top_view_sdc
+	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(1)
+	printf 'set_false_path -from [get_ports {%s}]\n' '$(VIEW_RESET_PORTS)' >> $(1)
+endef
+
+$(TOP_VIEWS)/dmp_top.sdc: constraints/dmp_top.sdc flow/handoff.mk
 	@mkdir -p $(TOP_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	$(call top_view_sdc,$@)
 
 $(TOP_VIEWS)/dmp_top_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_%.lib
 	VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$*.lib" \

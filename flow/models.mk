@@ -27,16 +27,9 @@ MODEL_TOP_INPUTS   := cr_data[0] clk cr_data[511] clk cr_valid[0] clk cr_block_s
 MODEL_TOP_OUTPUTS  := dec_data[0] clk dec_data[1791] clk dec_valid[7] clk dec_block_start[0] clk \
 	ring_out_data[0] ring_clk ring_out_data[31] ring_clk ring_out_valid ring_clk scan_out[0] clk scan_out[80] ring_clk
 
-# the top's scan ports are false paths in functional mode, and a reset's
-# assertion is checked nowhere
-MODEL_ABSENT := top:scan_in[0] top:scan_in[80] \
-	$(foreach reset,rst_n ring_rst_n,top:$(reset):setup_fall top:$(reset):hold_rise top:$(reset):hold_fall)
-
-# the top bounds each reset's release by set_max_delay -ignore_clock_latency,
-# which no Liberty check can hold: the model's arc is the plain setup at the
-# synchronizer, latency counted, and the chip must repeat the bound at the pin
-MODEL_RESET_REASON := the release bound ignores clock latency, the setup arc counts it
-MODEL_EXPLAINED := $(foreach reset,rst_n ring_rst_n,--explained 'top:$(reset):setup_rise=$(MODEL_RESET_REASON)')
+# the top's scan ports are false paths in functional mode, and its views
+# and their comparison carry no check at the resets (see the views' rule)
+MODEL_ABSENT := top:scan_in[0] top:scan_in[80] top:rst_n top:ring_rst_n
 
 model_libs_part = $(call kit_libs,$(1)) $(MACRO_LIB)
 model_libs_top  = $(call kit_libs,$(1)) $(MACRO_LIB) $(MODEL_PART_VIEWS)/dmp_part_$(1).lib
@@ -71,7 +64,7 @@ model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(
 	@mkdir -p $(MODEL_RUNS)
 	rm -f $(MODEL_RUNS)/*.log $(MODEL_DIR)/model_check.rst
 	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
-	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_DIR)/dmp_top.sdc
+	$(call top_view_sdc,$(MODEL_DIR)/dmp_top.sdc)
 	$(foreach corner,$(MODEL_CORNERS),$(if $(filter part,$(MODEL_LEVELS)),\
 		$(call model_run,part,$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/dmp_part_$(corner).lib))$(model_newline))
 	$(foreach corner,$(MODEL_CORNERS),$(if $(filter top,$(MODEL_LEVELS)),\
@@ -79,8 +72,7 @@ model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(
 	$(PYTHON) scripts/model_check.py --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/model_check.rst \
 		$(foreach absent,$(filter $(addsuffix :%,$(MODEL_LEVELS)),$(MODEL_ABSENT)),--absent '$(absent)') \
 		$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),\
-			$(level),$(corner),$(MODEL_RUNS)/$(level)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(corner).model.log)) \
-		$(if $(filter top,$(MODEL_LEVELS)),$(MODEL_EXPLAINED))
+			$(level),$(corner),$(MODEL_RUNS)/$(level)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(corner).model.log))
 
 # the partition's slow model with the tables of one output pin scaled by 1.2
 MODEL_BAD_DIR := $(MODEL_DIR)/selftest
@@ -115,7 +107,7 @@ clock-insertion:
 	@mkdir -p $(INSERTION_DIR)
 	rm -f $(INSERTION_DIR)/*.log
 	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
-	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_DIR)/dmp_top.sdc
+	$(call top_view_sdc,$(MODEL_DIR)/dmp_top.sdc)
 	$(foreach mode,$(INSERTION_MODES),$(foreach corner,$(MODEL_CORNERS),\
 		$(call insertion_run,part,$(mode),$(corner),$(BUILD)/part/final/dmp_part.v,$(MODEL_PART_SPEF),)$(model_newline)\
 		$(call insertion_run,top,$(mode),$(corner),$(BUILD)/top/final/dmp_top.v $(BUILD)/part/final/dmp_part.v,$(MODEL_TOP_SPEF),$(MODEL_PART_SPEF))$(model_newline)))
@@ -132,7 +124,7 @@ MODEL_FRESH_TOP := $(MODEL_DIR)/top_views
 .PHONY: model-top-views
 model-top-views:
 	@mkdir -p $(MODEL_FRESH_TOP)
-	grep -v '^set_driving_cell' constraints/dmp_top.sdc > $(MODEL_FRESH_TOP)/dmp_top.sdc
+	$(call top_view_sdc,$(MODEL_FRESH_TOP)/dmp_top.sdc)
 	$(foreach corner,$(MODEL_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call model_libs_top,$(corner))" \
 		VIEW_DB=$(MODEL_TOP_DB) VIEW_SDC=$(MODEL_FRESH_TOP)/dmp_top.sdc VIEW_SPEF=$(MODEL_TOP_SPEF) VIEW_DIR=$(MODEL_FRESH_TOP) \
 		$(PNR_CMD) flow/top/views.tcl > $(MODEL_FRESH_TOP)/views_$(corner).log 2>&1 \

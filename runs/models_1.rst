@@ -164,13 +164,20 @@ ring_clk           insertion, least       338.7    338.7    +0.0   258.8    258.
 ring_clk           insertion, most        369.3    369.3    +0.0   282.9    282.9    +0.0   235.8    235.8    +0.0
 ================== ====================== ======== ======== ====== ======== ======== ====== ======== ======== ======
 
-Two kinds of difference remain in the fresh models, and the check lists
-both. Each reset's release (``rst_n``, ``ring_rst_n``) is bounded at the top
-by ``set_max_delay -ignore_clock_latency`` of one period, which a Liberty
-check arc cannot hold. The model gives the plain setup at the reset
-synchronizer, with the clock latency counted, so it is 488 ps (``rst_n``)
-and 340 ps (``ring_rst_n``) looser at SS than the bound, and the chip's
-constraints must repeat the bound at those pins. The scan ports are false
+Two kinds of difference remained in the fresh models. Each reset's release
+(``rst_n``, ``ring_rst_n``) is bounded at the top by ``set_max_delay
+-ignore_clock_latency`` of one period, which a Liberty check arc cannot
+hold. The model gave the plain setup at the reset synchronizer, with the
+clock latency counted, 488 ps (``rst_n``) and 340 ps (``ring_rst_n``)
+looser at SS than the bound (table above), so a chip timed with it would
+pass a release that the block's own constraints fail. The cause is the
+bound, which no check arc can carry, so the block's views are now written
+without any check at the two resets (their constraints add a false path from
+them), and the comparison takes the same constraints, so the arcs are
+absent on both sides and the check lists them as such. The hand-off
+constraints keep the bound, and the chip must apply it at those pins. With
+that change the models were written again (``make top-views``) and the check
+passed with the same largest differences. The scan ports are false
 paths in functional mode. The model keeps the false path from ``scan_in``
 and has no arc there, but it drops the one to ``scan_out`` (the timer warns
 that a model keeps no exception with ``-to``), so it carries a clock to

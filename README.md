@@ -86,7 +86,8 @@ run table is `runs/runs.csv`, the sign-off figures are recorded in
   estimates.
 - The timing models are written in functional mode only. A Liberty arc
   cannot hold the one-period release bound of `rst_n` and `ring_rst_n`, so
-  the chip's constraints must repeat it at those pins.
+  the block's model has no check at those pins, and the chip's constraints
+  must apply the bound there, as the hand-off constraints do.
 - The mutant check leaves survivors that no test at the ports can catch:
   a front-end register whose lost write holds a value that gives the right
   record from the check's all-ones start; a ring-side status copy that
