@@ -71,12 +71,11 @@ HANDOFF_STA_CMD = openroad -threads $(THREADS) -no_splash -exit
 
 # shift mode holds scan_en high, and the timer then disables the kit's clock
 # gates from clock to gated clock through the condition on that arc, so
-# every gated register loses its clock; sign-off times with copies of the
-# kit's libraries without those conditions, and so does the read-back
-HANDOFF_LIBERTY ?= signoff
-readback_kit_libs = $(if $(filter signoff,$(HANDOFF_LIBERTY)),\
-	$(foreach lib,$(call kit_libs,$(2)),$(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/liberty$(lib)) $(lib))),\
-	$(call kit_libs,$(2)))
+# every gated register loses its clock; the read-back takes the copies of
+# the sequential libraries without that condition (flow/top.mk), as sign-off
+# times with such copies too
+HANDOFF_LIBERTY ?= ungated
+readback_kit_libs = $(if $(filter ungated,$(HANDOFF_LIBERTY)),$(call shift_libs,$(call kit_libs,$(2))),$(call kit_libs,$(2)))
 
 readback_netlist_dmp_part := $(PART_FINAL)/dmp_part.v
 readback_netlist_dmp_top  := $(TOP_DIR)/final/dmp_top.v
@@ -89,7 +88,8 @@ readback_spef_signoff      = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
 # level, mode, corner, parasitics
 define handoff_readback
-$(HANDOFF_CHECK)/$(1).$(2).$(3).$(4).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(1)_$(2).sdc $(readback_netlist_$(1)) $(call readback_spef_$(4),$(1),$(3)) flow/handoff_readback.tcl
+$(HANDOFF_CHECK)/$(1).$(2).$(3).$(4).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(1)_$(2).sdc $(readback_netlist_$(1)) $(call readback_spef_$(4),$(1),$(3)) flow/handoff_readback.tcl \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call readback_libs_$(1),$(3)))
 	@mkdir -p $$(@D)
 	CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PARASITICS=$(4) CHECK_LIBS="$(call readback_libs_$(1),$(3))" \
 		CHECK_LEFS="$(readback_lefs_$(1))" CHECK_NETLIST=$(readback_netlist_$(1)) CHECK_SDC=$$< \

@@ -94,14 +94,14 @@ INSERTION_MODES ?= func shift
 
 # insertion_run: level, mode, corner, netlists, top parasitics, partition parasitics
 define insertion_run
-	INSERTION_CORNER=$(3) INSERTION_MODE=$(2) INSERTION_LIBS="$(call model_libs_part,$(3))" INSERTION_NETLISTS="$(4)" \
+	INSERTION_CORNER=$(3) INSERTION_MODE=$(2) INSERTION_LIBS="$(if $(filter shift,$(2)),$(call shift_libs,$(call model_libs_part,$(3))),$(call model_libs_part,$(3)))" INSERTION_NETLISTS="$(4)" \
 		INSERTION_TOP=dmp_$(1) INSERTION_SDC=$(MODEL_DIR)/dmp_$(1).sdc INSERTION_SPEF=$(5) INSERTION_PART_SPEF=$(6) \
 		MACRO_NAME=$(MACRO_NAME) $(PNR_CMD) scripts/clock_insertion.tcl > $(INSERTION_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 		|| echo "insertion: $(1) $(2) $(3) failed ($(INSERTION_DIR)/$(1)_$(2)_$(3).log)"
 endef
 
 .PHONY: clock-insertion
-clock-insertion:
+clock-insertion: $(filter $(SHIFT_LIB_DIR)/%,$(foreach corner,$(MODEL_CORNERS),$(call shift_libs,$(call kit_libs,$(corner)))))
 	@status=0; for file in $(BUILD)/part/final/dmp_part.v $(MODEL_PART_SPEF) $(BUILD)/top/final/dmp_top.v $(MODEL_TOP_SPEF); do \
 		test -s $$file || { echo "insertion: FAIL $$file is missing"; status=1; }; done; exit $$status
 	@mkdir -p $(INSERTION_DIR)

@@ -112,7 +112,11 @@ Shift mode holds ``scan_en`` high, and with the kit's own sequential
 libraries the timer then disables every clock gate's arc from clock to gated
 clock, whose condition names that pin, so the gated registers lose their
 clock. Sign-off times with copies of those libraries without the conditions,
-and the read-back takes the same copies. With the kit's own files
+and the read-back takes the project's own copies, which make writes under
+the build folder without the same condition (first it took sign-off's
+copies, found at parse time, which a clean build does not yet have, and the
+first release run failed this check on the top's shift mode for that
+reason). With the kit's own files
 (``make handoff-sdc-check HANDOFF_LIBERTY=kit HANDOFF_CHECK=build/handoff_check/kit``)
 the top's shift mode failed the comparison:
 
