@@ -53,3 +53,4 @@ top_hold_cells_1,14d8acd,top,analysis,,,,,,,5780,hold cells by class: cr_ 1645 d
 handoff_sdc_1,b9ece99,both,check,,,-1.6,,,,,hand-off constraints read back: within 4.9 ps of sign-off on its parasitics and 17.8 ps on the flow's; top shift FF hold -1.6 ps with the hand-off reference pin
 release_bars_1,69c1abf,part,signoff,61.6,0.0,10.5,,,,,whole run --record PASS 29 checks; --release PASS 30; die area 12317 um2 within the outline goal; faults pass
 release_bars_1,69c1abf,top,signoff,140.4,0.0,2.1,,,,,whole run --record PASS 30 checks; --release PASS 31; die area 124230 um2 within the outline goal; faults pass
+release_2,1447138,both,release,61.6,0.0,2.1,,,,,Release 1.0 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check in 2761 s; --release PASS at both; make handoff 21 files; first attempt on fd61de0 failed the hand-off read-back (parse-time library lookup)

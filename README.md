@@ -23,13 +23,19 @@ the final GDS.
 
 ## Status
 
-Both levels sign off, with nothing open. On commit 69c1abf, whose layouts
-are byte-equal to those built at commit f2adc20, the whole run of the
-sign-off command with `--record` gave SIGNOFF PASS for `dmp_part` (29 checks)
-and `dmp_top` (its levels check included), and so did `--release`, which
-admits no open item (run record release bars 1). The locked limits hold the
-outlines fixed at RTL freeze as goals, and the pending list is empty. The RTL
-is frozen at commit 5ca3259.
+### Release 1.0
+
+Release 1.0 is commit 1447138. A clean checkout of it, beside the locked
+limits and with an empty build folder, gave SIGNOFF PASS for `dmp_part` and
+`dmp_top` in `make signoff` and again in `signoff run --release` at both
+levels with nothing open, every own check passed, and `make handoff` built
+the hand-off views (run record release 2).
+
+Both levels sign off, with nothing open. The locked limits hold the
+outlines fixed at RTL freeze as goals, and the pending list is empty. The
+RTL is frozen at commit 5ca3259. Before the release, the whole run with
+`--record` and the release run passed at both levels on commit 69c1abf
+(run record release bars 1).
 
 | target | requirement | measured | from |
 |---|---|---|---|
@@ -56,8 +62,9 @@ is frozen at commit 5ca3259.
 | hand-off constraints | give sign-off's worst setup and hold | within 4.9 ps on sign-off's parasitics, 17.8 ps on the flow's | `make handoff-sdc-check` |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
 
-Every figure above comes from the layouts of commit f2adc20, by the sign-off
-runs on commit 69c1abf and the project's own checks on the same build. The
+Every figure above comes from the release run of commit 1447138 (its
+sign-off runs and own checks), whose layouts equal those first built at
+commit f2adc20. The
 run table is `runs/runs.csv`, the sign-off figures are recorded in
 `runs/signoff.csv`, and each run that decided something has a record in
 `runs/`.
@@ -96,8 +103,8 @@ run table is `runs/runs.csv`, the sign-off figures are recorded in
   change power and unused reads only; and a front-end select fault that
   changes no record for any of the 65,536 symbols. Each was shown by an
   exhaustive or hand-applied check, listed in the run records.
-- DRC on the top samples 257 of its 1,281 windows, as the sign-off command
-  does for large dies. Current density is not judged, since the kit states
+- DRC samples 36 of the partition's 126 windows and 257 of the top's 1,281,
+  as the sign-off command does for large dies. Current density is not judged, since the kit states
   no limits.
 - Two bench checks run the core clock at 20 ns to reach crossing races that
   the nominal clock hides. The top's first block after a lock is not
