@@ -17,6 +17,11 @@ PNR_TREE_ARGS = -no_timing
 PNR_HOLD_ARGS = -hold_missed_only
 export PNR_TREE_ARGS PNR_HOLD_ARGS
 
+# the router's timer settings, which every layout session sources after its
+# constraints
+PNR_TIMER_TCL = tools/pnr_timer.tcl
+export PNR_TIMER_TCL
+
 # partition synthesis
 PART_RTL    ?= $(filter-out %fakeregfile_64x64.v,$(sort $(wildcard rtl/*.v rtl/*.sv)))
 PART_SDC    := constraints/dmp_part.sdc
