@@ -21,6 +21,7 @@ include flow/stamp.mk
 -include flow/pictures.mk
 -include flow/models.mk
 -include flow/paths.mk
+-include flow/correlate.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 

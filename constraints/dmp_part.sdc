@@ -89,6 +89,20 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 if {$mode eq "flow"} {
     set_input_delay {*}$core_edge -max 450 $test_pins
     set_input_delay {*}$core_edge -min 0 $test_pins
+
+    # hold offsets of the layout's timing from the correlation with
+    # sign-off (specification, timing section): the router's timer gives an
+    # input path the common clock path's credit between the reference
+    # register and the capture register, which sign-off does not (up to
+    # 2.4 ps at the inputs), and times an output's reference register as a
+    # capture clock, late for hold, where sign-off takes its early arrival
+    # (15.1 ps or more at the decoder outputs); each offset is the measured
+    # difference rounded outwards, less the 3 ps guard where it relaxes
+    set_input_delay {*}$core_edge -min -3 [get_ports {cr_data[*] cr_valid cr_block_start}]
+    set_input_delay {*}$core_edge -min -3 $core_scan_in
+    set_input_delay {*}$ring_edge -min -3 [get_ports {scan_in[8]}]
+    set_input_delay {*}$ring_edge -min -1 [get_ports {ring_in_valid ring_in_data[*]}]
+    set_output_delay {*}$core_edge -min 12 [get_ports {dec_data[*] dec_valid dec_block_start cfg_ready}]
 }
 
 # clock crossings

@@ -116,9 +116,21 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_edge 0 $test_pins
     set_false_path -from $test_pins
 
-    # the router's timer reads hold at these inputs 8 to 14 ps better than
-    # sign-off does, so layout pads them against an edge 15 ps earlier
-    set_input_delay {*}$core_edge -min -15 $cr_inputs
+    # hold offsets of the layout's timing from the correlation with
+    # sign-off (specification, timing section): the router's timer gives an
+    # input path the common clock path's credit between the reference
+    # register and the capture register, which sign-off does not (up to
+    # 3.7 ps at the inputs), and times an output's reference register as a
+    # capture clock, late for hold, where sign-off takes its early arrival
+    # (13.8 ps or more at the decoder outputs, 9.9 ps at the scan outputs);
+    # each offset is the measured difference rounded outwards, less the 3 ps
+    # guard where it relaxes
+    set_input_delay {*}$core_edge -min -4 $cr_inputs
+    set_input_delay {*}$core_edge -min -4 $core_scan_in
+    set_input_delay {*}$ring_edge -min -4 $ring_scan_in
+    set_output_delay {*}$core_edge -min 10 $dec_outputs
+    set_output_delay {*}$core_edge -min 6 $core_scan_out
+    set_output_delay {*}$ring_edge -min 6 $ring_scan_out
 }
 
 # clock crossings

@@ -15,6 +15,8 @@ unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(DMP_MODE) $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_CONSTRAINTS)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 set_propagated_clock [all_clocks]
 
 # the timer writes back what it holds: each port delay as a number against

@@ -32,4 +32,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*
 
 export SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEF DONT_USE
 
+# parasitics of a routed stage by the open layout tool's extractor, as
+# sign-off extracts them (flow/extract.tcl): the stage's DEF, its LEFs and
+# the log, into the SPEF beside the DEF
+EXTRACT_CMD ?= openroad -threads $(THREADS) -no_splash -exit
+EXTRACT_LIB := $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
+define extract_stage
+	EXT_DEF=$(1) EXT_SPEF=$(basename $(1)).spef EXT_LEFS="$(2)" EXT_LIB=$(EXTRACT_LIB) \
+		$(EXTRACT_CMD) flow/extract.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	@grep -q "^extract: .* written" $(3) || { echo "extract: FAIL $(1)"; exit 1; }
+endef
+
 endif

@@ -4,7 +4,8 @@ include flow/part/config.mk
 PART_DIR     := $(BUILD)/part
 PART_SDC     := constraints/dmp_part.sdc
 PART_NETLIST ?= $(PART_DIR)/synth/dmp_part.v
-PART_FLOW    := flow/part/open.tcl flow/part/report.tcl flow/kit.mk $(PART_SDC)
+PART_FLOW    := flow/part/open.tcl flow/part/report.tcl flow/kit.mk $(PART_SDC) $(PNR_TIMER_TCL)
+PART_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 export PART_NETLIST PART_SDC
 
 # each stage's settings go to a file, so that a changed value restarts that stage only
@@ -23,7 +24,7 @@ $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
 	flow/part/place.tcl flow/part/scan_stitch.tcl))
 $(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl))
-$(eval $(call stamp,part-route,$(PART_FLOW) $(PART_DIR)/settings/route flow/part/route.tcl))
+$(eval $(call stamp,part-route,$(PART_FLOW) $(PART_DIR)/settings/route flow/part/route.tcl flow/extract.tcl))
 $(eval $(call stamp,part-cts-db,$(PART_DIR)/3_cts.odb))
 $(STAMPS)/part-cts-db.sha256: $(PART_DIR)/3_cts.odb
 $(eval $(call stamp,part-floorplan-db,$(PART_DIR)/1_floorplan.odb))
@@ -31,10 +32,15 @@ $(STAMPS)/part-floorplan-db.sha256: $(PART_DIR)/1_floorplan.odb
 $(eval $(call stamp,part-place-db,$(PART_DIR)/2_place.odb))
 $(STAMPS)/part-place-db.sha256: $(PART_DIR)/2_place.odb
 
+# a stage: its script, its input database, and "extract" where the stage is
+# routed, whose parasitics then come from the open extractor; a stage that
+# reads a routed database reads those parasitics too (STAGE_SPEF)
 define part_stage
 	@mkdir -p $(PART_DIR)/logs
-	STAGE_OUT=$@ $(if $(2),STAGE_IN=$(2)) $(PNR_CMD) flow/part/$(1).tcl > $(PART_DIR)/logs/$(1).log 2>&1 \
+	STAGE_OUT=$@ $(if $(2),STAGE_IN=$(2)) $(if $(2),STAGE_SPEF=$(basename $(2)).spef) \
+		$(PNR_CMD) flow/part/$(1).tcl > $(PART_DIR)/logs/$(1).log 2>&1 \
 		|| (tail -40 $(PART_DIR)/logs/$(1).log; exit 1)
+	$(if $(3),$(call extract_stage,$(basename $@).def,$(PART_LEFS),$(PART_DIR)/logs/$(1).extract.log))
 	@grep -h -A6 "^stage " $(PART_DIR)/reports/$(basename $(notdir $@)).summary 2>/dev/null || true
 endef
 
@@ -48,7 +54,7 @@ $(PART_DIR)/3_cts.odb: $(STAMPS)/part-place-db.sha256 $(STAMPS)/part-cts.sha256
 	$(call part_stage,cts,$(PART_DIR)/2_place.odb)
 
 $(PART_DIR)/5_route.odb: $(STAMPS)/part-cts-db.sha256 $(STAMPS)/part-route.sha256
-	$(call part_stage,route,$(PART_DIR)/3_cts.odb)
+	$(call part_stage,route,$(PART_DIR)/3_cts.odb,extract)
 
 # the routed partition as handed on, with its GDS merged from the kit's
 # drawn cells by the open layout tool
@@ -57,18 +63,18 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call stamp,part-route-db,$(PART_DIR)/5_route.odb))
 $(STAMPS)/part-route-db.sha256: $(PART_DIR)/5_route.odb
-$(eval $(call stamp,part-eco,$(PART_FLOW) $(PART_DIR)/settings/eco flow/part/eco.tcl))
+$(eval $(call stamp,part-eco,$(PART_FLOW) $(PART_DIR)/settings/eco flow/part/eco.tcl flow/extract.tcl))
 $(eval $(call stamp,part-eco-db,$(PART_DIR)/6_eco.odb))
 $(STAMPS)/part-eco-db.sha256: $(PART_DIR)/6_eco.odb
-$(eval $(call stamp,part-final,$(PART_FLOW) flow/part/final.tcl))
+$(eval $(call stamp,part-final,$(PART_FLOW) flow/part/final.tcl flow/extract.tcl))
 
 # repairs on the extracted wires of the routed partition
 $(PART_DIR)/6_eco.odb: $(STAMPS)/part-route-db.sha256 $(STAMPS)/part-eco.sha256
-	$(call part_stage,eco,$(PART_DIR)/5_route.odb)
+	$(call part_stage,eco,$(PART_DIR)/5_route.odb,extract)
 
 $(PART_FINAL)/dmp_part.odb: $(STAMPS)/part-eco-db.sha256 $(STAMPS)/part-final.sha256
 	@mkdir -p $(PART_FINAL)
-	$(call part_stage,final,$(PART_DIR)/6_eco.odb)
+	$(call part_stage,final,$(PART_DIR)/6_eco.odb,extract)
 
 $(PART_FINAL)/dmp_part.gds: $(PART_FINAL)/dmp_part.odb flow/part/gds.py
 	GDS_DEF=$(PART_FINAL)/dmp_part.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \

@@ -4,13 +4,25 @@ PATHS_DIR := $(BUILD)/paths
 HOLD_LAYOUT ?= $(BUILD)/top/5_final.odb
 HOLD_DIR    ?= $(PATHS_DIR)/hold_cells
 
-.PHONY: hold-cells-top hold-cells-selftest
+HOLD_PART_LAYOUT ?= $(BUILD)/part/final/dmp_part.odb
+HOLD_PART_DIR    ?= $(PATHS_DIR)/hold_cells_part
+
+.PHONY: hold-cells-top hold-cells-part hold-cells-selftest
 hold-cells-top:
 	@mkdir -p $(HOLD_DIR)
 	@HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_OUT=$(HOLD_DIR)/hold_cells.tsv HOLD_LEFS="$(TOP_PART_LEF)" \
 		$(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_DIR)/hold_cells.log 2>&1; \
 	status=$$?; \
 	grep '^hold cells\|^  ' $(HOLD_DIR)/hold_cells.log || tail -20 $(HOLD_DIR)/hold_cells.log; \
+	exit $$status
+
+# the same count on the partition, whose blocks are its register files
+hold-cells-part:
+	@mkdir -p $(HOLD_PART_DIR)
+	@HOLD_LAYOUT=$(HOLD_PART_LAYOUT) HOLD_OUT=$(HOLD_PART_DIR)/hold_cells.tsv HOLD_LEFS="$(MACRO_LEF)" \
+		$(PNR_CMD) scripts/hold_cells.tcl > $(HOLD_PART_DIR)/hold_cells.log 2>&1; \
+	status=$$?; \
+	grep '^hold cells\|^  ' $(HOLD_PART_DIR)/hold_cells.log || tail -20 $(HOLD_PART_DIR)/hold_cells.log; \
 	exit $$status
 
 # a missing layout, and a small placed design without a hold cell

@@ -27,7 +27,7 @@ TOP_PART_GDS      ?= $(BUILD)/part/final/dmp_part.gds
 
 # every layout stage times with the partition views, which the database
 # does not hold
-TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC) \
+TOP_FLOW    := flow/top/open.tcl flow/top/report.tcl flow/kit.mk $(TOP_SDC) $(PNR_TIMER_TCL) \
 	$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB)
 
 TOP_PINS ?= $(TOP_DIR)/pins/dmp_top.pins
@@ -39,6 +39,7 @@ $(file >$(TOP_DIR)/settings/floorplan,$(foreach v,$(TOP_FLOORPLAN_SETTINGS),$(v)
 $(file >$(TOP_DIR)/settings/place,$(foreach v,$(TOP_PLACE_SETTINGS),$(v)=$($(v))))
 $(file >$(TOP_DIR)/settings/cts,$(foreach v,$(TOP_CTS_SETTINGS),$(v)=$($(v))))
 $(file >$(TOP_DIR)/settings/route,$(foreach v,$(TOP_ROUTE_SETTINGS),$(v)=$($(v))))
+$(file >$(TOP_DIR)/settings/eco,$(foreach v,$(TOP_ECO_SETTINGS),$(v)=$($(v))))
 
 # synthesis with the partitions as black boxes
 $(eval $(call stamp,top-synth-inputs,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/kit.mk))
@@ -109,10 +110,16 @@ $(eval $(call stamp,top-place,$(TOP_FLOW) $(TOP_DIR)/settings/place \
 $(eval $(call stamp,top-floorplan-db,$(TOP_DIR)/1_floorplan.odb))
 $(STAMPS)/top-floorplan-db.sha256: $(TOP_DIR)/1_floorplan.odb
 
+# a stage: its script, its input database, and the DEF whose parasitics the
+# open extractor writes after it, for a routed stage; a stage that reads a
+# routed database reads those parasitics too (STAGE_SPEF)
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs
-	STAGE_OUT=$@ $(if $(2),STAGE_IN=$(2)) $(PNR_CMD) flow/top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	STAGE_OUT=$@ $(if $(2),STAGE_IN=$(2)) $(if $(2),STAGE_SPEF=$(basename $(2)).spef) \
+		$(PNR_CMD) flow/top/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 		|| (tail -40 $(TOP_DIR)/logs/$(1).log; exit 1)
+	$(if $(3),$(call extract_stage,$(3),$(TOP_LEFS),$(TOP_DIR)/logs/$(1).extract.log))
 	@grep -h -A6 "^stage " $(TOP_DIR)/reports/$(basename $(notdir $@)).summary 2>/dev/null || true
 endef
 
@@ -123,23 +130,30 @@ $(TOP_DIR)/2_place.odb: $(STAMPS)/top-floorplan-db.sha256 $(STAMPS)/top-place.sh
 	$(call top_stage,place,$(TOP_DIR)/1_floorplan.odb)
 
 $(eval $(call stamp,top-cts,$(TOP_FLOW) $(TOP_DIR)/settings/cts flow/top/cts.tcl))
-$(eval $(call stamp,top-route,$(TOP_FLOW) $(TOP_DIR)/settings/route flow/top/route.tcl))
-$(eval $(call stamp,top-final,$(TOP_FLOW) flow/top/final.tcl))
+$(eval $(call stamp,top-route,$(TOP_FLOW) $(TOP_DIR)/settings/route flow/top/route.tcl flow/extract.tcl))
+$(eval $(call stamp,top-eco,$(TOP_FLOW) $(TOP_DIR)/settings/eco flow/top/eco.tcl flow/extract.tcl))
+$(eval $(call stamp,top-final,$(TOP_FLOW) flow/top/final.tcl flow/extract.tcl))
 $(eval $(call stamp,top-place-db,$(TOP_DIR)/2_place.odb))
 $(STAMPS)/top-place-db.sha256: $(TOP_DIR)/2_place.odb
 $(eval $(call stamp,top-cts-db,$(TOP_DIR)/3_cts.odb))
 $(STAMPS)/top-cts-db.sha256: $(TOP_DIR)/3_cts.odb
 $(eval $(call stamp,top-route-db,$(TOP_DIR)/4_route.odb))
 $(STAMPS)/top-route-db.sha256: $(TOP_DIR)/4_route.odb
+$(eval $(call stamp,top-eco-db,$(TOP_DIR)/5_eco.odb))
+$(STAMPS)/top-eco-db.sha256: $(TOP_DIR)/5_eco.odb
 
 $(TOP_DIR)/3_cts.odb: $(STAMPS)/top-place-db.sha256 $(STAMPS)/top-cts.sha256
 	$(call top_stage,cts,$(TOP_DIR)/2_place.odb)
 
 $(TOP_DIR)/4_route.odb: $(STAMPS)/top-cts-db.sha256 $(STAMPS)/top-route.sha256
-	$(call top_stage,route,$(TOP_DIR)/3_cts.odb)
+	$(call top_stage,route,$(TOP_DIR)/3_cts.odb,$(TOP_DIR)/4_route.def)
 
-$(TOP_DIR)/5_final.odb: $(STAMPS)/top-route-db.sha256 $(STAMPS)/top-final.sha256
-	$(call top_stage,final,$(TOP_DIR)/4_route.odb)
+# repairs on the extracted wires of the routed top
+$(TOP_DIR)/5_eco.odb: $(STAMPS)/top-route-db.sha256 $(STAMPS)/top-eco.sha256
+	$(call top_stage,eco,$(TOP_DIR)/4_route.odb,$(TOP_DIR)/5_eco.def)
+
+$(TOP_DIR)/5_final.odb: $(STAMPS)/top-eco-db.sha256 $(STAMPS)/top-final.sha256
+	$(call top_stage,final,$(TOP_DIR)/5_eco.odb,$(TOP_DIR)/final/dmp_top.def)
 
 # the layout with the cells' and the partitions' own drawings
 $(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py $(TOP_PART_GDS)
@@ -148,9 +162,10 @@ $(TOP_DIR)/final/dmp_top.gds: $(TOP_DIR)/5_final.odb flow/top/merge_gds.py $(TOP
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/top/merge_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
 
-.PHONY: synth-top top-floorplan top-place top-cts top-route top-final top-gds early-top
+.PHONY: synth-top top-floorplan top-place top-cts top-route top-eco top-final top-gds early-top
 top-cts: $(TOP_DIR)/3_cts.odb
 top-route: $(TOP_DIR)/4_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/5_final.odb
 top-gds: $(TOP_DIR)/final/dmp_top.gds
 synth-top: $(TOP_SYNTH)/dmp_top.v

@@ -21,6 +21,8 @@ link_design -hier $top
 set ::clock_tree_built 0
 set ::env(DMP_MODE) $mode
 read_sdc $::env(INSERTION_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(INSERTION_SPEF)

@@ -125,7 +125,13 @@ proc port_class {name} {
 
 # class: a block port at either end first, then a scan hop between
 # registers, then a partition pin; anything else counts as others
-set counts [dict create cr_ 0 dec_ 0 scan 0 ring 0 others 0]
+set counts [dict create cr_ 0 dec_ 0 scan 0 ring 0 regfile 0 others 0]
+
+# a pin of a register file (a block that is no partition)
+proc on_regfile {pin} {
+    set inst [$::block findInst [lindex [split $pin /] 0]]
+    expr {$inst ne "NULL" && [[$inst getMaster] isBlock] && ![string match u_part* [$inst getName]]}
+}
 set kinds [dict create]
 set masters [dict create]
 set handle [open $out w]
@@ -145,6 +151,9 @@ foreach inst [$block getInsts] {
     } elseif {[llength $out_ports]} {
         set class [port_class [lindex $out_ports 0]]
         set kind "to [regsub {\[\d+\]$} [lindex $out_ports 0] {}]"
+    } elseif {[llength [lmap pin [concat $pins [lmap start $starts {lindex $start 1}]] {expr {[on_regfile $pin] ? 1 : [continue]}}]]} {
+        set class regfile
+        set kind "register-file pin"
     } elseif {[llength [lsearch -all -glob $pins */SI]]} {
         set class scan
         set kind "scan hop"

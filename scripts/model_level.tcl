@@ -8,6 +8,8 @@ read_db $::env(MODEL_DB)
 set ::env(DMP_MODE) func
 set ::clock_tree_built 0
 read_sdc $::env(MODEL_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 set_propagated_clock [all_clocks]
 read_spef $::env(MODEL_SPEF)
 

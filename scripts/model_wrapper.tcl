@@ -39,6 +39,8 @@ link_design ${cell}_wrapper
 set ::env(DMP_MODE) func
 set ::clock_tree_built 0
 read_sdc $::env(MODEL_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set_load 0 [all_outputs]

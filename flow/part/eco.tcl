@@ -2,12 +2,9 @@ set ::env(CLOCK_TREE_BUILT) 1
 source flow/part/open.tcl
 
 set eco [file rootname $::env(STAGE_OUT)]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # parasitics of the routed wires, as sign-off extracts them
-extract_parasitics -ext_model_file $rules
-write_spef $eco.before.spef
-read_spef $eco.before.spef
+read_spef $::env(STAGE_SPEF)
 set stage 6_eco_before
 source flow/part/report.tcl
 
@@ -29,11 +26,6 @@ detailed_route -output_drc [file dirname $::env(STAGE_OUT)]/reports/eco_drc.rpt 
     -top_routing_layer M6 \
     -verbose 1
 
-extract_parasitics -ext_model_file $rules
-write_spef $eco.spef
-read_spef $eco.spef
-set stage 6_eco
-source flow/part/report.tcl
-
+# the final stage times the repaired layout on its new parasitics
 write_db $::env(STAGE_OUT)
 write_def $eco.def

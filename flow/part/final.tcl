@@ -8,5 +8,8 @@ write_db $::env(STAGE_OUT)
 write_def $final.def
 write_verilog $final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
+# timing on the parasitics of the repaired layout, which this stage does not
+# change; the open extractor then writes the final parasitics from the DEF
+read_spef $::env(STAGE_SPEF)
+set stage 6_final
+source flow/part/report.tcl

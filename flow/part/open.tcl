@@ -24,6 +24,8 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(PART_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set_propagated_clock [all_clocks]
 }

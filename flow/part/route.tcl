@@ -42,12 +42,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
     -top_routing_layer M6 \
     -verbose 1
 
-# timing on the extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(STAGE_OUT)].spef
-read_spef [file rootname $::env(STAGE_OUT)].spef
-set stage 5_route
-source flow/part/report.tcl
-
+# the routed wires' parasitics come from the open extractor after this
+# stage (flow/extract.tcl), and the next stage times on them
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -13,6 +13,8 @@ set ::clock_tree_built $tree_built
 # func timing with the test pins free, so the view keeps the scan arcs
 set ::env(DMP_MODE) flow
 read_sdc $::env(VIEW_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$tree_built} {

@@ -12,10 +12,9 @@ write_def $final_dir/dmp_top.def
 write_verilog $final_dir/dmp_top.v
 write_verilog -include_pwr_gnd $final_dir/dmp_top_pg.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final_dir/dmp_top.spef
-read_spef $final_dir/dmp_top.spef
+# timing on the parasitics of the repaired layout, which this stage does not
+# change; the open extractor then writes the final parasitics from the DEF
+read_spef $::env(STAGE_SPEF)
 
 source flow/top/report.tcl
 report_clock_skew > [file dirname $::env(STAGE_OUT)]/reports/5_final.skew.rpt

@@ -20,6 +20,8 @@ link_design -hier dmp_top
 set ::clock_tree_built 1
 set ::env(DMP_MODE) $mode
 read_sdc $::env(TOP_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean clock arrival at the top's own

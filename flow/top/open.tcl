@@ -24,6 +24,8 @@ if {[info exists ::env(STAGE_IN)]} {
 
 set ::env(DMP_MODE) flow
 read_sdc $::env(TOP_SDC)
+# the timer set as sign-off times (the router's own settings)
+source $::env(PNR_TIMER_TCL)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
