@@ -4,8 +4,10 @@ KIT_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 
 PART_PLACED_DEF ?= $(BUILD)/part/2_place.def
 TOP_PLACED_DEF  ?= $(BUILD)/top/2_place.def
-PART_VT_DESIGN  ?= $(BUILD)/part/2_place.v
-TOP_VT_DESIGN   ?= $(BUILD)/top/2_place.v
+# the SLVT share of each level's final netlist, clock tree, repairs and hold
+# cells included
+PART_VT_DESIGN  ?= $(BUILD)/part/final/dmp_part.v
+TOP_VT_DESIGN   ?= $(BUILD)/top/final/dmp_top.v
 
 # kit set-up
 .PHONY: kit kit-selftest
@@ -55,9 +57,11 @@ check-floorplan-selftest:
 # share of SLVT cells
 .PHONY: vt-share-part vt-share-top vt-share-selftest
 vt-share-part:
+	@test -s $(PART_VT_DESIGN) || { echo "vt_share: FAIL no netlist $(PART_VT_DESIGN)"; exit 1; }
 	$(PYTHON) scripts/vt_share.py $(PART_VT_DESIGN)
 
 vt-share-top:
+	@test -s $(TOP_VT_DESIGN) || { echo "vt_share: FAIL no netlist $(TOP_VT_DESIGN)"; exit 1; }
 	$(PYTHON) scripts/vt_share.py $(TOP_VT_DESIGN)
 
 vt-share-selftest:
