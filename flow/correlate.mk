@@ -44,3 +44,13 @@ CORR_TOP_TIMING  ?= $(CORR_SIGNOFF)/dmp_top/timing
 correlate-part correlate-top: correlate-%: correlate-runs-%
 	$(PYTHON) scripts/correlate.py --level $* --flow $(CORR_DIR)/$* --signoff $(CORR_$(shell echo $* | tr a-z A-Z)_TIMING) \
 		--out $(CORR_DIR)/$*/correlation.rst --tsv $(CORR_DIR)/$*/correlation.tsv
+
+# the comparison fails on a missing sign-off folder and on an unparsed line
+.PHONY: correlate-selftest
+correlate-selftest:
+	scripts/expect_fail.sh "No such file" $(PYTHON) scripts/correlate.py --level part --modes func \
+		--flow $(CORR_DIR)/selftest/missing --signoff $(CORR_DIR)/selftest/missing --out $(CORR_DIR)/selftest.rst
+	scripts/expect_fail.sh "unparsed slack line" $(PYTHON) scripts/correlate.py --level part --modes func \
+		--flow tests/cases/checks/correlate_bad/flow --signoff tests/cases/checks/correlate_bad/signoff --out $(CORR_DIR)/selftest.rst
+
+CI_SELFTESTS += correlate-selftest

@@ -98,17 +98,16 @@ $(HANDOFF_CHECK)/$(1).$(2).$(3).$(4).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(1)_$(2).sd
 endef
 
 HANDOFF_READBACKS :=
-$(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach parasitics,flow signoff,\
+$(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(foreach parasitics,flow signoff,\
 	$(eval HANDOFF_READBACKS += $(HANDOFF_CHECK)/$(level).$(mode).$(corner).$(parasitics).tsv)\
 	$(eval $(call handoff_readback,$(level),$(mode),$(corner),$(parasitics)))))))
 
 .PHONY: handoff-sdc-check handoff-sdc-check-selftest
 # tolerances: the port delays count from one reference pin for every
 # corner, which sign-off's own latencies put up to 4.5 ps from the pin that
-# it picks at each corner; the flow's parasitics, extracted without
-# sign-off's via resistances, read the top's clock trunk 16 ps faster and
-# move its figures by up to 18 ps
-HANDOFF_TOLERANCE := signoff=5 flow=20
+# it picks at each corner; the flow's parasitics come from the same
+# extractor and settings as sign-off's, so both get the same tolerance
+HANDOFF_TOLERANCE := signoff=5 flow=5
 
 handoff-sdc-check: $(HANDOFF_READBACKS)
 	$(PYTHON) scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --table $(HANDOFF_CHECK)/readback.rst \

@@ -3,20 +3,20 @@ dmp_part,bench_candidates_per_element,8
 dmp_part,bench_cycles,2127
 dmp_part,bench_read_latency_cycles,13
 dmp_part,bench_symbols_per_cycle,4
-dmp_part,cell_area_um2,4824.59
+dmp_part,cell_area_um2,4845.17
 dmp_part,core_area_um2,11787.6
 dmp_part,die_area_um2,12317.2
 dmp_part,excepted_endpoints,360
 dmp_part,exceptions,6
-dmp_part,hold_slack_ns,0.010549
+dmp_part,hold_slack_ns,0.010353
 dmp_part,max_delays_ns,0.969697
 dmp_part,period_ns,0.969697
-dmp_part,power_mw,28.8059
+dmp_part,power_mw,28.958
 dmp_part,read_latency_over_k,5
-dmp_part,setup_slack_ns,0.061596
+dmp_part,setup_slack_ns,0.061858
 dmp_part,synth_cells,24672
 dmp_part,timed_endpoints,30610
-dmp_part,wire_length_um,196628
+dmp_part,wire_length_um,196755
 dmp_top,bench_cycles,3395
 dmp_top,bench_symbols_per_cycle,32
 dmp_top,cell_area_um2,4593.11

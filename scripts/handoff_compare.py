@@ -106,7 +106,13 @@ def main():
             print(f"handoff-sdc: FAIL {level} {mode} {corner} {parasitics}: {changed} constraint lines differ from sign-off's")
         differences = [setup - signoff[0], hold - signoff[1]]
         within = max(abs(value) for value in differences) <= tolerance[parasitics]
-        status = "PASS" if same and within else "FAIL"
+        # every end, every port among them, meets setup and hold with the
+        # hand-off constraints alone
+        met = setup >= 0.0 and hold >= 0.0
+        if not met:
+            print(f"handoff-sdc: FAIL {level} {mode} {corner} {parasitics}: the hand-off constraints miss "
+                  f"(setup {setup:.1f} ps, hold {hold:.1f} ps)")
+        status = "PASS" if same and within and met else "FAIL"
         failed += status == "FAIL"
         rows.append((level, mode, corner, parasitics, signoff[0], signoff[1], setup, hold, *differences, status))
         print(f"handoff-sdc: {status} {level} {mode} {corner} {parasitics}: setup {setup:.1f} ps "

@@ -20,7 +20,7 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent
     {*}$::env(PNR_HOLD_ARGS)
 detailed_placement
 check_placement
-filler_placement {DECAP* FILLER*}
+filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 global_route -end_incremental
 

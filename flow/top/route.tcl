@@ -26,7 +26,7 @@ check_placement
 
 # fill before the detailed route, since decap cells placed after it can
 # break the spacing to its wires
-filler_placement {DECAP* FILLER*}
+filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 global_route -congestion_iterations 50
 
