@@ -45,8 +45,9 @@ The block's GDS holds the partitions' own drawings. Its netlist instantiates
 the partition eight times (``u_part0`` to ``u_part7``), so a flat netlist
 needs ``dmp_part.v`` beside it, and a flat extraction reads each copy of the
 partition's SPEF under its instance path. Both levels are extracted with the
-kit's one RC set, which sign-off takes for every corner, so one SPEF serves
-every corner. The pin files are committed and written by
+kit's one RC set and its via resistances, by the extractor and settings that
+sign-off runs (the same SPEF net for net), and sign-off takes that set for
+every corner, so one SPEF serves every corner. The pin files are committed and written by
 ``scripts/pin_order.py``.
 
 Each timing model is written by a timer run of its own, with only its
@@ -58,9 +59,9 @@ written in functional mode only, and shift mode is timed from the netlists
 with the shift constraints. The block's model also carries a clock to output
 arc at ``scan_out``, which functional mode does not time and which can only
 make the chip's timing tighter. Each model matches its level's own timing
-within 1.4 ps at SS, TT and FF, and the block's model carries no check at
-its reset pins (see Port timing), by ``make model-check`` on the layouts of commit f2adc20 (run record
-of the timing-model check).
+within 2.0 ps at SS, TT and FF (0.6 ps the partition's, 2.0 ps the
+block's), and the block's model carries no check at its reset pins (see
+Port timing), by ``make model-check`` on the release 1.1 layouts.
 
 The constraints are written by the timer from each level's final database
 after the clock tree, in ps and fF. Each port delay is a number against the
@@ -106,7 +107,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of commit f2adc20
+pins are the M9 straps of the final layout of release 1.1
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -141,16 +142,16 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off run on commit f2adc20 (ir
+drops add. The static drop of the whole sign-off run of release 1.1 (ir
 check of each level, on the workload power below) is an estimate, because
 that power rests on the register file's typical-only view:
 
 ============ ======== ================= ================= ==================================
 level        limit    VDD               VSS               worst place
 ============ ======== ================= ================= ==================================
-``dmp_part`` 0.8%     0.24% (1.69 mV)   0.18% (1.24 mV)   a clock leaf buffer
-``dmp_top``  1.7%     0.48% (3.38 mV)   0.47% (3.28 mV)   middle of a partition's M6 pins
-block        2.5%     0.72% (5.07 mV)   0.65% (4.52 mV)   sum of both levels
+``dmp_part`` 0.8%     0.19% (1.34 mV)   0.17% (1.22 mV)   a clock buffer
+``dmp_top``  1.7%     0.49% (3.39 mV)   0.47% (3.30 mV)   middle of a partition's M6 pins
+block        2.5%     0.68% (4.73 mV)   0.65% (4.52 mV)   sum of both levels
 ============ ======== ================= ================= ==================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
@@ -159,7 +160,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off run on commit f2adc20 (power
+The power below is that of the whole sign-off run of release 1.1 (power
 check of each level), on each level's workload test (``+test=workload``) in
 functional mode at the typical corner, with ``clk`` at 0.97 ns and
 ``ring_clk`` at 10 ns. The activity comes from a simulation without cell
@@ -174,17 +175,18 @@ run:
 =========================== ======== ========= ======= ===== ======
 part                        internal switching leakage added total
 =========================== ======== ========= ======= ===== ======
-partition, standard cells   6.42     3.46      0.05          9.92
+partition, standard cells   6.54     3.48      0.05          10.07
 partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-``dmp_part``                14.66    3.47      1.08    9.60  28.81
-top, own standard cells     13.83    5.85      0.08          19.75
-top, 8 partitions                                            230.45
-``dmp_top``                                                  250.20
+``dmp_part``                14.78    3.50      1.08    9.60  28.96
+top, own standard cells     13.54    5.73      0.08          19.35
+top, 8 partitions                                            231.66
+``dmp_top``                                                  251.02
 =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current:
-357 mA for the block at 0.7 V (250.20 mW), of which 41.2 mA for each
-partition (28.81 mW) and 28.2 mA for the top's own cells (19.75 mW).
+359 mA for the block at 0.7 V (251.02 mW), of which 41.4 mA for each
+partition (28.96 mW) and 27.6 mA for the top's own cells (19.35 mW).
+Release 1.0 drew 357 mA (250.20 mW).
 
 Clocks
 ------
@@ -197,50 +199,51 @@ their resets synchronously.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of commit f2adc20, with every partition read through its own netlist
-and parasitics (run record of the timing-model check). Functional and shift
-modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
+layouts of release 1.1, with every partition read through its own netlist
+and parasitics. Functional and shift modes agree to 0.1 ps. The clock reads
+about 15 to 30 ps later than release 1.0's figures at SS, because the
+layout's parasitics now come from sign-off's extractor (release 1.0's read
+the clock 16 ps early at SS). Each entry gives the mean and, in parentheses, the
 least and the most, in ps:
 
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,733 flip-flops         530.7 (496.5 to 538.6) 410.8 (384.9 to 417.8) 342.8 (320.9 to 349.6)
-``clk``      partitions, 54,504 flip-flops 471.5 (438.8 to 514.6) 369.8 (343.9 to 399.8) 311.9 (289.3 to 334.1)
-``clk``      partitions, 64 register files 520.6 (471.7 to 532.9) 404.2 (368.5 to 413.6) 337.8 (309.9 to 345.8)
-``ring_clk`` top, 125 flip-flops           365.2 (346.7 to 369.3) 278.6 (265.4 to 282.6) 228.6 (218.6 to 232.8)
-``ring_clk`` partitions, 1,296 flip-flops  354.8 (338.5 to 363.8) 273.0 (258.5 to 282.6) 225.5 (212.1 to 235.7)
+``clk``      top, 6,733 flip-flops         548.0 (510.2 to 570.9) 425.6 (397.7 to 443.0) 356.2 (333.9 to 370.5)
+``clk``      partitions, 54,504 flip-flops 500.2 (474.0 to 553.4) 393.9 (374.6 to 430.3) 333.2 (316.8 to 359.7)
+``clk``      partitions, 64 register files 562.5 (534.8 to 568.3) 436.0 (414.4 to 441.1) 363.6 (346.0 to 368.6)
+``ring_clk`` top, 125 flip-flops           360.5 (350.4 to 363.6) 274.6 (267.8 to 278.2) 224.4 (216.7 to 229.0)
+``ring_clk`` partitions, 1,296 flip-flops  354.9 (342.2 to 359.4) 272.3 (261.7 to 277.8) 224.0 (212.7 to 230.5)
 ============ ============================= ====================== ====================== ======================
 
-Every register of the block takes the ``clk`` edge between 438.8 and
-538.6 ps after the pin at SS. The chip should balance against the mean of
+Every register of the block takes the ``clk`` edge between 474.0 and
+570.9 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
-carry the tree as clock insertion arcs, 440.8 to 539.9 ps for ``clk`` at SS,
-which differ slightly because they read the partitions through the
-partitions' own models.
+carry the tree as clock insertion arcs, which differ slightly because they
+read the partitions through the partitions' own models.
 
 Port timing
 -----------
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off run on commit f2adc20
+register lies close to that mean. The whole sign-off run of release 1.1
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) puts the reference at:
 
 ============ ======== ======== ======== ===============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ===============================
-``clk``      549.4 ps 426.8 ps 356.9 ps 14.5 ps (2,336 registers)
-``ring_clk`` 385.7 ps 294.6 ps 242.0 ps 7.7 ps (66 registers)
+``clk``      552.6 ps 428.5 ps 357.7 ps 22.3 ps (2,336 registers)
+``ring_clk`` 380.1 ps 285.8 ps 231.0 ps 4.0 ps (66 registers)
 ============ ======== ======== ======== ===============================
 
 The hand-off constraints name as reference the register whose arrival lies
-nearest that mean over the three corners, which by sign-off's latencies
-lies at most 4.5 ps early (``clk`` at SS). The chip's own budgets must count
-from the same edge. The timing models need no such care, because their
+nearest that mean over the three corners; read back, they give sign-off's
+worst slack within 1.0 ps at SS, TT and FF. The chip's own budgets must
+count from the same edge. The timing models need no such care, because their
 check and output arcs count from the clock pin and carry the clock tree as
 insertion arcs. The budgets and the minimum delays that the block assumes
 at its pins (``constraints/dmp_top.sdc``) are:
@@ -269,25 +272,26 @@ timing-model check).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of commit f2adc20 has 5,780 hold cells, 2,792 of them on paths from
-or to its ports (``make hold-cells-top``, run record of the top's hold
-cells). A larger minimum delay guaranteed by the chip would let a rebuilt
-top leave out the port path cells that the following numbers count, each
-end keeping its present slack at FF (``make hold-budget-top`` on the
-sign-off run of commit f2adc20, an estimate taken from the repaired layout):
+The top of release 1.1 has 1,732 hold cells (release 1.0: 5,780), 1,260 of
+them on the ``cr_`` input paths and 37 on other port paths (``make
+hold-cells-top``; the specification's Layout hold margins give the margins
+that placed them). A larger minimum delay guaranteed by the chip would let a
+rebuilt top leave out the port path cells that the following numbers count,
+each end keeping its present slack at FF (``make hold-budget-top`` on the
+release 1.1 sign-off run, an estimate taken from the repaired layout):
 
 ============ ======= ======== ==== ==== =====
 chip minimum ``cr_`` ``dec_`` scan ring all
 ============ ======= ======== ==== ==== =====
-20 ps        238     486      1    6    731
-40 ps        725     971      6    18   1,720
-60 ps        1,198   1,119    8    18   2,343
+20 ps        88      3        1    10   102
+40 ps        573     3        5    22   603
+60 ps        1,031   3        6    25   1,065
 ============ ======= ======== ==== ==== =====
 
-The other 2,988 hold cells lie on scan hops between registers, on the paths
-from the partitions' outputs to the top's output registers and on a few
-other register paths, and no chip minimum changes them. The delivered
-layout keeps all of its hold cells.
+The other 418 hold cells lie on the paths from the partitions' outputs to
+the top's output registers and on a few other register paths, and no chip
+minimum changes them. The delivered layout keeps all of its hold cells. The
+minimum delays that the block assumes are unchanged from release 1.0.
 
 Resets
 ------
@@ -349,19 +353,18 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it stitches the chains after global
 placement (``build/top/2_place.chains``, ``build/part/2_place.chains``). The
 scan shift check (``make scan-shift-part scan-shift-top`` on the layouts of
-commit f2adc20, run record of the project's own checks) shifted a single one
-through every chain of the final netlists and saw it at ``scan_out`` after
+release 1.1) shifted a single one through every chain of the final netlists and saw it at ``scan_out`` after
 exactly these numbers of shifts:
 
 =========== ======= ================= ============ ====== ======== ==============================
 level       chain   block index       clock        length output   flip-flops
 =========== ======= ================= ============ ====== ======== ==============================
 top         0, 1, 2 0, 1, 2           ``clk``      825    inverted spine of lane groups 0 to 2
-top         3       3                 ``clk``      868    true     spine of lane group 3, aligner
-top         4       4                 ``clk``      914    true     spine of lane group 4, aligner
-top         5       5                 ``clk``      825    inverted spine of lane group 5
-top         6       6                 ``clk``      824    true     spine of lane group 6
-top         7       7                 ``clk``      825    inverted spine of lane group 7
+top         3       3                 ``clk``      865    inverted spine of lane group 3, aligner
+top         4       4                 ``clk``      919    inverted spine of lane group 4, aligner
+top         5       5                 ``clk``      824    true     spine of lane group 5
+top         6       6                 ``clk``      825    inverted spine of lane group 6
+top         7       7                 ``clk``      823    inverted spine of lane group 7
 top         8       8                 ``ring_clk`` 123    inverted ring node, return register
 partition p 0 to 6  9 + 9p to 15 + 9p ``clk``      852    true     core
 partition p 7       16 + 9p           ``clk``      849    inverted core
@@ -374,7 +377,7 @@ registers. The top's chains hold 6,854 of its 6,858 flip-flops (sign-off
 figure ``registers``). The other four are the stages of the two reset
 synchronizers, which have an asynchronous reset and no scan input. A
 partition's chains hold all of its 6,975 flip-flops. The longest chain has
-914 flip-flops, so a full load takes 914 shifts (9.14 us at 10 ns).
+919 flip-flops, so a full load takes 919 shifts (9.19 us at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock

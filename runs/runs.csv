@@ -54,3 +54,9 @@ handoff_sdc_1,b9ece99,both,check,,,-1.6,,,,,hand-off constraints read back: with
 release_bars_1,69c1abf,part,signoff,61.6,0.0,10.5,,,,,whole run --record PASS 29 checks; --release PASS 30; die area 12317 um2 within the outline goal; faults pass
 release_bars_1,69c1abf,top,signoff,140.4,0.0,2.1,,,,,whole run --record PASS 30 checks; --release PASS 31; die area 124230 um2 within the outline goal; faults pass
 release_2,1447138,both,release,61.6,0.0,2.1,,,,,Release 1.0 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check in 2761 s; --release PASS at both; make handoff 21 files; first attempt on fd61de0 failed the hand-off read-back (parse-time library lookup)
+part_r11_1,668e400,part,final,61.8,0.0,10.4,,,4845.2,27731,routed stages on the open extractor's parasitics (sign-off's SPEF net for net); timer inputs one by one; hold margin 3 ps at every stage; flow-mode port offsets from the correlation; 1022 hold cells (release 1.0: 1150)
+top_r11_1,668e400,top,final,157.1,0.0,3.7,,,4324.8,26422,same settings and a new ECO stage on extracted wires; cr_ flow padding 15 to 4 ps; decoder outputs relaxed 10 ps; 1732 hold cells (release 1.0: 5780); one DECAPx2b placed by the ECO fill
+top_r11_2,1409683,top,final,157.1,0.0,3.7,,,4324.8,26422,fill cells limited to those with a netlist model; no DECAPx2b; figures unchanged
+corr_1,1409683,both,correlate,,,,,,,,release 1.0 database with release 1.0 timing: 2 of 36 (part) and 0 of 30 (top) classes within 3 ps; release 1.1: every register class within 1.0 ps (part) and 0.2 ps (top); port classes differ by the reference register's arrival
+hold_1,1409683,part,signoff,61.9,0.0,10.4,,,4845.2,27731,whole run --record PASS 29 checks; --release PASS 30; SLVT final netlist 2.04%
+hold_1,1409683,top,signoff,157.1,0.0,6.0,,,4324.8,26422,whole run --record PASS 30 checks; handoff read-back within 1.0 ps on both parasitics; SLVT final netlist 5.11%; flat hold +6.0 ps

@@ -19,16 +19,16 @@ dmp_part,timed_endpoints,30610
 dmp_part,wire_length_um,196755
 dmp_top,bench_cycles,3395
 dmp_top,bench_symbols_per_cycle,32
-dmp_top,cell_area_um2,4593.11
+dmp_top,cell_area_um2,4324.81
 dmp_top,core_area_um2,14347
 dmp_top,die_area_um2,124230
 dmp_top,excepted_endpoints,366
 dmp_top,exceptions,12
-dmp_top,hold_slack_ns,0.002065
+dmp_top,hold_slack_ns,0.005991
 dmp_top,max_delays_ns,10.9697
 dmp_top,period_ns,0.969697
-dmp_top,power_mw,250.201
-dmp_top,setup_slack_ns,0.140417
+dmp_top,power_mw,251.016
+dmp_top,setup_slack_ns,0.157095
 dmp_top,synth_cells,18514
 dmp_top,timed_endpoints,33030
-dmp_top,wire_length_um,303724
+dmp_top,wire_length_um,304123

@@ -23,71 +23,81 @@ the final GDS.
 
 ## Status
 
-### Release 1.0
+### Release 1.1 (candidate)
 
-Release 1.0 is commit 1447138. A clean checkout of it, beside the locked
-limits and with an empty build folder, gave SIGNOFF PASS for `dmp_part` and
-`dmp_top` in `make signoff` and again in `signoff run --release` at both
-levels with nothing open, every own check passed, and `make handoff` built
-the hand-off views (run record release 2).
+Release 1.1 recovers hold cells after release 1.0, with the layout's timing
+correlated to sign-off's. The RTL is unchanged (frozen at commit 5ca3259),
+and so are the port budgets, uncertainties, OCV, corners and the locked
+limits. The routed stages now take their parasitics from sign-off's
+extractor with its settings, the layout's timer times gate inputs as
+sign-off does, every stage repairs hold to a 3 ps margin derived from the
+correlation (specification, Budgets, Layout hold margins), and the top has a
+repair stage on its extracted wires (run records corr_1 and hold_1).
 
-Both levels sign off, with nothing open. The locked limits hold the
-outlines fixed at RTL freeze as goals, and the pending list is empty. The
-RTL is frozen at commit 5ca3259. Before the release, the whole run with
-`--record` and the release run passed at both levels on commit 69c1abf
-(run record release bars 1).
+Both levels give SIGNOFF PASS in whole runs with `--record` and in
+`--release` runs on the release 1.1 layouts, with nothing open.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 ps, 30 ps uncertainty | partition +61.6 ps, top +140.4 ps (reset release; first register path +154.0 ps) | sign-off slack; worst paths record |
-| hold at SS and FF | 8 ps uncertainty | partition +10.5 ps, top +2.1 ps (shift, FF, `scan_in[2]`) | sign-off slack; worst paths record |
-| flat timing across the hierarchy (setup / hold) | met in both modes | func +54.9 / +30.5 ps at SS, +434.9 / +10.6 ps at FF; shift +775.0 / +30.5 ps at SS, +869.1 / +10.6 ps at FF | `make flat-timing` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 ps, 30 ps uncertainty | partition +61.9 ps, top +157.1 ps (release 1.0: +61.6, +140.4) | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | partition +10.4 ps, top +6.0 ps (FF, both modes, a scan hop) | sign-off slack |
+| flat timing across the hierarchy (setup / hold) | met in both modes | func +61.8 / +24.1 ps at SS, +436.6 / +6.0 ps at FF; shift +808.3 / +24.1 ps at SS, +888.1 / +6.0 ps at FF | `make flat-timing` |
+| layout timing against sign-off | every path class within 3 ps, or its cause | register classes within 1.0 ps (partition) and 0.2 ps (top); port classes differ by the reference register's arrival, on the safe side for hold | `make correlate-part correlate-top` |
+| hold cells | top at most 2,900 | top 1,732 (release 1.0: 5,780); partition 1,022 (1,150); block 9,908 (14,980) | `make hold-cells-top hold-cells-part` |
 | ring clock | 100 MHz, asynchronous | timed in both modes; crossings listed and proved by structure | sign-off crossings, constrained |
-| port budgets | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 14.5 ps (top), 10.6 ps (partition) | sign-off sdc, slack, clocks |
+| port budgets | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 22.3 ps (top), 2.0 ps (partition) | sign-off sdc, slack, clocks |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off slack |
 | full scan, clock gating | every flip-flop in a chain | 81 chains, every one shifts a pattern through | `make scan-shift-part scan-shift-top` |
-| SLVT share | at most 28% | partition 2.3%, top 1.3% | `make vt-share-part vt-share-top` |
+| SLVT share | at most 28% | final netlists: partition 2.04%, top 5.11% (release 1.0: 2.06%, 4.62%) | `make vt-share-part vt-share-top` |
 | outline | 69.12 x 178.2 um and 606 x 205 um, fixed at RTL freeze | 12,317 um2 and 124,230 um2 | sign-off goals |
-| utilization | partitions start at 54% | 55.2% placed, 57.4% final | `make check-floorplan-part`; sign-off placement |
+| utilization | partitions start at 54% | 55.3% placed, 57.5% final | `make check-floorplan-part`; sign-off placement |
 | channels | at most 12 um | 6.624 um | `make check-floorplan-top` |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition M2 to M6, top M2 to M7, M8 and M9 power only | sign-off routing; floorplan check |
-| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.24%, top 0.48% (0.72% in all) | sign-off ir (estimate: typical-only register file) |
-| power | | partition 28.8 mW, block 250 mW on the workload, 357 mA a rail | sign-off power (estimate) |
+| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.19%, top 0.49% (0.68% in all) | sign-off ir (estimate: typical-only register file) |
+| power | | partition 28.96 mW, block 251.0 mW on the workload, 359 mA a rail (release 1.0: 28.81, 250.2, 357) | sign-off power (estimate) |
+| area | | standard cells 4,845.2 um2 (partition), 4,324.8 um2 (top), 43,086 um2 block (release 1.0: 4,824.6, 4,593.1, 43,190) | sign-off placement |
 | throughput | 32 symbols a cycle | 32 (top), 4 a partition | testbenches, workload run |
 | read latency | at most K + 6 = 14 cycles | 13 (K + 5) | partition testbench |
 | withdrawn 128x64 macro | in no netlist, and the build fails on it | none in any netlist; a bank of the partition or an instance in the top on it stops that level's netlist build | `make check-withdrawn`; sign-off faults |
-| cells | planned size in the specification (estimates 26,000, 13,000 and 221,000) | synthesized 24,672 and 18,514; placed 27,714 and 30,409; 252,121 placed in all, 5,780 of them hold cells at the top | sign-off size and placement; `make size-units` |
-| clock | balanced trees | flip-flop skew 49.0 ps (partition), 18.5 ps (top) at SS; `clk` reaches every register 438.8 to 538.6 ps after the pin at SS | `make clock-part clock-top clock-insertion` |
-| timing models | within the larger of 5% and 10 ps of each level's own timing | largest difference 0.4 ps (partition), 1.3 ps (block) at SS, TT and FF | `make model-check` |
-| hand-off constraints | give sign-off's worst setup and hold | within 4.9 ps on sign-off's parasitics, 17.8 ps on the flow's | `make handoff-sdc-check` |
+| cells | planned size in the specification (estimates 26,000, 13,000 and 221,000) | synthesized 24,672 and 18,514; placed 27,731 and 26,422; 248,270 placed in all | sign-off size and placement; `make size-units` |
+| clock | balanced trees | flip-flop skew 56.4 ps (partition), 37.1 ps (top) at SS; `clk` reaches every register 474.0 to 570.9 ps after the pin at SS | `make clock-part clock-top clock-insertion` |
+| timing models | within the larger of 5% and 10 ps of each level's own timing | largest difference 0.6 ps (partition), 2.0 ps (block) at SS, TT and FF | `make model-check` |
+| hand-off constraints | give sign-off's worst setup and hold, and every port meets hold | within 1.0 ps on the flow's and on sign-off's parasitics at SS, TT and FF; worst hold +6.0 ps | `make handoff-sdc-check` |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
 
-Every figure above comes from the release run of commit 1447138 (its
-sign-off runs and own checks), whose layouts equal those first built at
-commit f2adc20. The
-run table is `runs/runs.csv`, the sign-off figures are recorded in
-`runs/signoff.csv`, and each run that decided something has a record in
-`runs/`.
+The figures above come from the whole sign-off runs and own checks of the
+release 1.1 layouts before the release run. The run table is
+`runs/runs.csv`, the sign-off figures are recorded in `runs/signoff.csv`,
+and each run that decided something has a record in `runs/`.
+
+### Release 1.0
+
+Release 1.0 is commit 1447138, and a checkout of that commit still builds
+it. A clean checkout of it, beside the locked limits and with an empty build
+folder, gave SIGNOFF PASS for `dmp_part` and `dmp_top` in `make signoff` and
+again in `signoff run --release` at both levels with nothing open, every own
+check passed, and `make handoff` built the hand-off views (run record
+release 2). Its figures: setup +61.6 ps and +140.4 ps, hold +10.5 ps and
++2.1 ps, 5,780 hold cells at the top and 1,150 in each partition, 252,121
+placed cells, 250.2 mW.
 
 ### Open points and weaknesses
 
-- The top's shift-mode hold at FF has 2.1 ps at `scan_in[2]`. With the
-  hand-off constraints, whose port reference is one register for all
-  corners, that input reads -1.6 ps, so the chip's hold repair must cover
-  it. The layout's timer read that end above its 15 ps hold margin when it
-  repaired hold after global routing, and +8.1 ps on the final parasitics,
-  so no hold cell was added there.
-- The flow extracts its parasitics without the via resistances that the
-  sign-off extraction sets. The handed-off SPEF and the timing models built
-  from it read the top's clock 16 ps earlier at SS than sign-off does, and
-  the hand-off constraints' read-back on them differs from sign-off by up to
-  17.8 ps. Matching the extraction changes the partition's views and so
-  restarts the top's layout, which was not done for this release.
-- The top has 5,780 hold cells, because every port budget has a minimum
-  delay of 0 ps against the mean clock arrival. About 2,900 of them stand on
-  scan hops and partition outputs only for the layout's 15 ps hold margin,
-  where sign-off reads more slack than the layout's timer. A chip minimum of
-  40 ps would free about 1,700 of the port cells (integration notes).
+- The two timers take a port budget's reference register differently (the
+  layout's as a register outside the block, sign-off's on the data path's
+  own side), so the layout reads output hold 8.5 to 37.8 ps worse and input
+  hold up to 3.7 ps better than sign-off. The flow's mode of the
+  constraints offsets each port class by the difference measured on release
+  1.0; the offsets are fixed numbers, not recomputed from each layout.
+- The partition's write-mask net (64 register-file pins) reads up to 6.7 ps
+  less hold and 7.0 ps more setup in the layout's timer than at sign-off.
+- 418 of the top's 1,732 hold cells lie on the paths from the partitions'
+  outputs, at ends that sign-off reads at 0 to 15 ps before repair: the
+  clock-tree stage repairs on placement estimates, which read those ends
+  below the 3 ps margin. The partition's `cr_` hold cells rose from 123 to
+  173 with the 3 ps input offset.
+- Flip-flop skew rose to 56.4 ps (partition) and 37.1 ps (top) at SS, from
+  49.0 and 18.5 ps; the sign-off clock checks pass.
 - Power, drop and every path into or out of the register files rest on the
   kit's typical-only register-file view with a 10% derate, so they are
   estimates.
@@ -123,11 +133,13 @@ run table is `runs/runs.csv`, the sign-off figures are recorded in
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
 | `make pictures` | the floorplan pictures of both levels from the final GDS |
+| `make correlate-part correlate-top` | the layout's slack against sign-off's, end by end and by path class, on the final layouts (after a whole sign-off run) |
+| `make hold-cells-part hold-cells-top` | the hold cells of each level's final layout, by the class of their path |
 
 `build/` holds every result and is never committed. The tools are the
 sign-off command `signoff` (1.6d), the synthesis, layout, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
-and the open tools OpenROAD (stage pictures, clock and read-back timing),
+and the open tools OpenROAD (parasitics of the routed stages, stage pictures, clock and read-back timing),
 KLayout (GDS merge and floorplan pictures), Verilator, Yosys and ImageMagick,
 with Python 3.
 
