@@ -60,3 +60,4 @@ top_r11_2,1409683,top,final,157.1,0.0,3.7,,,4324.8,26422,fill cells limited to t
 corr_1,1409683,both,correlate,,,,,,,,release 1.0 database with release 1.0 timing: 2 of 36 (part) and 0 of 30 (top) classes within 3 ps; release 1.1: every register class within 1.0 ps (part) and 0.2 ps (top); port classes differ by the reference register's arrival
 hold_1,1409683,part,signoff,61.9,0.0,10.4,,,4845.2,27731,whole run --record PASS 29 checks; --release PASS 30; SLVT final netlist 2.04%
 hold_1,1409683,top,signoff,157.1,0.0,6.0,,,4324.8,26422,whole run --record PASS 30 checks; handoff read-back within 1.0 ps on both parasitics; SLVT final netlist 5.11%; flat hold +6.0 ps
+release_3,2193249,both,release,61.9,0.0,6.0,,,,,Release 1.1 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check in 2110 s; --release PASS at both; make handoff 21 files; 1022 and 1732 hold cells; CI 23 passed

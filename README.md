@@ -23,7 +23,13 @@ the final GDS.
 
 ## Status
 
-### Release 1.1 (candidate)
+### Release 1.1
+
+Release 1.1 is commit 2193249. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS
+for `dmp_part` and `dmp_top` in `make signoff` and again in `signoff run
+--release` at both levels with nothing open, every own check passed, and
+`make handoff` built the hand-off views (run record release 3).
 
 Release 1.1 recovers hold cells after release 1.0, with the layout's timing
 correlated to sign-off's. The RTL is unchanged (frozen at commit 5ca3259),
@@ -65,8 +71,9 @@ Both levels give SIGNOFF PASS in whole runs with `--record` and in
 | hand-off constraints | give sign-off's worst setup and hold, and every port meets hold | within 1.0 ps on the flow's and on sign-off's parasitics at SS, TT and FF; worst hold +6.0 ps | `make handoff-sdc-check` |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
 
-The figures above come from the whole sign-off runs and own checks of the
-release 1.1 layouts before the release run. The run table is
+Every figure above comes from the release run of commit 2193249 (its
+sign-off runs and own checks), whose layouts are byte-equal to those of the
+whole sign-off runs with `--record` before it. The run table is
 `runs/runs.csv`, the sign-off figures are recorded in `runs/signoff.csv`,
 and each run that decided something has a record in `runs/`.
 
