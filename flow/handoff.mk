@@ -17,15 +17,25 @@ $(TOP_VIEWS)/dmp_top.sdc: constraints/dmp_top.sdc flow/handoff.mk
 	$(call top_view_sdc,$@)
 
 $(TOP_VIEWS)/dmp_top_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_%.lib
-	VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$*.lib" \
+	VIEW_MODE=func VIEW_NAME=dmp_top_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$*.lib" \
 		VIEW_DB=$(BUILD)/top/5_final.odb VIEW_SDC=$(TOP_VIEWS)/dmp_top.sdc \
 		VIEW_SPEF=$(BUILD)/top/final/dmp_top.spef VIEW_DIR=$(TOP_VIEWS) \
 		$(PNR_CMD) flow/top/views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 || (tail -20 $(TOP_VIEWS)/views_$*.log; exit 1)
 
+# shift-mode models with the ungated sequential libraries and the
+# partition's shift-mode model of the same corner
+$(TOP_VIEWS)/dmp_top_shift_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_shift_%.lib \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
+	VIEW_MODE=shift VIEW_NAME=dmp_top_shift_$* VIEW_CORNER=$* \
+		VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_shift_$*.lib" \
+		VIEW_DB=$(BUILD)/top/5_final.odb VIEW_SDC=$(TOP_VIEWS)/dmp_top.sdc \
+		VIEW_SPEF=$(BUILD)/top/final/dmp_top.spef VIEW_DIR=$(TOP_VIEWS) \
+		$(PNR_CMD) flow/top/views.tcl > $(TOP_VIEWS)/views_shift_$*.log 2>&1 || (tail -20 $(TOP_VIEWS)/views_shift_$*.log; exit 1)
+
 $(TOP_VIEWS)/dmp_top.lef: $(TOP_VIEWS)/dmp_top_SS.lib
 
 .PHONY: top-views handoff
-top-views: $(TOP_VIEWS)/dmp_top.lef $(TOP_VIEWS)/dmp_top_SS.lib $(TOP_VIEWS)/dmp_top_TT.lib $(TOP_VIEWS)/dmp_top_FF.lib
+top-views: $(TOP_VIEWS)/dmp_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/dmp_top_$(corner).lib $(TOP_VIEWS)/dmp_top_shift_$(corner).lib)
 
 handoff: top-gds top-views part-final part-views
 
@@ -72,7 +82,7 @@ HANDOFF_STA_CMD = openroad -threads $(THREADS) -no_splash -exit
 # shift mode holds scan_en high, and the timer then disables the kit's clock
 # gates from clock to gated clock through the condition on that arc, so
 # every gated register loses its clock; the read-back takes the copies of
-# the sequential libraries without that condition (flow/top.mk), as sign-off
+# the sequential libraries without that condition (flow/part.mk), as sign-off
 # times with such copies too
 HANDOFF_LIBERTY ?= ungated
 readback_kit_libs = $(if $(filter ungated,$(HANDOFF_LIBERTY)),$(call shift_libs,$(call kit_libs,$(2))),$(call kit_libs,$(2)))
@@ -152,11 +162,22 @@ $(eval $(call handoff_view,dmp_part/dmp_part_nominal.spef,$(PART_FINAL)/dmp_part
 $(foreach corner,SS TT FF,\
 	$(eval $(call handoff_view,dmp_top/dmp_top_$(corner).lib,$(TOP_VIEWS)/dmp_top_$(corner).lib,dmp_top,timing,$(corner)))\
 	$(eval $(call handoff_view,dmp_part/dmp_part_$(corner).lib,$(PART_VIEWS)/dmp_part_$(corner).lib,dmp_part,timing,$(corner))))
+$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_view,dmp_top/dmp_top_shift_$(corner).lib,$(TOP_VIEWS)/dmp_top_shift_$(corner).lib,dmp_top,timing,shift_$(corner)))\
+	$(eval $(call handoff_view,dmp_part/dmp_part_shift_$(corner).lib,$(PART_VIEWS)/dmp_part_shift_$(corner).lib,dmp_part,timing,shift_$(corner))))
 $(eval $(call handoff_view,common/dmp_top.pins,views/dmp_top.pins,dmp_top,pins,-))
 $(eval $(call handoff_view,common/dmp_part.pins,views/dmp_part.pins,dmp_part,pins,-))
 $(eval $(call handoff_view,common/kit_setup.sh,scripts/kit_setup.sh,common,setup,-))
 $(foreach level,dmp_top dmp_part,$(foreach mode,$(HANDOFF_MODES),\
 	$(eval HANDOFF_ROWS += $(level)/$(level)_$(mode).sdc|$(level)|constraints|$(mode))))
+
+# spare lists (instance, cell, place, region), written only when the spare
+# check of the level passes
+$(HANDOFF)/dmp_part/dmp_part_spares.tsv: $(PART_FINAL)/dmp_part.odb scripts/spares.py
+	$(MAKE) --no-print-directory spare-list-part
+$(HANDOFF)/dmp_top/dmp_top_spares.tsv: $(TOP_DIR)/5_final.odb $(TOP_DIR)/final/dmp_top.gds scripts/spares.py
+	$(MAKE) --no-print-directory spare-list-top
+HANDOFF_ROWS += dmp_top/dmp_top_spares.tsv|dmp_top|spares|- dmp_part/dmp_part_spares.tsv|dmp_part|spares|-
 
 # one row a file; the commit is that of the tree that wrote the manifest
 HANDOFF_PATHS = $(foreach row,$(HANDOFF_ROWS),$(HANDOFF)/$(firstword $(subst |, ,$(row))))

@@ -1,11 +1,12 @@
 include flow/kit.mk
 
-# timing models against each level's own timing, at every corner: the
-# level's final layout with its parasitics and its constraints in
-# functional mode, without driving cells, as the views are written
+# timing models against each level's own timing, in each mode at every
+# corner: the level's final layout with its parasitics and its constraints
+# in that mode, without driving cells, as the views are written
 MODEL_DIR         ?= $(BUILD)/models
 MODEL_CORNERS     ?= SS TT FF
 MODEL_LEVELS      ?= part top
+MODEL_MODES       ?= func shift
 MODEL_PART_VIEWS  ?= $(BUILD)/part/views
 MODEL_TOP_VIEWS   ?= $(BUILD)/top/views
 MODEL_PART_MODELS ?= $(MODEL_PART_VIEWS)
@@ -27,24 +28,49 @@ MODEL_TOP_INPUTS   := cr_data[0] clk cr_data[511] clk cr_valid[0] clk cr_block_s
 MODEL_TOP_OUTPUTS  := dec_data[0] clk dec_data[1791] clk dec_valid[7] clk dec_block_start[0] clk \
 	ring_out_data[0] ring_clk ring_out_data[31] ring_clk ring_out_valid ring_clk scan_out[0] clk scan_out[80] ring_clk
 
+# shift mode: every scan port on its chain's clock, and one port of each
+# interface, which the shift-mode models carry too
+MODEL_TOP_RING_CHAINS := 8 17 26 35 44 53 62 71 80
+MODEL_TOP_CORE_CHAINS := $(filter-out $(MODEL_TOP_RING_CHAINS),$(shell seq 0 80))
+model_scan_ports = $(foreach chain,$(2),$(1)[$(chain)] $(3))
+
+MODEL_PART_SHIFT_INPUTS  := $(call model_scan_ports,scan_in,0 1 2 3 4 5 6 7,clk) scan_in[8] ring_clk \
+	cr_data[0] clk ring_in_data[0] ring_clk
+MODEL_PART_SHIFT_OUTPUTS := $(call model_scan_ports,scan_out,0 1 2 3 4 5 6 7,clk) scan_out[8] ring_clk \
+	dec_data[0] clk ring_out_data[0] ring_clk
+MODEL_TOP_SHIFT_INPUTS   := $(call model_scan_ports,scan_in,$(MODEL_TOP_CORE_CHAINS),clk) \
+	$(call model_scan_ports,scan_in,$(MODEL_TOP_RING_CHAINS),ring_clk) cr_data[0] clk ring_in_data[0] ring_clk
+MODEL_TOP_SHIFT_OUTPUTS  := $(call model_scan_ports,scan_out,$(MODEL_TOP_CORE_CHAINS),clk) \
+	$(call model_scan_ports,scan_out,$(MODEL_TOP_RING_CHAINS),ring_clk) dec_data[0] clk ring_out_data[0] ring_clk
+
 # the top's scan ports are false paths in functional mode, and its views
-# and their comparison carry no check at the resets (see the views' rule)
-MODEL_ABSENT := top:scan_in[0] top:scan_in[80] top:rst_n top:ring_rst_n
+# and their comparison carry no check at the resets (see the views' rule);
+# entries are level:mode:port
+MODEL_ABSENT := top:func:scan_in[0] top:func:scan_in[80] top:func:rst_n top:func:ring_rst_n
 
-model_libs_part = $(call kit_libs,$(1)) $(MACRO_LIB)
-model_libs_top  = $(call kit_libs,$(1)) $(MACRO_LIB) $(MODEL_PART_VIEWS)/dmp_part_$(1).lib
+# model name: level, mode, corner; the functional models keep the names
+# that the chip already reads
+model_view = dmp_$(1)_$(if $(filter shift,$(2)),shift_)$(3)
 
-# model_run: level, corner, database, parasitics, model; each session that
-# fails leaves a log without its last line, which the comparison fails on
+# libraries: corner, mode; shift mode reads the ungated sequential copies
+model_kit_libs  = $(if $(filter shift,$(2)),$(call shift_libs,$(call kit_libs,$(1))),$(call kit_libs,$(1)))
+model_libs_part = $(call model_kit_libs,$(1),$(2)) $(MACRO_LIB)
+model_libs_top  = $(call model_kit_libs,$(1),$(2)) $(MACRO_LIB) $(MODEL_PART_VIEWS)/$(call model_view,part,$(2),$(1)).lib
+
+# port list: level, mode
+model_ports = $(MODEL_$(call model_level_name,$(1))_$(if $(filter shift,$(2)),SHIFT_)$(3))
+
+# model_run: level, mode, corner, database, parasitics, model; each session
+# that fails leaves a log without its last line, which the comparison fails on
 define model_run
-	MODEL_LIBS="$(call model_libs_$(1),$(2))" MODEL_DB=$(3) MODEL_SPEF=$(4) MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
-		MODEL_INPUTS='$(MODEL_$(call model_level_name,$(1))_INPUTS)' MODEL_OUTPUTS='$(MODEL_$(call model_level_name,$(1))_OUTPUTS)' \
-		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_level.tcl > $(MODEL_RUNS)/$(1)_$(2).level.log 2>&1 \
-		|| echo "model: $(1) $(2) level session failed ($(MODEL_RUNS)/$(1)_$(2).level.log)"
-	MODEL_LIB=$(5) MODEL_CELL=dmp_$(1) MODEL_WRAPPER=$(MODEL_RUNS)/dmp_$(1)_$(2)_wrapper.v MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
-		MODEL_INPUTS='$(MODEL_$(call model_level_name,$(1))_INPUTS)' MODEL_OUTPUTS='$(MODEL_$(call model_level_name,$(1))_OUTPUTS)' \
-		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_wrapper.tcl > $(MODEL_RUNS)/$(1)_$(2).model.log 2>&1 \
-		|| echo "model: $(1) $(2) model session failed ($(MODEL_RUNS)/$(1)_$(2).model.log)"
+	MODEL_MODE=$(2) MODEL_LIBS="$(call model_libs_$(1),$(3),$(2))" MODEL_DB=$(4) MODEL_SPEF=$(5) MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
+		MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_level.tcl > $(MODEL_RUNS)/$(1)_$(2)_$(3).level.log 2>&1 \
+		|| echo "model: $(1) $(2) $(3) level session failed ($(MODEL_RUNS)/$(1)_$(2)_$(3).level.log)"
+	MODEL_MODE=$(2) MODEL_LIB=$(6) MODEL_CELL=dmp_$(1) MODEL_WRAPPER=$(MODEL_RUNS)/dmp_$(1)_$(2)_$(3)_wrapper.v MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
+		MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_wrapper.tcl > $(MODEL_RUNS)/$(1)_$(2)_$(3).model.log 2>&1 \
+		|| echo "model: $(1) $(2) $(3) model session failed ($(MODEL_RUNS)/$(1)_$(2)_$(3).model.log)"
 endef
 model_level_name = $(if $(filter part,$(1)),PART,TOP)
 
@@ -53,9 +79,10 @@ define model_newline
 
 endef
 
-model_inputs_part = $(MODEL_PART_DB) $(MODEL_PART_SPEF) $(foreach corner,$(MODEL_CORNERS),$(MODEL_PART_MODELS)/dmp_part_$(corner).lib)
-model_inputs_top  = $(MODEL_TOP_DB) $(MODEL_TOP_SPEF) $(foreach corner,$(MODEL_CORNERS),$(MODEL_TOP_MODELS)/dmp_top_$(corner).lib \
-	$(MODEL_PART_VIEWS)/dmp_part_$(corner).lib)
+model_inputs_part = $(MODEL_PART_DB) $(MODEL_PART_SPEF) $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+	$(MODEL_PART_MODELS)/$(call model_view,part,$(mode),$(corner)).lib))
+model_inputs_top  = $(MODEL_TOP_DB) $(MODEL_TOP_SPEF) $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+	$(MODEL_TOP_MODELS)/$(call model_view,top,$(mode),$(corner)).lib $(MODEL_PART_VIEWS)/$(call model_view,part,$(mode),$(corner)).lib))
 
 .PHONY: model-check model-check-selftest
 model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(if $(filter $(BUILD)/part/views,$(MODEL_PART_MODELS)),part-views)
@@ -65,27 +92,37 @@ model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(
 	rm -f $(MODEL_RUNS)/*.log $(MODEL_DIR)/model_check.rst
 	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
 	$(call top_view_sdc,$(MODEL_DIR)/dmp_top.sdc)
-	$(foreach corner,$(MODEL_CORNERS),$(if $(filter part,$(MODEL_LEVELS)),\
-		$(call model_run,part,$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/dmp_part_$(corner).lib))$(model_newline))
-	$(foreach corner,$(MODEL_CORNERS),$(if $(filter top,$(MODEL_LEVELS)),\
-		$(call model_run,top,$(corner),$(MODEL_TOP_DB),$(MODEL_TOP_SPEF),$(MODEL_TOP_MODELS)/dmp_top_$(corner).lib))$(model_newline))
-	$(PYTHON) scripts/model_check.py --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/model_check.rst \
-		$(foreach absent,$(filter $(addsuffix :%,$(MODEL_LEVELS)),$(MODEL_ABSENT)),--absent '$(absent)') \
-		$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),\
-			$(level),$(corner),$(MODEL_RUNS)/$(level)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(corner).model.log))
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(if $(filter part,$(MODEL_LEVELS)),\
+		$(call model_run,part,$(mode),$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/$(call model_view,part,$(mode),$(corner)).lib))$(model_newline)))
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(if $(filter top,$(MODEL_LEVELS)),\
+		$(call model_run,top,$(mode),$(corner),$(MODEL_TOP_DB),$(MODEL_TOP_SPEF),$(MODEL_TOP_MODELS)/$(call model_view,top,$(mode),$(corner)).lib))$(model_newline)))
+	$(PYTHON) scripts/model_check.py --modes "$(MODEL_MODES)" --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/model_check.rst \
+		$(foreach absent,$(filter $(foreach level,$(MODEL_LEVELS),$(addprefix $(level):,$(addsuffix :%,$(MODEL_MODES)))),$(MODEL_ABSENT)),\
+			--absent '$(absent)') \
+		$(foreach level,$(MODEL_LEVELS),$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+			$(level),$(mode),$(corner),$(MODEL_RUNS)/$(level)_$(mode)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(mode)_$(corner).model.log)))
 
-# the partition's slow model with the tables of one output pin scaled by 1.2
+# the partition's slow models, each with the tables of one output pin
+# scaled by 1.2: dec_data[0] in functional mode, scan_out[8] in shift mode
 MODEL_BAD_DIR := $(MODEL_DIR)/selftest
 
-model-check-selftest:
-	@test -s $(MODEL_PART_VIEWS)/dmp_part_SS.lib || { echo "model: FAIL no partition model $(MODEL_PART_VIEWS)/dmp_part_SS.lib"; exit 1; }
-	@mkdir -p $(MODEL_BAD_DIR)
-	perl -pe 'if (/^\s*pin\("dec_data\[0\]"\)/) { $$in = 1 } elsif (/^\s*pin\(/) { $$in = 0 }' \
+# model_scaled: model name, pin
+define model_scaled
+	@test -s $(MODEL_PART_VIEWS)/$(1).lib || { echo "model: FAIL no partition model $(MODEL_PART_VIEWS)/$(1).lib"; exit 1; }
+	perl -pe 'if (/^\s*pin\("\Q$(2)\E"\)/) { $$in = 1 } elsif (/^\s*pin\(/) { $$in = 0 }' \
 		-e 'if ($$in && /^\s*(values\(|")/) { s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 * 1.2)/ge }' \
-		$(MODEL_PART_VIEWS)/dmp_part_SS.lib > $(MODEL_BAD_DIR)/dmp_part_SS.lib
-	! cmp -s $(MODEL_PART_VIEWS)/dmp_part_SS.lib $(MODEL_BAD_DIR)/dmp_part_SS.lib
-	scripts/expect_fail.sh "model: FAIL part SS dec_data[0] out_max_rise" $(MAKE) --no-print-directory model-check \
-		MODEL_DIR=$(MODEL_BAD_DIR) MODEL_LEVELS=part MODEL_CORNERS=SS MODEL_PART_MODELS=$(MODEL_BAD_DIR)
+		$(MODEL_PART_VIEWS)/$(1).lib > $(MODEL_BAD_DIR)/$(1).lib
+	! cmp -s $(MODEL_PART_VIEWS)/$(1).lib $(MODEL_BAD_DIR)/$(1).lib
+endef
+
+model-check-selftest:
+	@mkdir -p $(MODEL_BAD_DIR)
+	$(call model_scaled,dmp_part_SS,dec_data[0])
+	$(call model_scaled,dmp_part_shift_SS,scan_out[8])
+	scripts/expect_fail.sh "model: FAIL part func SS dec_data[0] out_max_rise" $(MAKE) --no-print-directory model-check \
+		MODEL_DIR=$(MODEL_BAD_DIR) MODEL_LEVELS=part MODEL_MODES=func MODEL_CORNERS=SS MODEL_PART_MODELS=$(MODEL_BAD_DIR)
+	scripts/expect_fail.sh "model: FAIL part shift SS scan_out[8] out_max_rise" $(MAKE) --no-print-directory model-check \
+		MODEL_DIR=$(MODEL_BAD_DIR) MODEL_LEVELS=part MODEL_MODES=shift MODEL_CORNERS=SS MODEL_PART_MODELS=$(MODEL_BAD_DIR)
 
 # clock insertion from the block's pins to every register, the partitions'
 # own through the flat hierarchy, and the partition's from its own pins
@@ -125,7 +162,8 @@ MODEL_FRESH_TOP := $(MODEL_DIR)/top_views
 model-top-views:
 	@mkdir -p $(MODEL_FRESH_TOP)
 	$(call top_view_sdc,$(MODEL_FRESH_TOP)/dmp_top.sdc)
-	$(foreach corner,$(MODEL_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call model_libs_top,$(corner))" \
-		VIEW_DB=$(MODEL_TOP_DB) VIEW_SDC=$(MODEL_FRESH_TOP)/dmp_top.sdc VIEW_SPEF=$(MODEL_TOP_SPEF) VIEW_DIR=$(MODEL_FRESH_TOP) \
-		$(PNR_CMD) flow/top/views.tcl > $(MODEL_FRESH_TOP)/views_$(corner).log 2>&1 \
-		|| { tail -20 $(MODEL_FRESH_TOP)/views_$(corner).log; exit 1; }$(model_newline))
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+		VIEW_MODE=$(mode) VIEW_NAME=$(call model_view,top,$(mode),$(corner)) VIEW_CORNER=$(corner) \
+		VIEW_LIBS="$(call model_libs_top,$(corner),$(mode))" VIEW_DB=$(MODEL_TOP_DB) VIEW_SDC=$(MODEL_FRESH_TOP)/dmp_top.sdc \
+		VIEW_SPEF=$(MODEL_TOP_SPEF) VIEW_DIR=$(MODEL_FRESH_TOP) $(PNR_CMD) flow/top/views.tcl \
+		> $(MODEL_FRESH_TOP)/views_$(mode)_$(corner).log 2>&1 || { tail -20 $(MODEL_FRESH_TOP)/views_$(mode)_$(corner).log; exit 1; }$(model_newline)))

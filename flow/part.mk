@@ -22,7 +22,7 @@ $(STAMPS)/part-netlist.sha256: $(PART_NETLIST)
 $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
 	flow/part/floorplan.tcl flow/part/pins.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl $(PART_PINS)))
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
-	flow/part/place.tcl flow/part/scan_stitch.tcl))
+	flow/part/place.tcl flow/spares.tcl flow/part/scan_stitch.tcl))
 $(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl))
 $(eval $(call stamp,part-route,$(PART_FLOW) $(PART_DIR)/settings/route flow/part/route.tcl flow/extract.tcl))
 $(eval $(call stamp,part-cts-db,$(PART_DIR)/3_cts.odb))
@@ -81,6 +81,22 @@ $(PART_FINAL)/dmp_part.gds: $(PART_FINAL)/dmp_part.odb flow/part/gds.py
 		$(KLAYOUT_PYTHON) flow/part/gds.py > $(PART_DIR)/logs/gds.log 2>&1 || (tail -20 $(PART_DIR)/logs/gds.log; exit 1)
 	@tail -1 $(PART_DIR)/logs/gds.log
 
+# shift mode holds scan_en high, and the timer then drops each clock gate's
+# arc from CLK to GCLK, whose condition names the test enable, so every
+# gated register would lose its clock; shift mode reads copies of the
+# sequential libraries without that condition
+SHIFT_LIB_DIR := $(BUILD)/kit/shift
+SHIFT_GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(SHIFT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	grep -vF '$(SHIFT_GATE_CONDITION)' $< > $@.tmp
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
+	if [ $$removed -eq 0 ]; then echo "shift libs: FAIL no clock gate condition in $<"; rm -f $@.tmp; exit 1; fi; \
+	echo "shift libs: $(notdir $@) without $$removed clock gate conditions"
+	@mv $@.tmp $@
+
 # abstract and timing views for the top, each corner in a session of its own
 PART_VIEWS := $(PART_DIR)/views
 
@@ -89,9 +105,17 @@ $(PART_VIEWS)/dmp_part.sdc: $(PART_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(PART_VIEWS)/dmp_part_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl
-	VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB)" VIEW_DB=$(PART_FINAL)/dmp_part.odb \
+	VIEW_MODE=func VIEW_NAME=dmp_part_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB)" VIEW_DB=$(PART_FINAL)/dmp_part.odb \
 		VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(PART_FINAL)/dmp_part.spef VIEW_DIR=$(PART_VIEWS) \
 		$(PNR_CMD) flow/part/views.tcl > $(PART_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(PART_DIR)/logs/views_$*.log; exit 1)
+
+# shift-mode models, timed with the ungated sequential libraries like every
+# other shift-mode run
+$(PART_VIEWS)/dmp_part_shift_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
+	VIEW_MODE=shift VIEW_NAME=dmp_part_shift_$* VIEW_CORNER=$* VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB)" \
+		VIEW_DB=$(PART_FINAL)/dmp_part.odb VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(PART_FINAL)/dmp_part.spef VIEW_DIR=$(PART_VIEWS) \
+		$(PNR_CMD) flow/part/views.tcl > $(PART_DIR)/logs/views_shift_$*.log 2>&1 || (tail -20 $(PART_DIR)/logs/views_shift_$*.log; exit 1)
 
 $(PART_VIEWS)/dmp_part.lef: $(PART_VIEWS)/dmp_part_SS.lib
 
@@ -102,7 +126,7 @@ part-cts: $(PART_DIR)/3_cts.odb
 part-route: $(PART_DIR)/5_route.odb
 part-eco: $(PART_DIR)/6_eco.odb
 part-final: $(PART_FINAL)/dmp_part.gds $(PART_FINAL)/dmp_part.png
-part-views: $(PART_VIEWS)/dmp_part.lef $(PART_VIEWS)/dmp_part_SS.lib $(PART_VIEWS)/dmp_part_TT.lib $(PART_VIEWS)/dmp_part_FF.lib
+part-views: $(PART_VIEWS)/dmp_part.lef $(foreach corner,SS TT FF,$(PART_VIEWS)/dmp_part_$(corner).lib $(PART_VIEWS)/dmp_part_shift_$(corner).lib)
 
 # the placed partition: constraints, macros and supplies
 ci-part-place: $(PART_DIR)/2_place.odb

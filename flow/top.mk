@@ -106,7 +106,7 @@ $(STAMPS)/top-netlist.sha256: $(TOP_NETLIST) $(TOP_PINS) $(TOP_PART_LEF) $(TOP_P
 $(eval $(call stamp,top-floorplan,$(TOP_FLOW) $(TOP_DIR)/settings/floorplan \
 	flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl))
 $(eval $(call stamp,top-place,$(TOP_FLOW) $(TOP_DIR)/settings/place \
-	flow/top/place.tcl flow/top/scan_stitch.tcl))
+	flow/top/place.tcl flow/spares.tcl flow/top/scan_stitch.tcl))
 $(eval $(call stamp,top-floorplan-db,$(TOP_DIR)/1_floorplan.odb))
 $(STAMPS)/top-floorplan-db.sha256: $(TOP_DIR)/1_floorplan.odb
 
@@ -195,22 +195,6 @@ FLAT_TOP_SPEF     ?= $(TOP_DIR)/final/dmp_top.spef
 FLAT_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
 FLAT_PART_SPEF    ?= $(BUILD)/part/final/dmp_part.spef
 export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF
-
-# shift mode holds scan_en high, and the timer then drops each clock gate's
-# arc from CLK to GCLK, whose condition names the test enable, so every
-# gated register would lose its clock; shift mode reads copies of the
-# sequential libraries without that condition
-SHIFT_LIB_DIR := $(BUILD)/kit/shift
-SHIFT_GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
-shift_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_LIB_DIR)/$(notdir $(lib)),$(lib)))
-
-$(SHIFT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	grep -vF '$(SHIFT_GATE_CONDITION)' $< > $@.tmp
-	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
-	if [ $$removed -eq 0 ]; then echo "shift libs: FAIL no clock gate condition in $<"; rm -f $@.tmp; exit 1; fi; \
-	echo "shift libs: $(notdir $@) without $$removed clock gate conditions"
-	@mv $@.tmp $@
 
 flat_libs_func_slow  = $(SLOW_LIBS)
 flat_libs_func_fast  = $(FAST_LIBS)

@@ -50,14 +50,14 @@ def listed(entries):
     for entry in entries:
         key, _, reason = entry.partition("=")
         parts = key.split(":")
-        if len(parts) not in (2, 3):
+        if len(parts) not in (3, 4):
             raise SystemExit(f"model: FAIL bad list entry '{entry}'")
         found[tuple(parts)] = reason
     return found
 
 
-def matches(table, level, name, kind):
-    for key in ((level, name, kind), (level, name)):
+def matches(table, level, mode, name, kind):
+    for key in ((level, mode, name, kind), (level, mode, name)):
         if key in table:
             return key
     return None
@@ -65,11 +65,12 @@ def matches(table, level, name, kind):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="LEVEL,CORNER,LEVEL_LOG,MODEL_LOG")
+    parser.add_argument("runs", nargs="+", help="LEVEL,MODE,CORNER,LEVEL_LOG,MODEL_LOG")
     parser.add_argument("--absent", action="append", default=[],
-                        help="LEVEL:PORT[:KIND] that neither side times in this mode")
+                        help="LEVEL:MODE:PORT[:KIND] that neither side times in that mode")
     parser.add_argument("--explained", action="append", default=[],
-                        help="LEVEL:PORT:KIND=reason, a difference with a known cause")
+                        help="LEVEL:MODE:PORT:KIND=reason, a difference with a known cause")
+    parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--table", help="reStructuredText tables to write")
     args = parser.parse_args()
@@ -83,10 +84,11 @@ def main():
 
     for run in args.runs:
         fields = run.split(",")
-        if len(fields) != 4:
+        if len(fields) != 5:
             raise SystemExit(f"model: FAIL bad run '{run}'")
-        level, corner, level_log, model_log = fields
-        seen.add((level, corner))
+        level, mode, corner, level_log, model_log = fields
+        seen.add((level, mode, corner))
+        title = f"{level} {mode} {corner}"
         level_figures, level_notes = read_log(level_log, "model: level figures done")
         model_figures, model_notes = read_log(model_log, "model: model figures done")
 
@@ -97,33 +99,33 @@ def main():
                 continue
             model_kind = PAIRS.get(kind, kind)
             if (name, model_kind) not in model_figures:
-                failures.append(f"{level} {corner} {name} {kind}: the model session printed no figure")
+                failures.append(f"{title} {name} {kind}: the model session printed no figure")
                 continue
             model_value = model_figures[(name, model_kind)]
             label = f"{name} {kind}"
-            absent_key = matches(absent, level, name, kind)
+            absent_key = matches(absent, level, mode, name, kind)
             if value == "none" or model_value == "none":
                 if value == "none" and model_value == "none" and absent_key:
                     used.add(absent_key)
                     rows.append((label, "none", "none", "", "absent in this mode"))
                 else:
                     which = "model" if model_value == "none" else "level"
-                    failures.append(f"{level} {corner} {label}: missing arc, no {which} figure")
+                    failures.append(f"{title} {label}: missing arc, no {which} figure")
                     rows.append((label, str(value), str(model_value), "", "MISSING"))
                 continue
             if absent_key:
-                failures.append(f"{level} {corner} {label}: listed as absent but timed")
+                failures.append(f"{title} {label}: listed as absent but timed")
             difference = model_value - value
             bound = max(0.05 * abs(value), 10.0)
             verdict = ""
-            explained_key = matches(explained, level, name, kind)
+            explained_key = matches(explained, level, mode, name, kind)
             if abs(difference) > bound:
                 if explained_key:
                     used.add(explained_key)
                     verdict = "explained"
                 else:
                     verdict = f"FAIL, bound {bound:.1f}"
-                    failures.append(f"{level} {corner} {label}: model {model_value:.2f} ps, level {value:.2f} ps, "
+                    failures.append(f"{title} {label}: model {model_value:.2f} ps, level {value:.2f} ps, "
                                     f"off by {difference:+.2f} ps (bound {bound:.1f} ps)")
             else:
                 if explained_key:
@@ -135,13 +137,14 @@ def main():
         for name, text in sorted(set(level_notes) | set(model_notes)):
             rows.append((f"{name}", "", "", "", text))
         summary = "none" if largest is None else f"{largest[1]:+.2f} ps ({largest[0]})"
-        print(f"model: {level} {corner}: {len(rows)} rows, largest difference within the bound {summary}")
-        sections.append((level, corner, rows, summary))
+        print(f"model: {title}: {len(rows)} rows, largest difference within the bound {summary}")
+        sections.append((title, rows, summary))
 
-    for corner in args.corners.split():
-        for level in sorted({level for level, _ in seen}):
-            if (level, corner) not in seen:
-                failures.append(f"{level} {corner}: no run for this corner")
+    for mode in args.modes.split():
+        for corner in args.corners.split():
+            for level in sorted({level for level, _, _ in seen}):
+                if (level, mode, corner) not in seen:
+                    failures.append(f"{level} {mode} {corner}: no run for this mode and corner")
 
     for key in set(absent) | set(explained):
         if key not in used:
@@ -149,8 +152,7 @@ def main():
 
     if args.table:
         with open(args.table, "w") as handle:
-            for level, corner, rows, summary in sections:
-                title = f"{level} {corner}"
+            for title, rows, summary in sections:
                 handle.write(f"{title}\n{'~' * len(title)}\n\n")
                 widths = [max(len(row[i]) for row in rows + [("arc", "level", "model", "difference", "note")])
                           for i in range(5)]
@@ -168,7 +170,7 @@ def main():
         print(f"model: FAIL {failure}")
     if failures:
         return 1
-    print(f"model: pass, {len(sections)} level and corner runs")
+    print(f"model: pass, {len(sections)} level, mode and corner runs")
     return 0
 
 

@@ -3,9 +3,10 @@ foreach lib $::env(MODEL_LIBS) {
 }
 read_db $::env(MODEL_DB)
 
-# the view's own constraints, with port delays taken from the ideal clock
-# edge at the pin, which is where the model's arcs start
-set ::env(DMP_MODE) func
+# the view's own constraints in the model's mode, with port delays taken
+# from the ideal clock edge at the pin, which is where the model's arcs start
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(DMP_MODE) $::env(MODEL_MODE)
 set ::clock_tree_built 0
 read_sdc $::env(MODEL_SDC)
 # the timer set as sign-off times (the router's own settings)

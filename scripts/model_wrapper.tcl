@@ -36,7 +36,8 @@ link_design ${cell}_wrapper
 # the level's constraints as the next level up applies them: its 5% derate
 # then falls on the model's delay arcs, which are written without it, and
 # not on its checks, which carry it already
-set ::env(DMP_MODE) func
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(DMP_MODE) $::env(MODEL_MODE)
 set ::clock_tree_built 0
 read_sdc $::env(MODEL_SDC)
 # the timer set as sign-off times (the router's own settings)
