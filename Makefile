@@ -24,6 +24,7 @@ include flow/stamp.mk
 -include flow/correlate.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include flow/spares.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, then the project's own checks

@@ -61,6 +61,7 @@ LAYOUT_ADDS = [
     (r"remap\d+$", "repair logic"),
 ]
 TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 
 LEVELS = {
     "part": {"top": "dmp_part", "netlist": "part/synth/dmp_part.v",
@@ -78,7 +79,7 @@ LEVELS = {
             "rows": ["spine registers", "aligner", "ring nodes", "scan outputs"],
             "plan": {"total": 13000}},
 }
-LAYOUT_ORDER = [unit for _, unit in LAYOUT_ADDS] + ["tie cells"]
+LAYOUT_ORDER = [unit for _, unit in LAYOUT_ADDS] + ["tie cells", "spare cells"]
 
 
 class Failure(Exception):
@@ -357,6 +358,8 @@ def classify_placed(components, owner, cells):
             continue
         if name in owner:
             label = owner[name]
+        elif SPARE.match(name):
+            label = "spare cells"
         elif TIE.match(master):
             label = "tie cells"
         else:

@@ -27,6 +27,22 @@ puts "place: $joined port buffers joined their lane group's region"
 
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 
+# spare groups in the lane groups' and the aligner's regions and beside the
+# ring node, ahead of the chains that take their flops
+set spare_regions [dict create]
+foreach group [$block getGroups] {
+    dict set spare_regions [$group getName] [$group getInsts]
+}
+dict set spare_regions ring {}
+foreach inst [$block getInsts] {
+    if {[string match u_node.* [$inst getName]]} {
+        dict lappend spare_regions ring $inst
+    }
+}
+set spare_anchors [dict keys $spare_regions]
+set spare_ring ring
+source flow/spares.tcl
+
 # the regions have put each group in its place; the detailed placer keeps
 # every cell out of a region that it is no member of, so they are released
 # before the repairs add cells that belong to no group
@@ -47,6 +63,11 @@ source flow/top/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# the spares stay where they were legalized
+foreach inst $spare_insts {
+    $inst setPlacementStatus FIRM
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN)
