@@ -104,9 +104,9 @@ proc nearest_leaf {inst flops} {
 }
 
 # each macro's two gates stand at the depth of the flops' leaf buffers,
-# under a buffer of their own that hangs one level above the nearest leaf
-# buffer. Hung on the leaf buffer's input net directly, the gates and their
-# wires slowed that net to 136 ps of slew at the typical corner
+# under a buffer of their own one level above the leaf buffers. Hung on the
+# leaf buffer's input net directly, the gates and their wires slowed that
+# net to 136 ps of slew at the typical corner
 proc driver_input {net} {
     foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
@@ -120,24 +120,57 @@ proc driver_input {net} {
 }
 
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set branches [dict create]
 foreach {inst gate} $macro_gates {
     set name [$inst getName]
     if {![info exists macro_nets($name)]} {
         lassign [nearest_leaf $inst $leaf_flops] leaf x y
-        set parent [driver_input [driver_input $leaf]]
+        set sibling [driver_input [driver_input $leaf]]
         set index [array size macro_nets]
         set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
         set net [odb::dbNet_create $block macro_clock_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
         set offset [expr {[$inst getOrient] eq "MY" ? 1500 + [$gate_master getWidth] : -1500 - [$gate_master getWidth] - [$macro_buffer getWidth]}]
         $buffer setLocation [expr {$x + $offset}] $y
         $buffer setPlacementStatus PLACED
         set macro_nets($name) $net
-        puts "cts: $name clocked by macro_clock_buffer_$index from [$parent getName]"
+        dict lappend branches [$sibling getName] $buffer
+        set sibling_nets([$sibling getName]) $sibling
     }
     [$gate findITerm CLK] connect $macro_nets($name)
+}
+
+# the macro buffers that share a net hang on a branch buffer of their own,
+# which stands beside that net's driver and takes its input. The macros
+# mostly share their nearest leaf, and all eight macro buffers hung on one
+# BUFx4 net of the tree slowed it to 96 ps of slew, and the 19 flops behind
+# it by 43 ps, at the slow corner
+set branch_index 0
+dict for {name buffers} $branches {
+    set sibling $sibling_nets($name)
+    set anchor ""
+    foreach driver [$sibling getITerms] {
+        if {[$driver isOutputSignal]} {
+            set anchor [$driver getInst]
+        }
+    }
+    if {$anchor eq ""} {
+        error "cts: $name has no driving buffer"
+    }
+    set branch [odb::dbInst_create $block $macro_buffer macro_clock_branch_$branch_index]
+    set net [odb::dbNet_create $block macro_clock_branch_$branch_index]
+    $net setSigType CLOCK
+    [$branch findITerm A] connect [[$anchor findITerm A] getNet]
+    [$branch findITerm Y] connect $net
+    foreach buffer $buffers {
+        [$buffer findITerm A] connect $net
+    }
+    lassign [$anchor getLocation] x y
+    $branch setLocation $x [expr {$y + $row_height}]
+    $branch setPlacementStatus PLACED
+    puts "cts: macro_clock_branch_$branch_index drives [llength $buffers] macro buffers beside [$anchor getName]"
+    incr branch_index
 }
 global_connect
 
