@@ -41,4 +41,4 @@ signoff-top: kit top-gds signoff-part
 
 own-checks: check-withdrawn size-spec vt-share-part vt-share-top check-floorplan-part \
 	check-floorplan-top clock-part clock-top scan-shift-part scan-shift-top reset-x flat-timing \
-	model-check clock-insertion size-units handoff-sdc-check
+	model-check clock-insertion size-units handoff-sdc-check spares-part spares-top

@@ -158,7 +158,7 @@ dict for {name buffers} $branches {
     if {$anchor eq ""} {
         error "cts: $name has no driving buffer"
     }
-    set branch [odb::dbInst_create $block $macro_buffer macro_clock_branch_$branch_index]
+    set branch [odb::dbInst_create $block $macro_buffer macro_clock_buffer_branch_$branch_index]
     set net [odb::dbNet_create $block macro_clock_branch_$branch_index]
     $net setSigType CLOCK
     [$branch findITerm A] connect [[$anchor findITerm A] getNet]
@@ -169,7 +169,7 @@ dict for {name buffers} $branches {
     lassign [$anchor getLocation] x y
     $branch setLocation $x [expr {$y + $row_height}]
     $branch setPlacementStatus PLACED
-    puts "cts: macro_clock_branch_$branch_index drives [llength $buffers] macro buffers beside [$anchor getName]"
+    puts "cts: macro_clock_buffer_branch_$branch_index drives [llength $buffers] macro buffers beside [$anchor getName]"
     incr branch_index
 }
 global_connect
