@@ -25,8 +25,12 @@ file                               level    view        corner or mode built as
 ``dmp_top/dmp_top_SS.lib``         dmp_top  timing      SS             ``build/top/views/dmp_top_SS.lib``
 ``dmp_top/dmp_top_TT.lib``         dmp_top  timing      TT             ``build/top/views/dmp_top_TT.lib``
 ``dmp_top/dmp_top_FF.lib``         dmp_top  timing      FF             ``build/top/views/dmp_top_FF.lib``
+``dmp_top/dmp_top_shift_SS.lib``   dmp_top  timing      shift_SS       ``build/top/views/dmp_top_shift_SS.lib``
+``dmp_top/dmp_top_shift_TT.lib``   dmp_top  timing      shift_TT       ``build/top/views/dmp_top_shift_TT.lib``
+``dmp_top/dmp_top_shift_FF.lib``   dmp_top  timing      shift_FF       ``build/top/views/dmp_top_shift_FF.lib``
 ``dmp_top/dmp_top_func.sdc``       dmp_top  constraints func           written by the timer
 ``dmp_top/dmp_top_shift.sdc``      dmp_top  constraints shift          written by the timer
+``dmp_top/dmp_top_spares.tsv``     dmp_top  spares      none           written by ``make spare-list-top``
 ``dmp_part/dmp_part.gds``          dmp_part layout      none           ``build/part/final/dmp_part.gds``
 ``dmp_part/dmp_part.lef``          dmp_part abstract    none           ``build/part/views/dmp_part.lef``
 ``dmp_part/dmp_part.v``            dmp_part netlist     none           ``build/part/final/dmp_part.v``
@@ -34,8 +38,12 @@ file                               level    view        corner or mode built as
 ``dmp_part/dmp_part_SS.lib``       dmp_part timing      SS             ``build/part/views/dmp_part_SS.lib``
 ``dmp_part/dmp_part_TT.lib``       dmp_part timing      TT             ``build/part/views/dmp_part_TT.lib``
 ``dmp_part/dmp_part_FF.lib``       dmp_part timing      FF             ``build/part/views/dmp_part_FF.lib``
+``dmp_part/dmp_part_shift_SS.lib`` dmp_part timing      shift_SS       ``build/part/views/dmp_part_shift_SS.lib``
+``dmp_part/dmp_part_shift_TT.lib`` dmp_part timing      shift_TT       ``build/part/views/dmp_part_shift_TT.lib``
+``dmp_part/dmp_part_shift_FF.lib`` dmp_part timing      shift_FF       ``build/part/views/dmp_part_shift_FF.lib``
 ``dmp_part/dmp_part_func.sdc``     dmp_part constraints func           written by the timer
 ``dmp_part/dmp_part_shift.sdc``    dmp_part constraints shift          written by the timer
+``dmp_part/dmp_part_spares.tsv``   dmp_part spares      none           written by ``make spare-list-part``
 ``common/dmp_top.pins``            dmp_top  pins        none           ``views/dmp_top.pins``
 ``common/dmp_part.pins``           dmp_part pins        none           ``views/dmp_part.pins``
 ``common/kit_setup.sh``            common   setup       none           ``scripts/kit_setup.sh``
@@ -53,15 +61,28 @@ every corner, so one SPEF serves every corner. The pin files are committed and w
 Each timing model is written by a timer run of its own, with only its
 corner's libraries loaded and from the constraints without
 ``set_driving_cell``, so the fast model carries fast clock-to-output delays
-and no driver delay is counted into its arcs. The block's models read the
-partitions through the partition's models of the same corner. The models are
-written in functional mode only, and shift mode is timed from the netlists
-with the shift constraints. The block's model also carries a clock to output
-arc at ``scan_out``, which functional mode does not time and which can only
-make the chip's timing tighter. Each model matches its level's own timing
-within 2.0 ps at SS, TT and FF (0.6 ps the partition's, 2.0 ps the
-block's), and the block's model carries no check at its reset pins (see
-Port timing), by ``make model-check`` on the release 1.1 layouts.
+and no driver delay is counted into its arcs. Each level has two sets, one
+for each chip mode, and each set has a model for SS (setup), TT and FF
+(hold). The functional models (``dmp_top_SS.lib`` and the rest) serve
+functional timing on the 969.697 ps ``clk``, with ``scan_en`` and
+``test_mode`` held low. The shift-mode models (``dmp_top_shift_SS.lib`` and
+the rest) serve scan shift on the 10 ns ``clk`` and ``ring_clk``, with both
+pins held high. They are written with the copies of the sequential libraries
+whose clock-gate arcs carry no condition (see Test), so the clock reaches
+every gated register, and carry the scan inputs' setup and hold and the
+scan outputs' clock to output, on ``clk`` for the core chains and on
+``ring_clk`` for the ring chains. Neither set has arcs at ``scan_en`` or
+``test_mode``, which the chip must hold at the level of the mode that it
+times, as the hand-off constraints of that mode do. The block's models read
+the partitions through the partition's models of the same mode and corner.
+The functional block model has no arcs at ``scan_in``, which functional
+mode does not time, and carries a clock to output arc at ``scan_out``, which
+can only make the chip's timing tighter. The partition's two sets differ by
+under 0.2 ps, because its constraints time its scan ports in both modes.
+Each model matches its level's own timing in its mode within 2.6 ps at SS,
+TT and FF (0.55 ps the partition's, 2.58 ps the block's, both in shift
+mode), and the block's models carry no check at its reset pins (see Port
+timing), by ``make model-check`` on the release 1.2 layouts.
 
 The constraints are written by the timer from each level's final database
 after the clock tree, in ps and fF. Each port delay is a number against the
@@ -81,6 +102,51 @@ latest clock insertion arc of the partition's models, which the block's
 models read), the power and the drop. No check or clock-to-output arc of
 either model passes through a register file, because every port of both
 levels is registered.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes
+(specification, Spare cells). A group holds one each of ``SDFHx1``,
+``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
+all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
+cell of either level lies within 20 um (along x plus y, between centres) of
+a spare of each of the seven kinds. On the layouts of release 1.2
+(``make spares-part spares-top``):
+
+========= ====== ===== ========== ======== =============================================
+level     groups cells area       farthest groups by region
+========= ====== ===== ========== ======== =============================================
+dmp_part  39     351   40.9 um2   18.0 um  front 10, buffer 2, merge 23, output 3, ring 1
+dmp_top   72     648   75.6 um2   18.6 um  spine0 to spine7 70, aligner 1, ring 1
+========= ====== ===== ========== ======== =============================================
+
+The area is 0.85% (partition) and 1.75% (top) of each level's other
+standard cells. The block so has 8 x 39 + 72 = 384 groups.
+
+A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
+``buf``, ``nand2``, ``nor2``, ``aoi``, ``xor``, ``tielo``, ``tiehi``), and
+``dmp_part_spares.tsv`` and ``dmp_top_spares.tsv`` of the hand-off list each
+one with its cell, place (lower left corner, um), region and group. Every
+input of a combinational spare and the flip-flop's D pin are on the group's
+tie-low net ``spare_<region>_<n>_low``, and every output is open, the
+tie-high's too. The flip-flop's clock pin is on the ungated ``clk`` tree, or
+on ``ring_clk`` in the group beside a ring node (region ``ring``), and its
+scan enable on the level's scan enable. Each flip-flop is in a scan chain,
+so the chain lengths of the Test section count them.
+
+A change takes a spare as follows. A gate's input pins move from the
+tie-low net to the new signals, and those it does not need stay there, or
+go to the group's tie-high output where a 1 is needed. Its output is wired
+to the new loads. A flip-flop's D pin moves from the tie-low net to the new
+data. Its clock, scan enable, scan input and ``QN`` output stay as they are,
+because ``QN`` also drives the next flip-flop of its chain; the new logic
+adds its loads to that net. ``SDFHx1`` has only an inverted output. The
+change must leave every cell, fill and tap where it is and of the same
+size (the sign-off frozen check, with ``keep = ["base_layers", ...]`` and
+the spares in its except list), route only on the signal layers, and leave
+the clock tree, the power grid and the chains' order alone, so that the
+chain lists stay true. Spares that no change takes stay tied.
 
 Memory release
 --------------
@@ -107,7 +173,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 1.1
+pins are the M9 straps of the final layout of release 1.2
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -142,17 +208,17 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off run of release 1.1 (ir
+drops add. The static drop of the whole sign-off run of release 1.2 (ir
 check of each level, on the workload power below) is an estimate, because
 that power rests on the register file's typical-only view:
 
-============ ======== ================= ================= ==================================
+============ ======== ================= ================= =======================================
 level        limit    VDD               VSS               worst place
-============ ======== ================= ================= ==================================
-``dmp_part`` 0.8%     0.19% (1.34 mV)   0.17% (1.22 mV)   a clock buffer
-``dmp_top``  1.7%     0.49% (3.39 mV)   0.47% (3.30 mV)   middle of a partition's M6 pins
-block        2.5%     0.68% (4.73 mV)   0.65% (4.52 mV)   sum of both levels
-============ ======== ================= ================= ==================================
+============ ======== ================= ================= =======================================
+``dmp_part`` 0.8%     0.21% (1.46 mV)   0.24% (1.68 mV)   the register files' branch clock buffer
+``dmp_top``  1.7%     0.49% (3.40 mV)   0.47% (3.31 mV)   middle of a partition's M6 pins
+block        2.5%     0.70% (4.86 mV)   0.71% (4.99 mV)   sum of both levels
+============ ======== ================= ================= =======================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
 partition's load at the middle of its M6 pins.
@@ -160,7 +226,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off run of release 1.1 (power
+The power below is that of the whole sign-off run of release 1.2 (power
 check of each level), on each level's workload test (``+test=workload``) in
 functional mode at the typical corner, with ``clk`` at 0.97 ns and
 ``ring_clk`` at 10 ns. The activity comes from a simulation without cell
@@ -175,18 +241,19 @@ run:
 =========================== ======== ========= ======= ===== ======
 part                        internal switching leakage added total
 =========================== ======== ========= ======= ===== ======
-partition, standard cells   6.54     3.48      0.05          10.07
+partition, standard cells   6.60     3.51      0.05          10.16
 partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-``dmp_part``                14.78    3.50      1.08    9.60  28.96
-top, own standard cells     13.54    5.73      0.08          19.35
-top, 8 partitions                                            231.66
-``dmp_top``                                                  251.02
+``dmp_part``                14.84    3.53      1.08    9.60  29.05
+top, own standard cells     13.69    5.80      0.09          19.57
+top, 8 partitions                                            232.37
+``dmp_top``                                                  251.93
 =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current:
-359 mA for the block at 0.7 V (251.02 mW), of which 41.4 mA for each
-partition (28.96 mW) and 27.6 mA for the top's own cells (19.35 mW).
-Release 1.0 drew 357 mA (250.20 mW).
+360 mA for the block at 0.7 V (251.93 mW), of which 41.5 mA for each
+partition (29.05 mW) and 28.0 mA for the top's own cells (19.57 mW). The
+spare cells draw 0.49 mW of it, mostly at their flip-flops' clock pins.
+Release 1.1 drew 359 mA (251.02 mW).
 
 Clocks
 ------
@@ -199,25 +266,28 @@ their resets synchronously.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 1.1, with every partition read through its own netlist
-and parasitics. Functional and shift modes agree to 0.1 ps. The clock reads
-about 15 to 30 ps later than release 1.0's figures at SS, because the
-layout's parasitics now come from sign-off's extractor (release 1.0's read
-the clock 16 ps early at SS). Each entry gives the mean and, in parentheses, the
-least and the most, in ps:
+layouts of release 1.2, with every partition read through its own netlist
+and parasitics. Functional and shift modes agree to 0.1 ps. The partition's
+register files are clocked about 34 ps earlier at SS than in release 1.1,
+because their clock buffers now hang on a branch of their own (run record
+spares_1). Each entry gives the mean and, in parentheses, the least and the
+most, in ps:
 
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,733 flip-flops         548.0 (510.2 to 570.9) 425.6 (397.7 to 443.0) 356.2 (333.9 to 370.5)
-``clk``      partitions, 54,504 flip-flops 500.2 (474.0 to 553.4) 393.9 (374.6 to 430.3) 333.2 (316.8 to 359.7)
-``clk``      partitions, 64 register files 562.5 (534.8 to 568.3) 436.0 (414.4 to 441.1) 363.6 (346.0 to 368.6)
-``ring_clk`` top, 125 flip-flops           360.5 (350.4 to 363.6) 274.6 (267.8 to 278.2) 224.4 (216.7 to 229.0)
-``ring_clk`` partitions, 1,296 flip-flops  354.9 (342.2 to 359.4) 272.3 (261.7 to 277.8) 224.0 (212.7 to 230.5)
+``clk``      top, 6,804 flip-flops         544.9 (506.6 to 566.3) 422.3 (393.3 to 438.7) 352.7 (327.5 to 366.4)
+``clk``      partitions, 54,808 flip-flops 498.9 (465.5 to 512.3) 392.4 (365.9 to 404.1) 331.5 (308.8 to 342.0)
+``clk``      partitions, 64 register files 528.1 (495.1 to 537.2) 413.2 (387.0 to 421.6) 347.7 (325.9 to 355.6)
+``ring_clk`` top, 126 flip-flops           414.9 (400.8 to 421.5) 315.2 (303.0 to 320.5) 257.7 (246.5 to 262.4)
+``ring_clk`` partitions, 1,304 flip-flops  406.2 (390.0 to 416.6) 311.3 (298.2 to 320.4) 256.4 (243.1 to 264.7)
 ============ ============================= ====================== ====================== ======================
 
-Every register of the block takes the ``clk`` edge between 474.0 and
-570.9 ps after the pin at SS. The chip should balance against the mean of
+``ring_clk`` reaches the block's registers about 50 ps later at SS than in
+release 1.1, as the top's ring tree came out (cause not traced). Its budgets count
+from the new mean arrival (see Port timing), 4.5 ns each way in a 10 ns
+period. Every register of the block takes the ``clk`` edge between 465.5 and
+566.3 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -229,20 +299,20 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off run of release 1.1
+register lies close to that mean. The whole sign-off run of release 1.2
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) puts the reference at:
 
 ============ ======== ======== ======== ===============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ===============================
-``clk``      552.6 ps 428.5 ps 357.7 ps 22.3 ps (2,336 registers)
-``ring_clk`` 380.1 ps 285.8 ps 231.0 ps 4.0 ps (66 registers)
+``clk``      549.5 ps 425.3 ps 354.4 ps 18.1 ps (2,336 registers)
+``ring_clk`` 441.9 ps 329.8 ps 266.5 ps 6.8 ps (66 registers)
 ============ ======== ======== ======== ===============================
 
 The hand-off constraints name as reference the register whose arrival lies
 nearest that mean over the three corners; read back, they give sign-off's
-worst slack within 1.0 ps at SS, TT and FF. The chip's own budgets must
+worst slack within 0.4 ps at SS, TT and FF. The chip's own budgets must
 count from the same edge. The timing models need no such care, because their
 check and output arcs count from the clock pin and carry the clock tree as
 insertion arcs. The budgets and the minimum delays that the block assumes
@@ -272,26 +342,29 @@ timing-model check).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 1.1 has 1,732 hold cells (release 1.0: 5,780), 1,260 of
-them on the ``cr_`` input paths and 37 on other port paths (``make
+The top of release 1.2 has 1,500 hold cells (release 1.1: 1,732), 1,160 of
+them on the ``cr_`` input paths and 85 on other port paths (``make
 hold-cells-top``; the specification's Layout hold margins give the margins
 that placed them). A larger minimum delay guaranteed by the chip would let a
 rebuilt top leave out the port path cells that the following numbers count,
 each end keeping its present slack at FF (``make hold-budget-top`` on the
-release 1.1 sign-off run, an estimate taken from the repaired layout):
+release 1.2 sign-off run, an estimate taken from the repaired layout):
 
 ============ ======= ======== ==== ==== =====
 chip minimum ``cr_`` ``dec_`` scan ring all
 ============ ======= ======== ==== ==== =====
-20 ps        88      3        1    10   102
-40 ps        573     3        5    22   603
-60 ps        1,031   3        6    25   1,065
+20 ps        152     27       3    9    191
+40 ps        575     27       5    21   628
+60 ps        1,036   27       8    28   1,099
 ============ ======= ======== ==== ==== =====
 
-The other 418 hold cells lie on the paths from the partitions' outputs to
-the top's output registers and on a few other register paths, and no chip
-minimum changes them. The delivered layout keeps all of its hold cells. The
-minimum delays that the block assumes are unchanged from release 1.0.
+The 27 ``dec_`` cells lie on ends that sign-off reads at 50.7 ps before
+repair, and were placed by the layout's timer, which reads output hold
+worse (specification, Layout hold margins). The other 255 hold cells lie on
+the paths from the partitions' outputs to the top's output registers and on
+a few other register paths, and no chip minimum changes them. The delivered
+layout keeps all of its hold cells. The minimum delays that the block
+assumes are unchanged from release 1.0.
 
 Resets
 ------
@@ -351,40 +424,43 @@ others are on ``clk``.
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it stitches the chains after global
-placement (``build/top/2_place.chains``, ``build/part/2_place.chains``). The
-scan shift check (``make scan-shift-part scan-shift-top`` on the layouts of
-release 1.1) shifted a single one through every chain of the final netlists and saw it at ``scan_out`` after
-exactly these numbers of shifts:
+placement (``build/top/2_place.chains``, ``build/part/2_place.chains``), and
+count the spare flip-flops. The scan shift check (``make scan-shift-part
+scan-shift-top`` on the layouts of release 1.2) shifted a single one through
+every chain of the final netlists and saw it at ``scan_out`` after exactly
+these numbers of shifts:
 
 =========== ======= ================= ============ ====== ======== ==============================
 level       chain   block index       clock        length output   flip-flops
 =========== ======= ================= ============ ====== ======== ==============================
-top         0, 1, 2 0, 1, 2           ``clk``      825    inverted spine of lane groups 0 to 2
-top         3       3                 ``clk``      865    inverted spine of lane group 3, aligner
-top         4       4                 ``clk``      919    inverted spine of lane group 4, aligner
-top         5       5                 ``clk``      824    true     spine of lane group 5
-top         6       6                 ``clk``      825    inverted spine of lane group 6
-top         7       7                 ``clk``      823    inverted spine of lane group 7
-top         8       8                 ``ring_clk`` 123    inverted ring node, return register
-partition p 0 to 6  9 + 9p to 15 + 9p ``clk``      852    true     core
-partition p 7       16 + 9p           ``clk``      849    inverted core
-partition p 8       17 + 9p           ``ring_clk`` 162    true     ring node
+top         0       0                 ``clk``      834    true     spine of lane group 0
+top         1, 2    1, 2              ``clk``      835    inverted spine of lane groups 1 and 2
+top         3       3                 ``clk``      875    inverted spine of lane group 3, aligner
+top         4       4                 ``clk``      923    inverted spine of lane group 4, aligner
+top         5       5                 ``clk``      836    true     spine of lane group 5
+top         6       6                 ``clk``      833    inverted spine of lane group 6
+top         7       7                 ``clk``      831    inverted spine of lane group 7
+top         8       8                 ``ring_clk`` 124    true     ring node, return register
+partition p 0 to 6  9 + 9p to 15 + 9p ``clk``      857    inverted core
+partition p 7       16 + 9p           ``clk``      852    true     core
+partition p 8       17 + 9p           ``ring_clk`` 163    inverted ring node
 =========== ======= ================= ============ ====== ======== ==============================
 
-Chain g of the top (0 to 7) also holds a few of the aligner's flip-flops and
-partition g's core reset register, and chain 8 the partitions' ring reset
-registers. The top's chains hold 6,854 of its 6,858 flip-flops (sign-off
-figure ``registers``). The other four are the stages of the two reset
-synchronizers, which have an asynchronous reset and no scan input. A
-partition's chains hold all of its 6,975 flip-flops. The longest chain has
-919 flip-flops, so a full load takes 919 shifts (9.19 us at 10 ns).
+Chain g of the top (0 to 7) also holds a few of the aligner's flip-flops,
+partition g's core reset register and the spare flip-flops nearest
+partition g's column, and chain 8 the partitions' ring reset registers and
+the ring group's spare. The top's chains hold 6,926 of its 6,930
+flip-flops, 72 of them spares. The other four are the stages of the two
+reset synchronizers, which have an asynchronous reset and no scan input. A
+partition's chains hold all of its 7,014 flip-flops, 39 of them spares. The
+longest chain has 923 flip-flops, so a full load takes 923 shifts (9.23 us
+at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock
 depend on its test enable, so with ``scan_en`` high the timer disables it
 and every gated register loses its clock. Sign-off times with copies of those
-libraries without the condition. With the hand-off reference pin, the hold
-of ``scan_in[2]`` at FF in shift mode reads -1.6 ps, where sign-off read
-+2.1 ps against its own pin 3.9 ps later, so the chip's hold repair must
-cover that input (``make handoff-sdc-check``, run record of the hand-off
-constraints).
+libraries without the condition, and so do the shift-mode timing models.
+Read back with the hand-off constraints of shift mode, every end of either
+level, the scan ports included, meets hold at SS, TT and FF, the worst by
++6.7 ps at FF, and setup and hold are within 0.4 ps of sign-off's (``make handoff-sdc-check`` on the release 1.2 layouts).

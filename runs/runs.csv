@@ -33,7 +33,7 @@ top_final_7,9bcb2f8,top,final,104.8,0.0,9.9,0,0,4474.0,28621,3962 hold cells (11
 top_final_7,9bcb2f8,top,signoff,107.5,0.0,-0.3,,0,,,whole run: hold misses by 0.3 ps at FF on cr_data[171] and [184]; crossings unlisted; levels (partition run PARTIAL); IR 1.25% VDD 1.16% VSS without partition power
 top_final_8,4c342b2,top,cts,55.5,0.0,15.0,,,4383.7,26895,layout pads the carrier-recovery inputs' hold against an edge 15 ps earlier
 top_final_8,4c342b2,top,final,110.2,0.0,13.0,0,0,4482.8,28829,4220 hold cells; flip-flop skew 30.2 ps slow 28.3 ps fast; flat func slow +57.6/+27.6 fast +442.9/+11.3 (setup/hold ps)
-top_final_8,4c342b2,top,signoff,110.8,0.0,3.7,,,,,slack crossings clocks electrical pass (hold +14.0 func +3.7 shift at FF); IR 15.9% VDD 11.9% VSS with 64.9 mW a partition fails; every other check passes, levels included
+top_final_8,4c342b2,top,signoff,110.8,0.0,3.7,,,,,"slack crossings clocks electrical pass (hold +14.0 func +3.7 shift at FF); IR 15.9% VDD 11.9% VSS with 64.9 mW a partition fails; every other check passes, levels included"
 part_gating_1,781995c,part,eco,53.6,0.0,11.1,,0,6696.5,27674,register file clocks gated; gates on the nearest leaf buffer's input net; gate clock slew up to 136 ps typical
 part_gating_1,781995c,part,signoff,59.5,0.0,10.8,,,,,whole run fails only record; power 28.8 mW (64.9 before); register files 18.9 mW; drop 0.45%; skew 73.4 ps
 part_gating_2,f479a29,part,cts,49.2,0.0,10.0,,,6653.3,26980,each macro's gates under a BUFx12 one level above the nearest leaf buffer; gate clock slew 15 ps typical
@@ -47,7 +47,7 @@ top_final_10,08d32e6,top,signoff,112.9,0.0,10.2,,,,,drc (257 windows) lvs routin
 top_final_11,08d32e6,top,final,149.6,0.0,8.1,0,0,4593.1,30409,on the gated partition's views; bump columns tied to the partition pitch
 top_final_11,08d32e6,top,signoff,140.4,0.0,2.1,,,,,whole run PASS; IR 0.48% VDD 0.47% VSS at 250 mW; 1.08% and 1.05% with 64.9 mW a partition
 sizes_1,645955f,both,analysis,,,,,,,252121,cells by unit from the synthesized netlists and final DEFs of f2adc20; partition 27714 placed (estimate 26000); top 30409 (13000); planned size corrected in the specification
-models_1,86672e4,both,check,,,,,,,,timing models against each level's own timing at SS TT FF: partition within 0.4 ps; block views stale (off by 195 ps) until rewritten from the final layout, then within 1.3 ps
+models_1,86672e4,both,check,,,,,,,,"timing models against each level's own timing at SS TT FF: partition within 0.4 ps; block views stale (off by 195 ps) until rewritten from the final layout, then within 1.3 ps"
 worst_paths_1,14d8acd,both,analysis,54.9,0.0,2.1,,,,,three worst setup at SS and hold at FF per level and mode; top shift FF hold +2.1 ps at scan_in[2]; flat func and shift at both corners
 top_hold_cells_1,14d8acd,top,analysis,,,,,,,5780,hold cells by class: cr_ 1645 dec_ 1119 scan 694 ring 18 partition outputs 2246 other 58; 731/1720/2343 freed by a 20/40/60 ps chip minimum (estimate)
 handoff_sdc_1,b9ece99,both,check,,,-1.6,,,,,hand-off constraints read back: within 4.9 ps of sign-off on its parasitics and 17.8 ps on the flow's; top shift FF hold -1.6 ps with the hand-off reference pin
@@ -61,3 +61,10 @@ corr_1,1409683,both,correlate,,,,,,,,release 1.0 database with release 1.0 timin
 hold_1,1409683,part,signoff,61.9,0.0,10.4,,,4845.2,27731,whole run --record PASS 29 checks; --release PASS 30; SLVT final netlist 2.04%
 hold_1,1409683,top,signoff,157.1,0.0,6.0,,,4324.8,26422,whole run --record PASS 30 checks; handoff read-back within 1.0 ps on both parasitics; SLVT final netlist 5.11%; flat hold +6.0 ps
 release_3,2193249,both,release,61.9,0.0,6.0,,,,,Release 1.1 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check in 2110 s; --release PASS at both; make handoff 21 files; 1022 and 1732 hold cells; CI 23 passed
+spares_1,c0f0335,part,final,66.0,0.0,9.7,,,4889.3,28264,spare groups on 2 um bins aimed at 16 um with an OAI22 in each: 35 groups; 13 cells 20.0 to 21.3 um from a kind after the clock tree stage (hold cells and the register files' clock gates by the macros); bins made 1 um and every row counted
+spares_1,c0f0335,top,place,125.6,0.0,-12.8,,,3975.0,23558,74 groups with an OAI22 in each (1.9% of the cell area); the OAI22 left out of the group
+spares_1,c0f0335,part,signoff,62.8,0.0,9.7,,,4878.5,28110,39 spare groups; SIGNOFF PASS 30 checks (equivalence structure and gate-level simulation with the spares)
+spares_1,e2af1ff,top,final,110.1,0.0,4.6,,,4383.6,26732,one delay stage taken off the late spine column (skew 30.3 ps after routing on release 1.1's placement) cost 47 ps of setup into the aligner; change left out
+spares_1,e2af1ff,top,final,128.4,0.0,4.2,,,,,partition clock change moved the top's placement; worst aligner path 128.4 ps on the flow's extraction
+spares_1,43278ea,part,signoff,70.8,0.0,9.7,,,4872.3,28027,register-file clock buffers on a branch of their own: skew 14.7 ps; 39 groups 17.96 um 0.85%; whole run --record PASS
+spares_1,43278ea,top,signoff,157.4,0.0,6.7,,,4395.0,26935,ECO setup margin 160 ps; 72 groups 18.58 um 1.75%; hold cells 1500; skew 37.2 ps; whole run PASS; flat hold +6.7 ps

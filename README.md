@@ -23,59 +23,55 @@ the final GDS.
 
 ## Status
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 is commit 2193249. A clean checkout of it, beside the locked
-limits and testbenches and with an empty build folder, gave SIGNOFF PASS
-for `dmp_part` and `dmp_top` in `make signoff` and again in `signoff run
---release` at both levels with nothing open, every own check passed, and
-`make handoff` built the hand-off views (run record release 3).
-
-Release 1.1 recovers hold cells after release 1.0, with the layout's timing
-correlated to sign-off's. The RTL is unchanged (frozen at commit 5ca3259),
-and so are the port budgets, uncertainties, OCV, corners and the locked
-limits. The routed stages now take their parasitics from sign-off's
-extractor with its settings, the layout's timer times gate inputs as
-sign-off does, every stage repairs hold to a 3 ps margin derived from the
-correlation (specification, Budgets, Layout hold margins), and the top has a
-repair stage on its extracted wires (run records corr_1 and hold_1).
-
-Both levels give SIGNOFF PASS in whole runs with `--record` and in
-`--release` runs on the release 1.1 layouts, with nothing open.
+Release 1.2 adds spare cells for metal-only changes to both levels,
+timing models in shift mode beside the functional ones, and a partition
+clock tree without the skew that release 1.1 read (run record spares_1).
+The RTL is unchanged (frozen at commit 5ca3259), and so are the port
+budgets, uncertainties, OCV, corners and the locked limits. Both levels give
+SIGNOFF PASS in whole runs with `--record` on the release 1.2 layouts.
 
 | target | requirement | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 ps, 30 ps uncertainty | partition +61.9 ps, top +157.1 ps (release 1.0: +61.6, +140.4) | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty | partition +10.4 ps, top +6.0 ps (FF, both modes, a scan hop) | sign-off slack |
-| flat timing across the hierarchy (setup / hold) | met in both modes | func +61.8 / +24.1 ps at SS, +436.6 / +6.0 ps at FF; shift +808.3 / +24.1 ps at SS, +888.1 / +6.0 ps at FF | `make flat-timing` |
-| layout timing against sign-off | every path class within 3 ps, or its cause | register classes within 1.0 ps (partition) and 0.2 ps (top); port classes differ by the reference register's arrival, on the safe side for hold | `make correlate-part correlate-top` |
-| hold cells | top at most 2,900 | top 1,732 (release 1.0: 5,780); partition 1,022 (1,150); block 9,908 (14,980) | `make hold-cells-top hold-cells-part` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 ps, 30 ps uncertainty; no worse than 10 ps below release 1.1 | partition +70.8 ps, top +157.4 ps (release 1.1: +61.9, +157.1) | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty | partition +9.7 ps, top +6.7 ps (FF, both modes) | sign-off slack |
+| flat timing across the hierarchy (setup / hold) | met in both modes | func +70.8 / +27.2 ps at SS, +445.5 / +6.7 ps at FF; shift +792.5 / +27.2 ps at SS, +878.9 / +6.7 ps at FF | `make flat-timing` |
+| spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 39 groups, 17.96 um, 0.85%; top 72 groups, 18.58 um, 1.75%; every spare flip-flop in a chain, none changed since placement | `make spares-part spares-top` |
+| timing models | both modes within the larger of 5% and 10 ps of each level's own timing | func 0.45 / 1.94 ps, shift 0.55 / 2.58 ps (partition / block) at SS, TT and FF | `make model-check` |
+| clock | balanced trees | flip-flop skew 14.7 ps (partition, release 1.1: 56.4), 37.2 ps (top, 37.1) at SS; `clk` reaches every register 465.5 to 566.3 ps after the pin at SS | `make clock-part clock-top clock-insertion` |
+| hold cells | | top 1,500 (release 1.1: 1,732), partition 998 (1,022), block 9,484 (9,908) | `make hold-cells-top hold-cells-part` |
+| hand-off constraints | give sign-off's worst setup and hold, and every end meets hold | within 0.4 ps on the flow's and on sign-off's parasitics at SS, TT and FF; worst hold +6.7 ps | `make handoff-sdc-check` |
 | ring clock | 100 MHz, asynchronous | timed in both modes; crossings listed and proved by structure | sign-off crossings, constrained |
-| port budgets | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 22.3 ps (top), 2.0 ps (partition) | sign-off sdc, slack, clocks |
+| port budgets | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 18.1 ps (top), 5.8 ps (partition) | sign-off sdc, slack, clocks |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off slack |
-| full scan, clock gating | every flip-flop in a chain | 81 chains, every one shifts a pattern through | `make scan-shift-part scan-shift-top` |
-| SLVT share | at most 28% | final netlists: partition 2.04%, top 5.11% (release 1.0: 2.06%, 4.62%) | `make vt-share-part vt-share-top` |
+| full scan, clock gating | every flip-flop in a chain | 81 chains, spares included, every one shifts a pattern through | `make scan-shift-part scan-shift-top` |
+| SLVT share | at most 28% | final netlists: partition 1.51%, top 6.72% (release 1.1: 2.04%, 5.11%) | `make vt-share-part vt-share-top` |
 | outline | 69.12 x 178.2 um and 606 x 205 um, fixed at RTL freeze | 12,317 um2 and 124,230 um2 | sign-off goals |
-| utilization | partitions start at 54% | 55.3% placed, 57.5% final | `make check-floorplan-part`; sign-off placement |
-| channels | at most 12 um | 6.624 um | `make check-floorplan-top` |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition M2 to M6, top M2 to M7, M8 and M9 power only | sign-off routing; floorplan check |
-| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.19%, top 0.49% (0.68% in all) | sign-off ir (estimate: typical-only register file) |
-| power | | partition 28.96 mW, block 251.0 mW on the workload, 359 mA a rail (release 1.0: 28.81, 250.2, 357) | sign-off power (estimate) |
-| area | | standard cells 4,845.2 um2 (partition), 4,324.8 um2 (top), 43,086 um2 block (release 1.0: 4,824.6, 4,593.1, 43,190) | sign-off placement |
-| throughput | 32 symbols a cycle | 32 (top), 4 a partition | testbenches, workload run |
-| read latency | at most K + 6 = 14 cycles | 13 (K + 5) | partition testbench |
+| channels, layers | at most 12 um; partition M1 to M6, top M1 to M7, M8 and M9 power | 6.624 um; partition M2 to M6, top M2 to M7, M8 and M9 power only | `make check-floorplan-part check-floorplan-top`; sign-off routing |
+| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.24%, top 0.49% (0.71% in all; release 1.1: 0.19%, 0.49%) | sign-off ir (estimate: typical-only register file) |
+| power | | partition 29.05 mW, block 251.9 mW on the workload (release 1.1: 28.96, 251.0); spares 0.49 mW of it | sign-off power (estimate) |
+| area | | standard cells 4,872.3 um2 (partition), 4,395.0 um2 (top), 43,373 um2 block, spares 0.93% of it (release 1.1: 4,845.2, 4,324.8, 43,086) | sign-off placement |
+| throughput, read latency | 32 symbols a cycle; at most K + 6 = 14 cycles | 32 (4 a partition); 13 (K + 5) | testbenches, workload run |
 | withdrawn 128x64 macro | in no netlist, and the build fails on it | none in any netlist; a bank of the partition or an instance in the top on it stops that level's netlist build | `make check-withdrawn`; sign-off faults |
-| cells | planned size in the specification (estimates 26,000, 13,000 and 221,000) | synthesized 24,672 and 18,514; placed 27,731 and 26,422; 248,270 placed in all | sign-off size and placement; `make size-units` |
-| clock | balanced trees | flip-flop skew 56.4 ps (partition), 37.1 ps (top) at SS; `clk` reaches every register 474.0 to 570.9 ps after the pin at SS | `make clock-part clock-top clock-insertion` |
-| timing models | within the larger of 5% and 10 ps of each level's own timing | largest difference 0.6 ps (partition), 2.0 ps (block) at SS, TT and FF | `make model-check` |
-| hand-off constraints | give sign-off's worst setup and hold, and every port meets hold | within 1.0 ps on the flow's and on sign-off's parasitics at SS, TT and FF; worst hold +6.0 ps | `make handoff-sdc-check` |
+| cells | planned size in the specification (estimates 26,000, 13,000 and 221,000) | synthesized 24,672 and 18,514; placed 28,027 and 26,935 (27,676 and 26,287 without spares); 251,151 in all | sign-off size and placement; `make size-units` |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
 
-Every figure above comes from the release run of commit 2193249 (its
-sign-off runs and own checks), whose layouts are byte-equal to those of the
-whole sign-off runs with `--record` before it. The run table is
-`runs/runs.csv`, the sign-off figures are recorded in `runs/signoff.csv`,
-and each run that decided something has a record in `runs/`.
+Every figure above comes from the whole sign-off runs of the release 1.2
+layouts and the own checks on them. The run table is `runs/runs.csv`, the
+sign-off figures are recorded in `runs/signoff.csv`, and each run that
+decided something has a record in `runs/`.
+
+### Release 1.1
+
+Release 1.1 is commit 2193249, and a checkout of that commit still builds
+it. A clean checkout of it gave SIGNOFF PASS for both levels in `make
+signoff` and in `signoff run --release` with nothing open, every own check
+passed, and `make handoff` built the views (run record release 3). It
+recovered hold cells after release 1.0, with the layout's timing correlated
+to sign-off's (run records corr_1 and hold_1). Its figures: setup +61.9 ps
+and +157.1 ps, hold +10.4 ps and +6.0 ps, 1,732 hold cells at the top and
+1,022 in each partition, 248,270 placed cells, 251.0 mW.
 
 ### Release 1.0
 
@@ -98,20 +94,29 @@ placed cells, 250.2 mW.
   1.0; the offsets are fixed numbers, not recomputed from each layout.
 - The partition's write-mask net (64 register-file pins) reads up to 6.7 ps
   less hold and 7.0 ps more setup in the layout's timer than at sign-off.
-- 418 of the top's 1,732 hold cells lie on the paths from the partitions'
-  outputs, at ends that sign-off reads at 0 to 15 ps before repair: the
-  clock-tree stage repairs on placement estimates, which read those ends
-  below the 3 ps margin. The partition's `cr_` hold cells rose from 123 to
-  173 with the 3 ps input offset.
-- Flip-flop skew rose to 56.4 ps (partition) and 37.1 ps (top) at SS, from
-  49.0 and 18.5 ps; the sign-off clock checks pass.
+- 255 of the top's 1,500 hold cells lie on the paths from the partitions'
+  outputs and other register paths, at ends that sign-off reads at 0 to
+  15 ps before repair: the clock-tree stage repairs on placement estimates,
+  which read those ends below the 3 ps margin.
+- The top's flip-flop skew stays at 37.2 ps at SS: the lane-group trees of
+  the two columns that hold the aligner's flip-flops come out one level
+  deeper, and balancing them cost 47 ps of setup on the paths into the
+  aligner, which use that late clock (run record spares_1). The top's
+  `ring_clk` tree came out about 55 ps later than in release 1.1, with a
+  cause not traced; the sign-off clock checks pass.
+- The spares have not yet carried a metal-only change; the integration
+  notes say how a change takes one.
+- 27 of the top's hold cells lie on `dec_` paths that sign-off reads at
+  50.7 ps before repair, placed by the layout's timer, which reads output
+  hold worse.
 - Power, drop and every path into or out of the register files rest on the
   kit's typical-only register-file view with a 10% derate, so they are
   estimates.
-- The timing models are written in functional mode only. A Liberty arc
-  cannot hold the one-period release bound of `rst_n` and `ring_rst_n`, so
-  the block's model has no check at those pins, and the chip's constraints
-  must apply the bound there, as the hand-off constraints do.
+- A Liberty arc cannot hold the one-period release bound of `rst_n` and
+  `ring_rst_n`, so the block's models have no check at those pins, and the
+  chip's constraints must apply the bound there, as the hand-off
+  constraints do. The models have no arcs at `scan_en` and `test_mode`,
+  which the chip holds static in each mode.
 - The mutant check leaves survivors that no test at the ports can catch:
   a front-end register whose lost write holds a value that gives the right
   record from the check's all-ones start; a ring-side status copy that
@@ -139,7 +144,8 @@ placed cells, 250.2 mW.
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
-| `make pictures` | the floorplan pictures of both levels from the final GDS |
+| `make pictures` | the floorplan pictures of both levels from the final GDS, and the spare groups of each level |
+| `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
 | `make correlate-part correlate-top` | the layout's slack against sign-off's, end by end and by path class, on the final layouts (after a whole sign-off run) |
 | `make hold-cells-part hold-cells-top` | the hold cells of each level's final layout, by the class of their path |
 
