@@ -16,7 +16,7 @@ $(TOP_VIEWS)/dmp_top.sdc: constraints/dmp_top.sdc flow/handoff.mk
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_view_sdc,$@)
 
-$(TOP_VIEWS)/dmp_top_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_%.lib
+$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dmp_top_$(corner).lib): $(TOP_VIEWS)/dmp_top_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_%.lib
 	VIEW_MODE=func VIEW_NAME=dmp_top_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$*.lib" \
 		VIEW_DB=$(BUILD)/top/5_final.odb VIEW_SDC=$(TOP_VIEWS)/dmp_top.sdc \
 		VIEW_SPEF=$(BUILD)/top/final/dmp_top.spef VIEW_DIR=$(TOP_VIEWS) \
@@ -24,7 +24,7 @@ $(TOP_VIEWS)/dmp_top_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc fl
 
 # shift-mode models with the ungated sequential libraries and the
 # partition's shift-mode model of the same corner
-$(TOP_VIEWS)/dmp_top_shift_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_shift_%.lib \
+$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/dmp_top_shift_$(corner).lib): $(TOP_VIEWS)/dmp_top_shift_%.lib: $(BUILD)/top/5_final.odb $(TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(PART_VIEWS)/dmp_part_shift_%.lib \
 		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
 	VIEW_MODE=shift VIEW_NAME=dmp_top_shift_$* VIEW_CORNER=$* \
 		VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_shift_$*.lib" \

@@ -104,14 +104,18 @@ $(PART_VIEWS)/dmp_part.sdc: $(PART_SDC)
 	@mkdir -p $(PART_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART_VIEWS)/dmp_part_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl
+# static rules, so that a shift-mode view never falls to the functional rule
+# when its ungated libraries are not built yet
+VIEW_CORNERS := SS TT FF
+
+$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/dmp_part_$(corner).lib): $(PART_VIEWS)/dmp_part_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl
 	VIEW_MODE=func VIEW_NAME=dmp_part_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB)" VIEW_DB=$(PART_FINAL)/dmp_part.odb \
 		VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(PART_FINAL)/dmp_part.spef VIEW_DIR=$(PART_VIEWS) \
 		$(PNR_CMD) flow/part/views.tcl > $(PART_DIR)/logs/views_$*.log 2>&1 || (tail -20 $(PART_DIR)/logs/views_$*.log; exit 1)
 
 # shift-mode models, timed with the ungated sequential libraries like every
 # other shift-mode run
-$(PART_VIEWS)/dmp_part_shift_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl \
+$(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/dmp_part_shift_$(corner).lib): $(PART_VIEWS)/dmp_part_shift_%.lib: $(PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl \
 		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
 	VIEW_MODE=shift VIEW_NAME=dmp_part_shift_$* VIEW_CORNER=$* VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB)" \
 		VIEW_DB=$(PART_FINAL)/dmp_part.odb VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(PART_FINAL)/dmp_part.spef VIEW_DIR=$(PART_VIEWS) \
