@@ -68,3 +68,4 @@ spares_1,e2af1ff,top,final,110.1,0.0,4.6,,,4383.6,26732,one delay stage taken of
 spares_1,e2af1ff,top,final,128.4,0.0,4.2,,,,,partition clock change moved the top's placement; worst aligner path 128.4 ps on the flow's extraction
 spares_1,43278ea,part,signoff,70.8,0.0,9.7,,,4872.3,28027,register-file clock buffers on a branch of their own: skew 14.7 ps; 39 groups 17.96 um 0.85%; whole run --record PASS
 spares_1,43278ea,top,signoff,157.4,0.0,6.7,,,4395.0,26935,ECO setup margin 160 ps; 72 groups 18.58 um 1.75%; hold cells 1500; skew 37.2 ps; whole run PASS; flat hold +6.7 ps
+release_4,0ce1f0d,both,release,70.8,0.0,6.7,,,,,Release 1.2 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check; --release PASS at both; make handoff 29 files; 998 and 1500 hold cells; spares 39 and 72 groups; CI 24 passed

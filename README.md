@@ -29,8 +29,13 @@ Release 1.2 adds spare cells for metal-only changes to both levels,
 timing models in shift mode beside the functional ones, and a partition
 clock tree without the skew that release 1.1 read (run record spares_1).
 The RTL is unchanged (frozen at commit 5ca3259), and so are the port
-budgets, uncertainties, OCV, corners and the locked limits. Both levels give
-SIGNOFF PASS in whole runs with `--record` on the release 1.2 layouts.
+budgets, uncertainties, OCV, corners and the locked limits.
+
+Release 1.2 is commit 0ce1f0d. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS
+for `dmp_part` and `dmp_top` in `make signoff` and again in `signoff run
+--release` at both levels with nothing open, every own check passed, and
+`make handoff` built the hand-off views (run record release 4).
 
 | target | requirement | measured | from |
 |---|---|---|---|
@@ -57,8 +62,9 @@ SIGNOFF PASS in whole runs with `--record` on the release 1.2 layouts.
 | cells | planned size in the specification (estimates 26,000, 13,000 and 221,000) | synthesized 24,672 and 18,514; placed 28,027 and 26,935 (27,676 and 26,287 without spares); 251,151 in all | sign-off size and placement; `make size-units` |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
 
-Every figure above comes from the whole sign-off runs of the release 1.2
-layouts and the own checks on them. The run table is `runs/runs.csv`, the
+Every figure above comes from the release run of commit 0ce1f0d (its
+sign-off runs and own checks), whose layouts are byte-equal to those of the
+whole sign-off runs with `--record` before it. The run table is `runs/runs.csv`, the
 sign-off figures are recorded in `runs/signoff.csv`, and each run that
 decided something has a record in `runs/`.
 
