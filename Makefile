@@ -25,6 +25,7 @@ include flow/stamp.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include flow/spares.mk
+-include flow/eco1.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, then the project's own checks
