@@ -19,3 +19,112 @@ ECO1_PART_RTL := $(addprefix $(ECO1_SRC)/,$(PART_RTL))
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/applied
+
+# the change on release 1.2's final partition, then the final stage, the GDS
+# and the views as the partition's own flow makes them
+ECO1_PART       := $(ECO1_DIR)/part
+ECO1_PART_FINAL := $(ECO1_PART)/final
+ECO1_PART_VIEWS := $(ECO1_PART)/views
+
+$(eval $(call stamp,part-final-db,$(PART_FINAL)/dmp_part.odb $(PART_FINAL)/dmp_part.spef))
+$(STAMPS)/part-final-db.sha256: $(PART_FINAL)/dmp_part.odb
+$(eval $(call stamp,eco1-part,$(PART_FLOW) flow/eco1/part.tcl flow/extract.tcl))
+
+$(ECO1_PART)/1_eco.odb: $(STAMPS)/part-final-db.sha256 $(STAMPS)/eco1-part.sha256
+	@mkdir -p $(ECO1_PART)/logs
+	STAGE_OUT=$@ STAGE_IN=$(PART_FINAL)/dmp_part.odb STAGE_SPEF=$(PART_FINAL)/dmp_part.spef \
+		$(PNR_CMD) flow/eco1/part.tcl > $(ECO1_PART)/logs/eco.log 2>&1 || (tail -40 $(ECO1_PART)/logs/eco.log; exit 1)
+	$(call extract_stage,$(basename $@).def,$(PART_LEFS),$(ECO1_PART)/logs/eco.extract.log)
+	@grep -h "^eco1:" $(ECO1_PART)/logs/eco.log
+
+$(eval $(call stamp,eco1-part-db,$(ECO1_PART)/1_eco.odb))
+$(STAMPS)/eco1-part-db.sha256: $(ECO1_PART)/1_eco.odb
+
+$(ECO1_PART_FINAL)/dmp_part.odb: $(STAMPS)/eco1-part-db.sha256 $(STAMPS)/part-final.sha256
+	@mkdir -p $(ECO1_PART_FINAL)
+	STAGE_OUT=$@ STAGE_IN=$(ECO1_PART)/1_eco.odb STAGE_SPEF=$(ECO1_PART)/1_eco.spef \
+		$(PNR_CMD) flow/part/final.tcl > $(ECO1_PART)/logs/final.log 2>&1 || (tail -40 $(ECO1_PART)/logs/final.log; exit 1)
+	$(call extract_stage,$(basename $@).def,$(PART_LEFS),$(ECO1_PART)/logs/final.extract.log)
+	@grep -h -A6 "^stage " $(ECO1_PART_FINAL)/reports/6_final.summary
+
+$(ECO1_PART_FINAL)/dmp_part.gds: $(ECO1_PART_FINAL)/dmp_part.odb flow/part/gds.py
+	GDS_DEF=$(ECO1_PART_FINAL)/dmp_part.def GDS_OUT=$@ GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \
+		$(KLAYOUT_PYTHON) flow/part/gds.py > $(ECO1_PART)/logs/gds.log 2>&1 || (tail -20 $(ECO1_PART)/logs/gds.log; exit 1)
+	@tail -1 $(ECO1_PART)/logs/gds.log
+
+# views, each corner and mode in a session of its own
+$(foreach corner,$(VIEW_CORNERS),$(ECO1_PART_VIEWS)/dmp_part_$(corner).lib): $(ECO1_PART_VIEWS)/dmp_part_%.lib: $(ECO1_PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl
+	@mkdir -p $(ECO1_PART_VIEWS)
+	VIEW_MODE=func VIEW_NAME=dmp_part_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB)" VIEW_DB=$(ECO1_PART_FINAL)/dmp_part.odb \
+		VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef VIEW_DIR=$(ECO1_PART_VIEWS) \
+		$(PNR_CMD) flow/part/views.tcl > $(ECO1_PART)/logs/views_$*.log 2>&1 || (tail -20 $(ECO1_PART)/logs/views_$*.log; exit 1)
+
+$(foreach corner,$(VIEW_CORNERS),$(ECO1_PART_VIEWS)/dmp_part_shift_$(corner).lib): $(ECO1_PART_VIEWS)/dmp_part_shift_%.lib: $(ECO1_PART_FINAL)/dmp_part.odb $(PART_VIEWS)/dmp_part.sdc flow/part/views.tcl \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
+	@mkdir -p $(ECO1_PART_VIEWS)
+	VIEW_MODE=shift VIEW_NAME=dmp_part_shift_$* VIEW_CORNER=$* VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB)" \
+		VIEW_DB=$(ECO1_PART_FINAL)/dmp_part.odb VIEW_SDC=$(PART_VIEWS)/dmp_part.sdc VIEW_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef VIEW_DIR=$(ECO1_PART_VIEWS) \
+		$(PNR_CMD) flow/part/views.tcl > $(ECO1_PART)/logs/views_shift_$*.log 2>&1 || (tail -20 $(ECO1_PART)/logs/views_shift_$*.log; exit 1)
+
+$(ECO1_PART_VIEWS)/dmp_part.lef: $(ECO1_PART_VIEWS)/dmp_part_SS.lib
+
+.PHONY: eco1-part eco1-part-final eco1-part-views
+eco1-part: $(ECO1_PART)/1_eco.odb
+eco1-part-final: $(ECO1_PART_FINAL)/dmp_part.gds
+eco1-part-views: $(ECO1_PART_VIEWS)/dmp_part.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_PART_VIEWS)/dmp_part_$(corner).lib $(ECO1_PART_VIEWS)/dmp_part_shift_$(corner).lib)
+
+# the top's ECO level: release 1.2's top layout as it is, with the ECO
+# partition's drawing and views in all eight places
+ECO1_TOP       := $(ECO1_DIR)/top
+ECO1_TOP_FINAL := $(ECO1_TOP)/final
+ECO1_TOP_VIEWS := $(ECO1_TOP)/views
+ECO1_TOP_RTL   := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
+
+# synthesis of the patched top, whose partitions are black boxes, so that
+# the netlist must equal release 1.2's
+$(ECO1_TOP)/synth/dmp_top.v: $(ECO1_SRC)/applied $(STAMPS)/top-synth-inputs.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_withdrawn.py $(ECO1_TOP_RTL)
+	TOP_RTL="$(ECO1_TOP_RTL)" SYNTH_OUT=$(@D) $(SYNTH_CMD) tools/synth_top.tcl > $(@D)/synth.log 2>&1 \
+		|| (tail -30 $(@D)/synth.log; exit 1)
+	@grep -q . $@
+	$(PYTHON) scripts/check_withdrawn.py $@
+	@cmp -s $@ $(TOP_SYNTH)/dmp_top.v && echo "eco1: patched top synthesizes to release 1.2's netlist" \
+		|| { echo "eco1: FAIL patched top's netlist differs from release 1.2's"; exit 1; }
+
+$(ECO1_TOP_FINAL)/dmp_top.def: $(TOP_DIR)/final/dmp_top.gds
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final/dmp_top.def $(TOP_DIR)/final/dmp_top.v $(TOP_DIR)/final/dmp_top.spef $(@D)/
+
+$(ECO1_TOP_FINAL)/dmp_top.gds: $(ECO1_TOP_FINAL)/dmp_top.def flow/top/merge_gds.py $(ECO1_PART_FINAL)/dmp_part.gds $(ECO1_PART_VIEWS)/dmp_part.lef
+	@mkdir -p $(ECO1_TOP)/logs
+	$(KLAYOUT_CMD) -rd def=$(ECO1_TOP_FINAL)/dmp_top.def -rd out=$@ \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(ECO1_PART_VIEWS)/dmp_part.lef)" -rd gds="$(CELL_GDS) $(ECO1_PART_FINAL)/dmp_part.gds" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r flow/top/merge_gds.py > $(ECO1_TOP)/logs/gds.log 2>&1 \
+		|| (tail -20 $(ECO1_TOP)/logs/gds.log; exit 1)
+
+# the block's views with the ECO partition's views of the same corner and mode
+$(ECO1_TOP_VIEWS)/dmp_top.sdc: constraints/dmp_top.sdc flow/handoff.mk
+	@mkdir -p $(ECO1_TOP_VIEWS)
+	$(call top_view_sdc,$@)
+
+$(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_VIEWS)/dmp_top_$(corner).lib): $(ECO1_TOP_VIEWS)/dmp_top_%.lib: $(TOP_DIR)/5_final.odb $(ECO1_TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(ECO1_PART_VIEWS)/dmp_part_%.lib
+	VIEW_MODE=func VIEW_NAME=dmp_top_$* VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*) $(MACRO_LIB) $(ECO1_PART_VIEWS)/dmp_part_$*.lib" \
+		VIEW_DB=$(TOP_DIR)/5_final.odb VIEW_SDC=$(ECO1_TOP_VIEWS)/dmp_top.sdc \
+		VIEW_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef VIEW_DIR=$(ECO1_TOP_VIEWS) \
+		$(PNR_CMD) flow/top/views.tcl > $(ECO1_TOP_VIEWS)/views_$*.log 2>&1 || (tail -20 $(ECO1_TOP_VIEWS)/views_$*.log; exit 1)
+
+$(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_VIEWS)/dmp_top_shift_$(corner).lib): $(ECO1_TOP_VIEWS)/dmp_top_shift_%.lib: $(TOP_DIR)/5_final.odb $(ECO1_TOP_VIEWS)/dmp_top.sdc flow/top/views.tcl $(ECO1_PART_VIEWS)/dmp_part_shift_%.lib \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(call kit_libs,%)))
+	VIEW_MODE=shift VIEW_NAME=dmp_top_shift_$* VIEW_CORNER=$* \
+		VIEW_LIBS="$(call shift_libs,$(call kit_libs,$*)) $(MACRO_LIB) $(ECO1_PART_VIEWS)/dmp_part_shift_$*.lib" \
+		VIEW_DB=$(TOP_DIR)/5_final.odb VIEW_SDC=$(ECO1_TOP_VIEWS)/dmp_top.sdc \
+		VIEW_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef VIEW_DIR=$(ECO1_TOP_VIEWS) \
+		$(PNR_CMD) flow/top/views.tcl > $(ECO1_TOP_VIEWS)/views_shift_$*.log 2>&1 || (tail -20 $(ECO1_TOP_VIEWS)/views_shift_$*.log; exit 1)
+
+$(ECO1_TOP_VIEWS)/dmp_top.lef: $(ECO1_TOP_VIEWS)/dmp_top_SS.lib
+
+.PHONY: synth-top-eco1 eco1-top eco1-top-views
+synth-top-eco1: $(ECO1_TOP)/synth/dmp_top.v
+eco1-top: $(ECO1_TOP)/synth/dmp_top.v $(ECO1_TOP_FINAL)/dmp_top.gds
+eco1-top-views: $(ECO1_TOP_VIEWS)/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_VIEWS)/dmp_top_$(corner).lib $(ECO1_TOP_VIEWS)/dmp_top_shift_$(corner).lib)

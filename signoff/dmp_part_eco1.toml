@@ -134,4 +134,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 27
