@@ -28,11 +28,12 @@ include flow/stamp.mk
 -include flow/eco1.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
-# command at each level, then the project's own checks
+# command at each level, the project's own checks, then the same for the
+# levels of ECO 1 on those layouts
 .PHONY: signoff signoff-part signoff-top own-checks bench
 bench: bench-part bench-top
 
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top own-checks signoff-eco1 own-checks-eco1
 
 signoff-part: kit part-final part-views
 	signoff run signoff/dmp_part.toml -j $(THREADS)

@@ -128,3 +128,75 @@ $(ECO1_TOP_VIEWS)/dmp_top.lef: $(ECO1_TOP_VIEWS)/dmp_top_SS.lib
 synth-top-eco1: $(ECO1_TOP)/synth/dmp_top.v
 eco1-top: $(ECO1_TOP)/synth/dmp_top.v $(ECO1_TOP_FINAL)/dmp_top.gds
 eco1-top-views: $(ECO1_TOP_VIEWS)/dmp_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_TOP_VIEWS)/dmp_top_$(corner).lib $(ECO1_TOP_VIEWS)/dmp_top_shift_$(corner).lib)
+
+# the project's own checks on the ECO levels, each in a folder of its own
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_CHANGES := $(ECO1_PART)/reports/eco1_changes.tsv
+
+.PHONY: own-checks-eco1 check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 spares-eco1-selftest \
+	clock-part-eco1 clock-top-eco1 flat-timing-eco1 model-check-eco1
+own-checks-eco1: check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 clock-part-eco1 clock-top-eco1 \
+	flat-timing-eco1 model-check-eco1
+
+check-withdrawn-eco1: $(ECO1_PART_FINAL)/dmp_part.odb $(ECO1_TOP)/synth/dmp_top.v
+	$(PYTHON) scripts/check_withdrawn.py $$(find $(ECO1_PART) $(ECO1_TOP) -name '*.v' | sort)
+
+vt-share-eco1: $(ECO1_PART_FINAL)/dmp_part.odb $(ECO1_TOP_FINAL)/dmp_top.def
+	$(PYTHON) scripts/vt_share.py $(ECO1_PART_FINAL)/dmp_part.v
+	$(PYTHON) scripts/vt_share.py $(ECO1_TOP_FINAL)/dmp_top.v
+
+# the change's spares by its change list, every other spare tied and in place
+spares-part-eco1: SPARES_DIR := $(ECO1_CHECKS)/spares
+spares-part-eco1: $(ECO1_PART_FINAL)/dmp_part.odb
+	$(call spares_check,$(ECO1_PART_FINAL)/dmp_part.def,part,$(SPARES_PART_CHAINS)) --taken $(ECO1_CHANGES)
+	$(call spares_fixed,$(SPARES_PART_PLACED),$(ECO1_PART_FINAL)/dmp_part.def)
+
+spares-top-eco1: $(ECO1_TOP_FINAL)/dmp_top.def
+	$(MAKE) --no-print-directory spares-top SPARES_TOP_DEF=$(ECO1_TOP_FINAL)/dmp_top.def SPARES_DIR=$(ECO1_CHECKS)/spares
+
+# the ECO layout against a change list that names a spare it did not take
+spares-eco1-selftest: $(ECO1_PART_FINAL)/dmp_part.odb
+	@mkdir -p $(ECO1_CHECKS)/spares_selftest
+	sed 's/\bspare_ring_0_inv\b/spare_ring_0_buf/' $(ECO1_CHANGES) > $(ECO1_CHECKS)/spares_selftest/changes.tsv
+	! cmp -s $(ECO1_CHANGES) $(ECO1_CHECKS)/spares_selftest/changes.tsv
+	scripts/expect_fail.sh "taken spare spare_ring_0_buf pin A is still on tie net" \
+		$(call spares_check,$(ECO1_PART_FINAL)/dmp_part.def,part,$(SPARES_PART_CHAINS)) --taken $(ECO1_CHECKS)/spares_selftest/changes.tsv
+
+clock-part-eco1: CLOCK_DIR := $(ECO1_CHECKS)/clock
+clock-part-eco1: $(ECO1_PART_FINAL)/dmp_part.odb
+	$(call clock_run,part,$(ECO1_PART_FINAL)/dmp_part.def,$(ECO1_PART_FINAL)/dmp_part.spef,constraints/dmp_part.sdc,$(MACRO_LEF),$(SLOW_LIBS),$(FAST_LIBS),$(CLOCK_PART_TARGETS))
+
+clock-top-eco1: CLOCK_DIR := $(ECO1_CHECKS)/clock
+clock-top-eco1: $(ECO1_TOP_FINAL)/dmp_top.def $(ECO1_PART_VIEWS)/dmp_part_SS.lib $(ECO1_PART_VIEWS)/dmp_part_FF.lib
+	$(call clock_run,top,$(ECO1_TOP_FINAL)/dmp_top.def,$(ECO1_TOP_FINAL)/dmp_top.spef,constraints/dmp_top.sdc,$(ECO1_PART_VIEWS)/dmp_part.lef,$(call kit_libs,SS) $(ECO1_PART_VIEWS)/dmp_part_SS.lib,$(call kit_libs,FF) $(ECO1_PART_VIEWS)/dmp_part_FF.lib,$(CLOCK_TOP_TARGETS))
+
+# flat timing of the top with the ECO partition's netlist and parasitics
+flat-timing-eco1: $(ECO1_PART_FINAL)/dmp_part.odb $(ECO1_TOP_FINAL)/dmp_top.def
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO1_CHECKS)/flat \
+		FLAT_TOP_NETLIST=$(ECO1_TOP_FINAL)/dmp_top.v FLAT_TOP_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef \
+		FLAT_PART_NETLIST=$(ECO1_PART_FINAL)/dmp_part.v FLAT_PART_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef
+
+# the ECO partition's models against its layout, and the block's models with
+# the ECO partition inside against the block's timing
+model-check-eco1: eco1-part-views eco1-top-views
+	$(MAKE) --no-print-directory model-check MODEL_DIR=$(ECO1_DIR)/models \
+		MODEL_PART_VIEWS=$(ECO1_PART_VIEWS) MODEL_TOP_VIEWS=$(ECO1_TOP_VIEWS) \
+		MODEL_PART_DB=$(ECO1_PART_FINAL)/dmp_part.odb MODEL_PART_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef \
+		MODEL_TOP_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef
+
+# the start of the top's frozen check
+$(ECO1_TOP)/start/dmp_top.odb: $(TOP_DIR)/final/dmp_top.gds flow/eco1/start_db.tcl
+	@mkdir -p $(@D)
+	START_PART_LEF=$(PART_VIEWS)/dmp_part.lef START_DEF=$(TOP_DIR)/final/dmp_top.def START_DB=$@ \
+		openroad -no_splash -exit flow/eco1/start_db.tcl > $(ECO1_TOP)/logs/start_db.log 2>&1 || (tail -20 $(ECO1_TOP)/logs/start_db.log; exit 1)
+
+# sign-off of both ECO levels, the partition first, whose run the top's
+# levels check reads
+.PHONY: signoff-eco1 signoff-part-eco1 signoff-top-eco1
+signoff-eco1: signoff-part-eco1 signoff-top-eco1
+
+signoff-part-eco1: kit $(ECO1_SRC)/applied $(ECO1_PART_SYNTH)/dmp_part.v eco1-part-final eco1-part-views
+	signoff run signoff/dmp_part_eco1.toml -j $(THREADS)
+
+signoff-top-eco1: kit eco1-top $(ECO1_TOP)/start/dmp_top.odb signoff-part-eco1
+	signoff run signoff/dmp_top_eco1.toml -j $(THREADS)

@@ -289,7 +289,7 @@ def classify(design, masters, blocks, level):
     return cells, spares
 
 
-def check_structure(spares, design, masters, chain_flops):
+def check_structure(spares, design, masters, chain_flops, taken=()):
     misses = []
     names = {spare["name"]: spare for spare in spares}
     pins_of = collections.defaultdict(dict)
@@ -315,7 +315,7 @@ def check_structure(spares, design, masters, chain_flops):
         if kind != spare["named_kind"]:
             misses.append("%s is named %s but is %s" % (name, spare["named_kind"], spare["master"]))
             continue
-        if kind in TIE_KINDS:
+        if kind in TIE_KINDS or name in taken:
             continue
         signal_pins = {pin: lef_pin for pin, lef_pin in masters[spare["master"]]["pins"].items()
                        if lef_pin["use"] not in ("POWER", "GROUND")}
@@ -342,6 +342,56 @@ def check_structure(spares, design, masters, chain_flops):
             if lef_pin["direction"] == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
                 misses.append("%s output %s drives net %s" % (name, pin, net))
     return misses
+
+
+# spares that a change has taken: off their ties, driving the change's net,
+# and named in its change list
+def check_taken(taken, spares, cells, design, masters):
+    misses, rows = [], []
+    names = {spare["name"]: spare for spare in spares}
+    places = {cell["name"]: cell for cell in cells}
+    pins_of = collections.defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in names:
+                pins_of[instance][pin] = net
+    for name in sorted(taken):
+        spare = names.get(name)
+        if spare is None:
+            misses.append("change list names %s, which is no spare here" % name)
+            continue
+        signal_pins = {pin: lef_pin for pin, lef_pin in masters[spare["master"]]["pins"].items()
+                       if lef_pin["use"] not in ("POWER", "GROUND")}
+        output = None
+        served = set()
+        for pin, lef_pin in signal_pins.items():
+            net = pins_of[name].get(pin)
+            if net is None:
+                misses.append("taken spare %s pin %s is unconnected" % (name, pin))
+                continue
+            if net.startswith("spare_") and net.endswith("_low"):
+                misses.append("taken spare %s pin %s is still on tie net %s" % (name, pin, net))
+                continue
+            others = [(instance, other) for instance, other in design["nets"][net] if instance not in ("PIN", name)]
+            if lef_pin["direction"] == "OUTPUT":
+                output = net
+                served.update(instance for instance, _ in others)
+            else:
+                served.update(instance for instance, other in others
+                              if masters.get(design["components"][instance]["master"], {"pins": {}})["pins"]
+                              .get(other, {}).get("direction") != "INPUT")
+        if output is None or len(design["nets"].get(output, ())) < 2:
+            misses.append("taken spare %s drives no load" % name)
+        reach = [abs(spare["cx"] - places[cell]["cx"]) + abs(spare["cy"] - places[cell]["cy"])
+                 for cell in served if cell in places]
+        rows.append((name, spare["kind"], output or "", len(served), "%.2f" % max(reach) if reach else ""))
+    for spare in spares:
+        if spare["name"] in taken or spare["kind"] in TIE_KINDS:
+            continue
+        for pin, net in pins_of[spare["name"]].items():
+            if not (net.startswith("spare_") and net.endswith("_low")) and pin in ("A", "B", "A1", "A2", "B1", "B2", "D"):
+                misses.append("spare %s pin %s is on net %s, but the change list does not name it" % (spare["name"], pin, net))
+    return misses, rows
 
 
 def check_coverage(cells, spares, limit):
@@ -398,6 +448,8 @@ def main():
     parser.add_argument("--limit", type=float, default=20.0, help="distance to a spare of each kind, um")
     parser.add_argument("--area-limit", type=float, default=2.0, help="spare area, percent of the other cells")
     parser.add_argument("--list", help="write the spares as TSV")
+    parser.add_argument("--taken", help="a change's list of the spares that it takes (TSV with a column spare); "
+                        "coverage is then that of the spares left, and is reported without a limit")
     args = parser.parse_args()
 
     try:
@@ -414,12 +466,42 @@ def main():
         print("spares: FAIL %s has no standard cells" % args.def_file)
         return 1
 
+    taken = set()
+    if args.taken:
+        try:
+            with open(args.taken) as handle:
+                header = handle.readline().rstrip("\n").split("\t")
+                if "spare" not in header:
+                    raise Unjudged("%s has no column spare" % args.taken)
+                column = header.index("spare")
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != len(header):
+                        raise Unjudged("unparsed line in %s: %s" % (args.taken, line.strip()))
+                    taken.add(fields[column])
+        except OSError as error:
+            print("spares: FAIL cannot read change list %s: %s" % (args.taken, error.strerror))
+            return 1
+        except Unjudged as error:
+            print("spares: FAIL %s" % error)
+            return 1
+        if not taken:
+            print("spares: FAIL change list %s names no spare" % args.taken)
+            return 1
+
     limit = args.limit
-    misses = check_structure(spares, design, masters, chain_flops)
-    coverage, alone = check_coverage(cells, spares, limit)
+    misses = check_structure(spares, design, masters, chain_flops, taken)
+    free = [spare for spare in spares if spare["name"] not in taken]
+    coverage, alone = check_coverage(cells, free, limit)
+    if taken:
+        taken_misses, taken_rows = check_taken(taken, spares, cells, design, masters)
+        misses.extend(taken_misses)
+        print("%s spares taken by the change\n" % design["name"])
+        print(rst_table(("instance", "kind", "drives net", "cells served", "farthest cell (um)"), taken_rows))
+        print()
 
     # coverage table
-    counts = collections.Counter(spare["kind"] for spare in spares)
+    counts = collections.Counter(spare["kind"] for spare in free)
     rows = []
     for kind in KINDS:
         result = coverage.get(kind)
@@ -429,12 +511,15 @@ def main():
                          "``%s`` (%.2f, %.2f)" % (worst["name"].replace("\\", ""), worst["cx"], worst["cy"])))
         else:
             rows.append((kind, counts[kind], "", "", ""))
-    print("%s spare cells, coverage within %g um\n" % (design["name"], limit))
+    print("%s %sspare cells, coverage within %g um\n" % (design["name"], "free " if taken else "", limit))
     print(rst_table(("kind", "spares", "largest (um)", "beyond %g um" % limit, "worst cell (centre, um)"), rows))
 
     for kind in COVERAGE_KINDS:
         if kind not in coverage:
             misses.append("coverage: no spare %s" % kind)
+        elif coverage[kind]["beyond"] and taken:
+            print("spares: remaining coverage of %s: %d cells beyond %g um, farthest %.2f um"
+                  % (kind, coverage[kind]["beyond"], limit, coverage[kind]["largest"]))
         elif coverage[kind]["beyond"]:
             worst = coverage[kind]["worst"]
             misses.append("coverage: %d cells lie beyond %g um of a spare %s, worst %s at (%.2f, %.2f), %.2f um"
@@ -486,6 +571,10 @@ def main():
             print("spares: FAIL %d more misses" % (len(misses) - 40))
         return 1
     largest = max(result["largest"] for result in coverage.values())
+    if taken:
+        print("spares: PASS %s: %d spares taken as listed, %d free spares in place and tied, farthest cell %.2f um "
+              "from a free spare of some kind" % (design["name"], len(taken), len(free), largest))
+        return 0
     print("spares: PASS %s: %d groups, %d spares, every cell within %.2f um of each of %d kinds (limit %g um), "
           "area %.1f um2 = %.2f%% (limit %g%%)" % (design["name"], group_count, len(spares), largest,
                                                    len(COVERAGE_KINDS), limit, spare_area, share, args.area_limit))

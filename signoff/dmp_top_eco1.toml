@@ -9,7 +9,7 @@ gds = "build/eco1/top/final/dmp_top.gds"
 
 # release 1.2's top, its own layout untouched, with the ECO partition in all eight places
 [frozen]
-start = "build/top/final/dmp_top.def"
+start = "build/eco1/top/start/dmp_top.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "netlist", "placement"]
 
 [[mode]]
