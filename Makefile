@@ -17,6 +17,7 @@ include flow/stamp.mk
 -include tests/bench_top.mk
 -include flow/part.mk
 -include flow/top.mk
+-include flow/eco1.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/models.mk
@@ -25,7 +26,6 @@ include flow/stamp.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include flow/spares.mk
--include flow/eco1.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, the project's own checks, then the same for the

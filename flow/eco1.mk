@@ -136,7 +136,7 @@ ECO1_CHANGES := $(ECO1_PART)/reports/eco1_changes.tsv
 .PHONY: own-checks-eco1 check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 spares-eco1-selftest \
 	clock-part-eco1 clock-top-eco1 flat-timing-eco1 model-check-eco1
 own-checks-eco1: check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 clock-part-eco1 clock-top-eco1 \
-	flat-timing-eco1 model-check-eco1
+	flat-timing-eco1 model-check-eco1 handoff-sdc-eco1
 
 check-withdrawn-eco1: $(ECO1_PART_FINAL)/dmp_part.odb $(ECO1_TOP)/synth/dmp_top.v
 	$(PYTHON) scripts/check_withdrawn.py $$(find $(ECO1_PART) $(ECO1_TOP) -name '*.v' | sort)
@@ -200,3 +200,29 @@ signoff-part-eco1: kit $(ECO1_SRC)/applied $(ECO1_PART_SYNTH)/dmp_part.v eco1-pa
 
 signoff-top-eco1: kit eco1-top $(ECO1_TOP)/start/dmp_top.odb signoff-part-eco1
 	signoff run signoff/dmp_top_eco1.toml -j $(THREADS)
+
+# the hand-off constraints written from the ECO levels equal release 1.2's,
+# which the hand-off carries and its read-back checks
+ECO1_HANDOFF_SDC := $(ECO1_DIR)/handoff_sdc
+
+$(ECO1_HANDOFF_SDC)/dmp_part_%.sdc: $(ECO1_PART_FINAL)/dmp_part.odb $(PART_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DESIGN=dmp_part HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef \
+		HANDOFF_CONSTRAINTS=$(PART_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,) \
+		$(PNR_CMD) flow/handoff_sdc.tcl > $(@D)/dmp_part_$*.log 2>&1 || (tail -20 $(@D)/dmp_part_$*.log; exit 1)
+
+$(ECO1_HANDOFF_SDC)/dmp_top_%.sdc: $(TOP_DIR)/5_final.odb $(TOP_SDC) flow/handoff_sdc.tcl \
+		$(ECO1_PART_VIEWS)/dmp_part_SS.lib $(ECO1_PART_VIEWS)/dmp_part_TT.lib $(ECO1_PART_VIEWS)/dmp_part_FF.lib
+	@mkdir -p $(@D)
+	HANDOFF_DESIGN=dmp_top HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef \
+		HANDOFF_CONSTRAINTS=$(TOP_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,$(ECO1_PART_VIEWS)/dmp_part_CORNER.lib) \
+		$(PNR_CMD) flow/handoff_sdc.tcl > $(@D)/dmp_top_$*.log 2>&1 || (tail -20 $(@D)/dmp_top_$*.log; exit 1)
+
+.PHONY: handoff-sdc-eco1
+handoff-sdc-eco1: $(foreach level,dmp_part dmp_top,$(foreach mode,func shift,$(ECO1_HANDOFF_SDC)/$(level)_$(mode).sdc $(BUILD)/handoff/$(level)/$(level)_$(mode).sdc))
+	@status=0; for level in dmp_part dmp_top; do for mode in func shift; do \
+		if cmp -s $(ECO1_HANDOFF_SDC)/$${level}_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; then \
+			echo "handoff-sdc-eco1: $${level}_$$mode.sdc of the ECO level equals release 1.2's"; \
+		else diff $(ECO1_HANDOFF_SDC)/$${level}_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc | head -10; \
+			echo "handoff-sdc-eco1: FAIL $${level}_$$mode.sdc differs"; status=1; fi; \
+	done; done; exit $$status

@@ -13,10 +13,11 @@ SPARES_TOP_CHAINS  ?= $(BUILD)/top/2_place.chains
 SPARES_PART_LIST   ?= $(HANDOFF)/dmp_part/dmp_part_spares.tsv
 SPARES_TOP_LIST    ?= $(HANDOFF)/dmp_top/dmp_top_spares.tsv
 
-# spares_check: DEF, level, chain list; the top holds the partitions as
+# spares_check: DEF, level, chain list; with SPARES_TAKEN, a change's list of
+# the spares that it takes; the top holds the partitions as
 # blocks of master dmp_part, which has no LEF among the kit's
 spares_check = $(PYTHON) scripts/spares.py $(1) --level $(2) --chains $(3) --limit $(SPARES_LIMIT) \
-	--lef $(SPARES_LEFS) --blocks dmp_part
+	--lef $(SPARES_LEFS) --blocks dmp_part $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
 # spares_fixed: placed DEF, final DEF; every spare keeps its cell, place and
 # orientation from placement to the final layout

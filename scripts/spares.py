@@ -493,8 +493,10 @@ def main():
     misses = check_structure(spares, design, masters, chain_flops, taken)
     free = [spare for spare in spares if spare["name"] not in taken]
     coverage, alone = check_coverage(cells, free, limit)
+    drives = {}
     if taken:
         taken_misses, taken_rows = check_taken(taken, spares, cells, design, masters)
+        drives = {row[0]: row[2] for row in taken_rows}
         misses.extend(taken_misses)
         print("%s spares taken by the change\n" % design["name"])
         print(rst_table(("instance", "kind", "drives net", "cells served", "farthest cell (um)"), taken_rows))
@@ -558,10 +560,11 @@ def main():
     if args.list and spares:
         order = {kind: index for index, kind in enumerate(KINDS)}
         with open(args.list, "w") as handle:
-            handle.write("instance\tcell\tx_um\ty_um\tregion\tgroup\tkind\n")
+            handle.write("instance\tcell\tx_um\ty_um\tregion\tgroup\tkind\ttaken_to_drive\n")
             for spare in sorted(spares, key=lambda s: (s["region"], s["index"], order.get(s["kind"], len(KINDS)))):
-                handle.write("%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\n" % (
-                    spare["name"], spare["master"], spare["x"], spare["y"], spare["region"], spare["group"], spare["kind"]))
+                handle.write("%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s\n" % (
+                    spare["name"], spare["master"], spare["x"], spare["y"], spare["region"], spare["group"], spare["kind"],
+                    drives.get(spare["name"], "-")))
         print("spares: %d spares listed in %s" % (len(spares), args.list))
 
     if misses:
