@@ -226,3 +226,8 @@ handoff-sdc-eco1: $(foreach level,dmp_part dmp_top,$(foreach mode,func shift,$(E
 		else diff $(ECO1_HANDOFF_SDC)/$${level}_$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc | head -10; \
 			echo "handoff-sdc-eco1: FAIL $${level}_$$mode.sdc differs"; status=1; fi; \
 	done; done; exit $$status
+
+# the ECO levels' sources and benches in CI, on the patched copy
+.PHONY: signoff-function-part-eco1 signoff-function-top-eco1
+signoff-function-part-eco1 signoff-function-top-eco1: signoff-function-%-eco1: $(ECO1_SRC)/applied
+	signoff run signoff/dmp_$*_eco1.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*_eco1

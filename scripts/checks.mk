@@ -77,7 +77,8 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 	check-floorplan-selftest vt-share-selftest
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
-CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest signoff-function-part signoff-function-top ci-part-place ci-spares ci-equivalence \
+CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest signoff-function-part signoff-function-top \
+	signoff-function-part-eco1 signoff-function-top-eco1 ci-part-place ci-spares ci-equivalence \
 	early-part early-top check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest
