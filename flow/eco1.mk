@@ -231,3 +231,14 @@ handoff-sdc-eco1: $(foreach level,dmp_part dmp_top,$(foreach mode,func shift,$(E
 .PHONY: signoff-function-part-eco1 signoff-function-top-eco1
 signoff-function-part-eco1 signoff-function-top-eco1: signoff-function-%-eco1: $(ECO1_SRC)/applied
 	signoff run signoff/dmp_$*_eco1.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*_eco1
+
+# correlation of the layout's timing with sign-off's on the ECO layouts,
+# against the ECO levels' whole sign-off runs
+.PHONY: correlate-eco1
+correlate-eco1:
+	$(MAKE) --no-print-directory correlate-part correlate-top CORR_DIR=$(ECO1_DIR)/correlate \
+		CORR_PART_DB=$(ECO1_PART_FINAL)/dmp_part.odb CORR_PART_SPEF=$(ECO1_PART_FINAL)/dmp_part.spef \
+		CORR_TOP_SPEF=$(ECO1_TOP_FINAL)/dmp_top.spef \
+		CORR_PART_TIMING=$(BUILD)/signoff/dmp_part_eco1/timing CORR_TOP_TIMING=$(BUILD)/signoff/dmp_top_eco1/timing \
+		TOP_PART_LEF=$(ECO1_PART_VIEWS)/dmp_part.lef TOP_PART_SLOW_LIB=$(ECO1_PART_VIEWS)/dmp_part_SS.lib \
+		TOP_PART_FAST_LIB=$(ECO1_PART_VIEWS)/dmp_part_FF.lib
