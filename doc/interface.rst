@@ -134,12 +134,18 @@ address name             width access use
 0x01    gain1            8     RW     lane 1 gain, reset 0x10
 0x02    gain2            8     RW     lane 2 gain, reset 0x10
 0x03    gain3            8     RW     lane 3 gain, reset 0x10
-0x04    scale            4     RW     normalization scale, reset 0x8
+0x04    scale            4     RW     normalization scale, reset 0x6 (0x8 in release
+                                      1.2)
 0x08    short_blocks     16    RO     abandoned blocks, saturating
 0x09    dropped_records  16    RO     dropped records, saturating
 0x0A    blocks_completed 16    RO     blocks of 512 records, wrapping
 0x0B    core_flags       1     RO     bit 0 cfg_ready
 ======= ================ ===== ====== =====================================================
+
+Release 1.3 resets ``scale`` to 0x6. Release 1.2, and the RTL of the
+checkout from which release 1.3's base layers are built, reset it to 0x8;
+the new value is carried by the patch of ECO 1 in ``eco/`` and by the
+metal-only change of the partition's layout (specification, ECO 1).
 
 The RW registers are in the ring domain and read back what was written. The
 core uses them from the next block start after their transfer completes
