@@ -8,46 +8,53 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and their views, and copies every
-view that the chip receives into ``build/handoff/``. Nothing under
+The hand-off is release 1.3: release 1.2's layouts with ECO 1, the
+partition's scale register resetting to 0x6 (specification, ECO 1). ``make
+handoff`` builds both levels to GDS, makes the ECO on the partition, builds
+the views, and copies every view that the chip receives into
+``build/handoff/``. The top's own layout, netlist and parasitics are release
+1.2's; its drawing holds the ECO partition, and its models read the ECO
+partition's. Nothing under
 ``build/`` is committed. ``MANIFEST.tsv`` lists each file with its level,
 view, corner or mode (``-`` for none), size, SHA-256 and the commit of the
 tree that wrote it, marked ``-dirty`` when that tree held uncommitted
 changes. The files are:
 
-================================== ======== =========== ============== ====================================
-file                               level    view        corner or mode built as
-================================== ======== =========== ============== ====================================
-``dmp_top/dmp_top.gds``            dmp_top  layout      none           ``build/top/final/dmp_top.gds``
-``dmp_top/dmp_top.lef``            dmp_top  abstract    none           ``build/top/views/dmp_top.lef``
-``dmp_top/dmp_top.v``              dmp_top  netlist     none           ``build/top/final/dmp_top.v``
-``dmp_top/dmp_top_nominal.spef``   dmp_top  parasitics  nominal        ``build/top/final/dmp_top.spef``
-``dmp_top/dmp_top_SS.lib``         dmp_top  timing      SS             ``build/top/views/dmp_top_SS.lib``
-``dmp_top/dmp_top_TT.lib``         dmp_top  timing      TT             ``build/top/views/dmp_top_TT.lib``
-``dmp_top/dmp_top_FF.lib``         dmp_top  timing      FF             ``build/top/views/dmp_top_FF.lib``
-``dmp_top/dmp_top_shift_SS.lib``   dmp_top  timing      shift_SS       ``build/top/views/dmp_top_shift_SS.lib``
-``dmp_top/dmp_top_shift_TT.lib``   dmp_top  timing      shift_TT       ``build/top/views/dmp_top_shift_TT.lib``
-``dmp_top/dmp_top_shift_FF.lib``   dmp_top  timing      shift_FF       ``build/top/views/dmp_top_shift_FF.lib``
-``dmp_top/dmp_top_func.sdc``       dmp_top  constraints func           written by the timer
-``dmp_top/dmp_top_shift.sdc``      dmp_top  constraints shift          written by the timer
-``dmp_top/dmp_top_spares.tsv``     dmp_top  spares      none           written by ``make spare-list-top``
-``dmp_part/dmp_part.gds``          dmp_part layout      none           ``build/part/final/dmp_part.gds``
-``dmp_part/dmp_part.lef``          dmp_part abstract    none           ``build/part/views/dmp_part.lef``
-``dmp_part/dmp_part.v``            dmp_part netlist     none           ``build/part/final/dmp_part.v``
-``dmp_part/dmp_part_nominal.spef`` dmp_part parasitics  nominal        ``build/part/final/dmp_part.spef``
-``dmp_part/dmp_part_SS.lib``       dmp_part timing      SS             ``build/part/views/dmp_part_SS.lib``
-``dmp_part/dmp_part_TT.lib``       dmp_part timing      TT             ``build/part/views/dmp_part_TT.lib``
-``dmp_part/dmp_part_FF.lib``       dmp_part timing      FF             ``build/part/views/dmp_part_FF.lib``
-``dmp_part/dmp_part_shift_SS.lib`` dmp_part timing      shift_SS       ``build/part/views/dmp_part_shift_SS.lib``
-``dmp_part/dmp_part_shift_TT.lib`` dmp_part timing      shift_TT       ``build/part/views/dmp_part_shift_TT.lib``
-``dmp_part/dmp_part_shift_FF.lib`` dmp_part timing      shift_FF       ``build/part/views/dmp_part_shift_FF.lib``
-``dmp_part/dmp_part_func.sdc``     dmp_part constraints func           written by the timer
-``dmp_part/dmp_part_shift.sdc``    dmp_part constraints shift          written by the timer
-``dmp_part/dmp_part_spares.tsv``   dmp_part spares      none           written by ``make spare-list-part``
-``common/dmp_top.pins``            dmp_top  pins        none           ``views/dmp_top.pins``
-``common/dmp_part.pins``           dmp_part pins        none           ``views/dmp_part.pins``
-``common/kit_setup.sh``            common   setup       none           ``scripts/kit_setup.sh``
-================================== ======== =========== ============== ====================================
+====================================== ======== =========== ============== ===============================================
+file                                   level    view        corner or mode built as
+====================================== ======== =========== ============== ===============================================
+``dmp_top/dmp_top.gds``                dmp_top  layout      none           ``build/eco1/top/final/dmp_top.gds``
+``dmp_top/dmp_top.lef``                dmp_top  abstract    none           ``build/eco1/top/views/dmp_top.lef``
+``dmp_top/dmp_top.v``                  dmp_top  netlist     none           ``build/top/final/dmp_top.v``
+``dmp_top/dmp_top_nominal.spef``       dmp_top  parasitics  nominal        ``build/top/final/dmp_top.spef``
+``dmp_top/dmp_top_SS.lib``             dmp_top  timing      SS             ``build/eco1/top/views/dmp_top_SS.lib``
+``dmp_top/dmp_top_TT.lib``             dmp_top  timing      TT             ``build/eco1/top/views/dmp_top_TT.lib``
+``dmp_top/dmp_top_FF.lib``             dmp_top  timing      FF             ``build/eco1/top/views/dmp_top_FF.lib``
+``dmp_top/dmp_top_shift_SS.lib``       dmp_top  timing      shift_SS       ``build/eco1/top/views/dmp_top_shift_SS.lib``
+``dmp_top/dmp_top_shift_TT.lib``       dmp_top  timing      shift_TT       ``build/eco1/top/views/dmp_top_shift_TT.lib``
+``dmp_top/dmp_top_shift_FF.lib``       dmp_top  timing      shift_FF       ``build/eco1/top/views/dmp_top_shift_FF.lib``
+``dmp_top/dmp_top_func.sdc``           dmp_top  constraints func           written by the timer
+``dmp_top/dmp_top_shift.sdc``          dmp_top  constraints shift          written by the timer
+``dmp_top/dmp_top_spares.tsv``         dmp_top  spares      none           written by ``make spare-list-top``
+``dmp_part/dmp_part.gds``              dmp_part layout      none           ``build/eco1/part/final/dmp_part.gds``
+``dmp_part/dmp_part.lef``              dmp_part abstract    none           ``build/eco1/part/views/dmp_part.lef``
+``dmp_part/dmp_part.v``                dmp_part netlist     none           ``build/eco1/part/final/dmp_part.v``
+``dmp_part/dmp_part_nominal.spef``     dmp_part parasitics  nominal        ``build/eco1/part/final/dmp_part.spef``
+``dmp_part/dmp_part_SS.lib``           dmp_part timing      SS             ``build/eco1/part/views/dmp_part_SS.lib``
+``dmp_part/dmp_part_TT.lib``           dmp_part timing      TT             ``build/eco1/part/views/dmp_part_TT.lib``
+``dmp_part/dmp_part_FF.lib``           dmp_part timing      FF             ``build/eco1/part/views/dmp_part_FF.lib``
+``dmp_part/dmp_part_shift_SS.lib``     dmp_part timing      shift_SS       ``build/eco1/part/views/dmp_part_shift_SS.lib``
+``dmp_part/dmp_part_shift_TT.lib``     dmp_part timing      shift_TT       ``build/eco1/part/views/dmp_part_shift_TT.lib``
+``dmp_part/dmp_part_shift_FF.lib``     dmp_part timing      shift_FF       ``build/eco1/part/views/dmp_part_shift_FF.lib``
+``dmp_part/dmp_part_func.sdc``         dmp_part constraints func           written by the timer
+``dmp_part/dmp_part_shift.sdc``        dmp_part constraints shift          written by the timer
+``dmp_part/dmp_part_spares.tsv``       dmp_part spares      none           written by ``make spare-list-part``
+``dmp_part/dmp_part_eco1_changes.tsv`` dmp_part eco_changes none           ``build/eco1/part/reports/eco1_changes.tsv``
+``dmp_part/dmp_part_eco1_nets.txt``    dmp_part eco_nets    none           ``build/eco1/part/reports/eco1_nets.txt``
+``common/dmp_top.pins``                dmp_top  pins        none           ``views/dmp_top.pins``
+``common/dmp_part.pins``               dmp_part pins        none           ``views/dmp_part.pins``
+``common/kit_setup.sh``                common   setup       none           ``scripts/kit_setup.sh``
+====================================== ======== =========== ============== ===============================================
 
 The block's GDS holds the partitions' own drawings. Its netlist instantiates
 the partition eight times (``u_part0`` to ``u_part7``), so a flat netlist
@@ -82,7 +89,9 @@ under 0.2 ps, because its constraints time its scan ports in both modes.
 Each model matches its level's own timing in its mode within 2.6 ps at SS,
 TT and FF (0.55 ps the partition's, 2.58 ps the block's, both in shift
 mode), and the block's models carry no check at its reset pins (see Port
-timing), by ``make model-check`` on the release 1.2 layouts.
+timing), by ``make model-check`` on the release 1.2 layouts, and by
+``make model-check-eco1`` on release 1.3's with the same largest
+differences.
 
 The constraints are written by the timer from each level's final database
 after the clock tree, in ps and fF. Each port delay is a number against the
@@ -144,9 +153,43 @@ because ``QN`` also drives the next flip-flop of its chain; the new logic
 adds its loads to that net. ``SDFHx1`` has only an inverted output. The
 change must leave every cell, fill and tap where it is and of the same
 size (the sign-off frozen check, with ``keep = ["base_layers", ...]`` and
-the spares in its except list), route only on the signal layers, and leave
+no entry for the spares, which keep their places), route only on the signal
+layers, and leave
 the clock tree, the power grid and the chains' order alone, so that the
 chain lists stay true. Spares that no change takes stay tied.
+
+ECO 1 takes twelve spares of the partition, an inverter and a NAND2 or NOR2
+from each of six groups, one pair for each changed register. In release
+1.3 each partition therefore has 339 free spares. ``dmp_part_spares.tsv``
+gives, for every spare, the net that it drives once taken (``-`` for a free
+one), and ``dmp_part_eco1_changes.tsv`` the register each pair serves. By
+``make spares-part-eco1`` on the ECO layout:
+
+======================== ===== ============================ ================
+spare                    kind  drives                       farthest cell
+======================== ===== ============================ ================
+``spare_ring_0_inv``     inv   ``eco1_data_hold_34_cone_n`` 9.6 um
+``spare_ring_0_nand2``   nand2 ``eco1_data_hold_34_next``   9.2 um
+``spare_output_0_inv``   inv   ``eco1_data_hold_33_cone_n`` 10.2 um
+``spare_output_0_nand2`` nand2 ``eco1_data_hold_33_next``   21.7 um
+``spare_output_1_inv``   inv   ``eco1_data_hold_35_cone_n`` 21.7 um
+``spare_output_1_nor2``  nor2  ``eco1_data_hold_35_next``   30.5 um
+``spare_front_9_inv``    inv   ``eco1_scale_3_cone_n``      16.8 um
+``spare_front_9_nor2``   nor2  ``eco1_scale_3_next``        14.7 um
+``spare_front_3_inv``    inv   ``eco1_scale_2_cone_n``      21.6 um
+``spare_front_3_nand2``  nand2 ``eco1_scale_2_next``        24.0 um
+``spare_buffer_1_inv``   inv   ``eco1_scale_1_cone_n``      17.7 um
+``spare_buffer_1_nand2`` nand2 ``eco1_scale_1_next``        19.4 um
+======================== ===== ============================ ================
+
+The farthest cell is the farthest of the cells on the spare's nets (its
+inputs' drivers and its output's loads). Every other spare is tied and in
+place. The free spares leave every cell within 20 um of a flip-flop,
+buffer, AOI22 and XOR2 spare, but around the ring node 2,364 cells are now
+farther than 20 um from a free inverter (at most 30.6 um), 288 from a free
+NAND2 (22.6 um) and 20 from a free NOR2 (21.5 um). A further change near the
+ring node can take an inverter from farther away, or make one of an XOR2
+with an input on the group's tie-high. The top's spares are all free.
 
 Memory release
 --------------
