@@ -242,3 +242,14 @@ correlate-eco1:
 		CORR_PART_TIMING=$(BUILD)/signoff/dmp_part_eco1/timing CORR_TOP_TIMING=$(BUILD)/signoff/dmp_top_eco1/timing \
 		TOP_PART_LEF=$(ECO1_PART_VIEWS)/dmp_part.lef TOP_PART_SLOW_LIB=$(ECO1_PART_VIEWS)/dmp_part_SS.lib \
 		TOP_PART_FAST_LIB=$(ECO1_PART_VIEWS)/dmp_part_FF.lib
+
+# release 1.2 against release 1.3 by level, mode and corner, from the whole
+# sign-off runs of the base and ECO levels and each layout's hold cells
+.PHONY: eco1-compare
+eco1-compare:
+	$(MAKE) --no-print-directory hold-cells-part
+	$(MAKE) --no-print-directory hold-cells-top
+	$(MAKE) --no-print-directory hold-cells-part HOLD_PART_LAYOUT=$(ECO1_PART_FINAL)/dmp_part.odb HOLD_PART_DIR=$(ECO1_CHECKS)/hold_cells_part
+	$(PYTHON) scripts/release_compare.py --names "release 1.2" "release 1.3" --signoff $(BUILD)/signoff $(BUILD)/signoff \
+		--suffixes "" _eco1 --hold-part $(BUILD)/paths/hold_cells_part/hold_cells.log $(ECO1_CHECKS)/hold_cells_part/hold_cells.log \
+		--hold-top $(BUILD)/paths/hold_cells/hold_cells.log $(BUILD)/paths/hold_cells/hold_cells.log --out $(ECO1_DIR)/compare.rst

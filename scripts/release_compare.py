@@ -19,6 +19,8 @@ def fail(message):
 
 def figures(folder, level):
     path = f"{folder}/{level}/report.json"
+    if not level.startswith("dmp_"):
+        fail(f"unknown level {level}")
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
@@ -48,19 +50,21 @@ def main():
     parser.add_argument("--signoff", nargs=2, required=True, help="sign-off folders of the two releases")
     parser.add_argument("--hold-part", nargs=2, required=True, help="partition hold-cell logs")
     parser.add_argument("--hold-top", nargs=2, required=True, help="top hold-cell logs")
+    parser.add_argument("--suffixes", nargs=2, default=["", ""],
+                        help="suffix of each release's configuration names, such as _eco1")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rows = []
     data = []
-    for folder in args.signoff:
-        data.append({level: figures(folder, level)[0] for level in LEVELS})
+    for folder, suffix in zip(args.signoff, args.suffixes):
+        data.append({level: figures(folder, level + suffix)[0] for level in LEVELS})
     holds = [{"dmp_part": hold_cells(p), "dmp_top": hold_cells(t)} for p, t in zip(args.hold_part, args.hold_top)]
 
     def figure(index, level, name):
         value = data[index][level].get(name)
         if not isinstance(value, (int, float)):
-            fail(f"{args.signoff[index]}/{level}/report.json has no figure {name}")
+            fail(f"{args.signoff[index]}/{level}{args.suffixes[index]}/report.json has no figure {name}")
         return value
 
     for level in LEVELS:
