@@ -80,6 +80,12 @@ comma := ,
 SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
 sim_netlist = $(SIM_NETLIST) --top $(1) -f $(2)
 
+# gate-level testbench runs start every sequential cell at a seeded random
+# value, as sign-off's gate-level runs do. From an all-unknown start the top
+# netlist of release 1.2 returns core_flags reads with bit 0 unknown, which
+# random and all-zero starts do not show.
+bench_netlist = $(SIM_NETLIST) -initreg random:$(3) --top $(1) -f $(2)
+
 # synthesis of the patched partition of ECO 1, whose netlist is the
 # reference of the ECO's equivalence check and the source of its cones
 ECO1_PART_SYNTH := $(BUILD)/eco1/part/synth
