@@ -26,6 +26,7 @@ include flow/stamp.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include flow/spares.mk
+-include tests/eco1_bench.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, the project's own checks, then the same for the
