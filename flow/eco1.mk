@@ -136,7 +136,8 @@ ECO1_CHANGES := $(ECO1_PART)/reports/eco1_changes.tsv
 .PHONY: own-checks-eco1 check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 spares-eco1-selftest \
 	clock-part-eco1 clock-top-eco1 flat-timing-eco1 model-check-eco1
 own-checks-eco1: check-withdrawn-eco1 vt-share-eco1 spares-part-eco1 spares-top-eco1 clock-part-eco1 clock-top-eco1 \
-	flat-timing-eco1 model-check-eco1 handoff-sdc-eco1
+	flat-timing-eco1 model-check-eco1 handoff-sdc-eco1 cases-eco1 eco1-bench-fails-on-release-1.2 eco1-bench-netlists \
+	scan-shift-part-eco1 scan-shift-top-eco1 reset-x-eco1
 
 check-withdrawn-eco1: $(ECO1_PART_FINAL)/dmp_part.odb $(ECO1_TOP)/synth/dmp_top.v
 	$(PYTHON) scripts/check_withdrawn.py $$(find $(ECO1_PART) $(ECO1_TOP) -name '*.v' | sort)

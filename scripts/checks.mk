@@ -78,7 +78,7 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
 CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest signoff-function-part signoff-function-top \
-	signoff-function-part-eco1 signoff-function-top-eco1 ci-part-place ci-spares ci-equivalence \
+	signoff-function-part-eco1 signoff-function-top-eco1 cases-eco1 cases-eco1-selftest reset-x-order-selftest ci-part-place ci-spares ci-equivalence \
 	early-part early-top check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest

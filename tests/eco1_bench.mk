@@ -197,9 +197,42 @@ scan-shift-top-eco1:
 		SCAN_PART_NETLIST=$(ECO1_PART_NETLIST) SCAN_PART_CHAINS=$(ECO1_PART_CHAINS) \
 		SCAN_TOP_NETLIST=$(ECO1_TOP_NETLIST) SCAN_TOP_CHAINS=$(ECO1_TOP_CHAINS)
 
-# the four-state reset check with the netlists in place of the RTL; the
-# kit's cell models carry the clock gates
+# the four-state reset check on the ECO netlists: the block (top netlist and
+# eight ECO partitions) with its testbench, and the ECO partition alone with
+# the resets in the order that a partition needs on its own. The partition
+# testbench of the RTL check releases the core reset before the ring reset
+# has cleared the ring side's toggles, which the RTL hides (an unknown
+# condition counts as false) and a netlist does not; that run is kept as
+# reset-x-part-netlist-eco1 and fails on release 1.2's netlist as well.
+ECO1_RESET_X := $(CHECKS)/eco1/reset_x
+
+# eco1_reset_x: name, testbench top, files
+define eco1_reset_x
+	@mkdir -p $(ECO1_RESET_X)
+	printf '%s\n' $(3) > $(ECO1_RESET_X)/$(1).f
+	@log=$(ECO1_RESET_X)/$(1).log; \
+	if timeout 600 $(SIM_X_CMD) -f $(ECO1_RESET_X)/$(1).f --top $(2) --seed 1 > $$log 2>&1 \
+	    && grep -q '^RESET-X PASS' $$log && ! grep -q 'RESET-X FAIL' $$log; then \
+	    echo "reset-x $(1) pass"; \
+	else \
+	    echo "reset-x $(1) FAIL ($$log)"; grep 'RESET-X FAIL' $$log | head -5; exit 1; \
+	fi
+endef
+
+.PHONY: reset-x-eco1 reset-x-part-netlist-eco1 reset-x-order-selftest
 reset-x-eco1: $(SCAN_CELLS)
 	@for file in $(ECO1_PART_NETLIST) $(ECO1_TOP_NETLIST); do test -s $$file || { echo "reset-x-eco1: netlist $$file is missing"; exit 1; }; done
-	$(MAKE) --no-print-directory reset-x BENCH_TOP_DIR=$(CHECKS)/eco1/reset_x \
-		BENCH_TOP_RTL="$(SCAN_CELLS) $(ECO1_PART_NETLIST) $(ECO1_TOP_NETLIST)" BENCH_TOP_MODELS=sim/fakeregfile_64x64.v
+	$(call eco1_reset_x,block,reset_x_tb,$(SCAN_CELLS) $(ECO1_PART_NETLIST) $(ECO1_TOP_NETLIST) sim/fakeregfile_64x64.v tb/reset_x_tb.sv)
+	$(call eco1_reset_x,part_order,reset_x_part_order_tb,$(SCAN_CELLS) $(ECO1_PART_NETLIST) sim/fakeregfile_64x64.v tests/reset_x/reset_x_part_order_tb.sv)
+
+reset-x-part-netlist-eco1: $(SCAN_CELLS)
+	$(call eco1_reset_x,part_netlist,reset_x_part_tb,$(SCAN_CELLS) $(ECO1_PART_NETLIST) sim/fakeregfile_64x64.v tb/reset_x_part_tb.sv)
+
+# the ordered partition check must fail on a partition whose dec_valid is
+# never reset
+reset-x-order-selftest:
+	scripts/expect_fail.sh "RESET-X FAIL dmp_part dec_valid x" $(MAKE) --no-print-directory reset-x-eco1-order-bad
+
+.PHONY: reset-x-eco1-order-bad
+reset-x-eco1-order-bad:
+	$(call eco1_reset_x,part_order_bad,reset_x_part_order_tb,tests/cases/reset_x_bad/dmp_part.v tests/reset_x/reset_x_part_order_tb.sv)
