@@ -82,7 +82,7 @@ ECO1_TOP_RTL   := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
 
 # synthesis of the patched top, whose partitions are black boxes, so that
 # the netlist must equal release 1.2's
-$(ECO1_TOP)/synth/dmp_top.v: $(ECO1_SRC)/applied $(STAMPS)/top-synth-inputs.sha256
+$(ECO1_TOP)/synth/dmp_top.v: $(ECO1_SRC)/applied $(STAMPS)/top-synth-inputs.sha256 $(TOP_SYNTH)/dmp_top.v
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_withdrawn.py $(ECO1_TOP_RTL)
 	TOP_RTL="$(ECO1_TOP_RTL)" SYNTH_OUT=$(@D) $(SYNTH_CMD) tools/synth_top.tcl > $(@D)/synth.log 2>&1 \

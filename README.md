@@ -107,11 +107,32 @@ placed cells, 250.2 mW.
 - The top's flip-flop skew stays at 37.2 ps at SS: the lane-group trees of
   the two columns that hold the aligner's flip-flops come out one level
   deeper, and balancing them cost 47 ps of setup on the paths into the
-  aligner, which use that late clock (run record spares_1). The top's
-  `ring_clk` tree came out about 55 ps later than in release 1.1, with a
-  cause not traced; the sign-off clock checks pass.
-- The spares have not yet carried a metal-only change; the integration
-  notes say how a change takes one.
+  aligner, which use that late clock (run record spares_1).
+- The top's `ring_clk` tree reaches its flip-flops about 54 ps later than in
+  release 1.1 (run record ring_clk_1): the partition's new views moved the
+  ring sinks in the top's placement, and the ring spare flip-flop then led
+  the tree builder to a shallower trunk of smaller buffers. `ring_clk` has
+  no trunk of its own, so its upper levels move by tens of picoseconds with
+  small changes of its sinks; the sign-off clock checks pass.
+- ECO 1 took twelve spares around the partition's ring node. Each partition
+  keeps 339 free spares, but 2,364 cells are now farther than 20 um from a
+  free inverter (at most 30.6 um), 288 from a free NAND2 and 20 from a free
+  NOR2 (integration notes, Spare cells).
+- The partition testbench of the four-state reset check releases the core
+  reset before the partition's registered ring reset has cleared the ring
+  side's toggles. On RTL that passes; on the netlists of release 1.2 and
+  of ECO 1 it leaves `cfg_ready` unknown (`make reset-x-part-netlist-eco1`
+  fails). With the ring reset taking effect first, and for the whole
+  block, the netlists pass (`make reset-x-eco1`). From an all-unknown start
+  with no reset order of its own, release 1.2's top netlist returns bit 0
+  of every partition's `core_flags` read as unknown, so the netlist runs of
+  the testbenches start from seeded random values, as sign-off's do.
+- The four tests of the new reset value do not catch a wrong held reset
+  value of the configuration sender on their own; the `reset_lengths` run
+  does.
+- The top ECO level's frozen check starts from release 1.2's final top DEF
+  read into a database, because the sign-off command refuses a start that
+  is the final layout's own file, and the top's ECO layout is that file.
 - 27 of the top's hold cells lie on `dec_` paths that sign-off reads at
   50.7 ps before repair, placed by the layout's timer, which reads output
   hold worse.
@@ -148,12 +169,16 @@ placed cells, 250.2 mW.
 | `make bench` | both testbenches in Verilator |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks, then ECO 1 on those layouts with its own sign-off configuration at each level and its own checks |
+| `make eco1-part-final eco1-part-views eco1-top` | ECO 1: the patch applied to a copy of the sources, the patched synthesis, the change on release 1.2's final partition with its incremental route, the final stage, GDS and views, and the top's ECO level |
+| `make bench-eco1` | the patched testbenches on the patched RTL |
+| `make own-checks-eco1` | the project's checks on the ECO levels: spares taken and left, SLVT share, clocks, flat timing, models, hand-off constraints, the patched cases, the patched bench failing on release 1.2's netlists and passing on the ECO's, scan shift and four-state reset on the ECO netlists |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
 | `make pictures` | the floorplan pictures of both levels from the final GDS, and the spare groups of each level |
 | `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
 | `make correlate-part correlate-top` | the layout's slack against sign-off's, end by end and by path class, on the final layouts (after a whole sign-off run) |
 | `make hold-cells-part hold-cells-top` | the hold cells of each level's final layout, by the class of their path |
+| `make correlate-eco1 eco1-compare` | the correlation on the ECO layouts, and release 1.2 against 1.3 by level, mode and corner (after the whole sign-off runs) |
 
 `build/` holds every result and is never committed. The tools are the
 sign-off command `signoff` (1.6d), the synthesis, layout, simulation and
