@@ -296,7 +296,9 @@ The block has one rail pair, so VDD and VSS each carry the whole current:
 360 mA for the block at 0.7 V (251.93 mW), of which 41.5 mA for each
 partition (29.05 mW) and 28.0 mA for the top's own cells (19.57 mW). The
 spare cells draw 0.49 mW of it, mostly at their flip-flops' clock pins.
-Release 1.1 drew 359 mA (251.02 mW).
+Release 1.1 drew 359 mA (251.02 mW). Release 1.3's whole sign-off runs give the same partition
+figures, and 251.85 mW for the block, since the patched workload's metrics
+switch a little less after the reset value of 6/8.
 
 Clocks
 ------

@@ -194,3 +194,173 @@ registered ring reset has cleared the ring side's toggles, leaves
 ``cfg_ready`` unknown on the netlists of release 1.2 and of ECO 1 alike
 (``make reset-x-part-netlist-eco1`` fails). On RTL an unknown condition
 counts as false and hides it. That run stands as a listed miss.
+
+Sign-off of both ECO levels
+---------------------------
+
+Whole runs with ``--record`` on the layouts above (``signoff run
+signoff/dmp_part_eco1.toml -j 6 --record``, then the top's with ``-j 12``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dmp_part_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS dmp_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+``record`` is not applicable in a ``--record`` run, which writes the ECO
+levels' rows of ``runs/signoff.csv``. The base levels' whole runs on the same
+build gave SIGNOFF PASS with their record check passing against release
+1.2's rows, and the ECO levels' own checks (``make own-checks-eco1``) pass:
+flat timing with the ECO partitions func +70.8 / +27.2 ps at SS and +445.5 /
++6.7 ps at FF, shift +792.5 / +27.2 ps and +878.9 / +6.7 ps (setup / hold),
+SLVT 1.51% and 6.72% of the final netlists, the models within 0.55 ps
+(partition) and 2.58 ps (block) of each level's own timing, the clock checks
+on the unchanged trees, and the hand-off constraints written from the ECO
+levels equal to release 1.2's.
+
+Release 1.2 against release 1.3, from the whole sign-off runs of the base
+and ECO levels and each layout's hold cells (``make eco1-compare``, which
+writes this table; the top's layout, and so its hold cells, is the same in
+both):
+
+======== =================================== =========== ===========
+level    figure                              release 1.2 release 1.3
+======== =================================== =========== ===========
+dmp_part hold cells                          998         998        
+dmp_part hold cells, ``cr_``                 146         146        
+dmp_part hold cells, ``dec_``                0           0          
+dmp_part hold cells, scan                    102         102        
+dmp_part hold cells, ring                    1           1          
+dmp_part hold cells, regfile                 456         456        
+dmp_part hold cells, others                  293         293        
+dmp_part placed cells                        28,027      28,027     
+dmp_part standard-cell area (um2)            4,872.3     4,872.3    
+dmp_part leakage (mW)                        1.077       1.077      
+dmp_part workload power (mW)                 29.05       29.05      
+dmp_part setup WNS func SS (ps)              +70.8       +70.8      
+dmp_part hold WNS func SS (ps)               +29.8       +29.8      
+dmp_part setup WNS func TT (ps)              +284.8      +284.8     
+dmp_part hold WNS func TT (ps)               +16.6       +16.6      
+dmp_part setup WNS func FF (ps)              +335.8      +335.9     
+dmp_part hold WNS func FF (ps)               +9.7        +9.7       
+dmp_part setup WNS shift SS (ps)             +818.7      +818.6     
+dmp_part hold WNS shift SS (ps)              +29.8       +29.8      
+dmp_part setup WNS shift TT (ps)             +866.2      +866.2     
+dmp_part hold WNS shift TT (ps)              +16.6       +16.6      
+dmp_part setup WNS shift FF (ps)             +892.0      +892.0     
+dmp_part hold WNS shift FF (ps)              +9.7        +9.7       
+dmp_top  hold cells                          1,500       1,500      
+dmp_top  hold cells, ``cr_``                 1,160       1,160      
+dmp_top  hold cells, ``dec_``                27          27         
+dmp_top  hold cells, scan                    30          30         
+dmp_top  hold cells, ring                    28          28         
+dmp_top  hold cells, regfile                 0           0          
+dmp_top  hold cells, others                  255         255        
+dmp_top  placed cells                        26,935      26,935     
+dmp_top  standard-cell area (um2)            4,395.0     4,395.0    
+dmp_top  leakage (mW)                        0.086       0.086      
+dmp_top  workload power (mW)                 251.93      251.85     
+dmp_top  setup WNS func SS (ps)              +157.4      +157.4     
+dmp_top  hold WNS func SS (ps)               +27.1       +27.1      
+dmp_top  setup WNS func TT (ps)              +311.3      +311.3     
+dmp_top  hold WNS func TT (ps)               +13.9       +13.9      
+dmp_top  setup WNS func FF (ps)              +362.9      +362.9     
+dmp_top  hold WNS func FF (ps)               +6.7        +6.7       
+dmp_top  setup WNS shift SS (ps)             +180.0      +180.0     
+dmp_top  hold WNS shift SS (ps)              +27.1       +27.1      
+dmp_top  setup WNS shift TT (ps)             +363.3      +363.3     
+dmp_top  hold WNS shift TT (ps)              +13.9       +13.9      
+dmp_top  setup WNS shift FF (ps)             +464.1      +464.1     
+dmp_top  hold WNS shift FF (ps)              +6.7        +6.7       
+block    hold cells (top and 8 partitions)   9,484       9,484      
+block    placed cells (top and 8 partitions) 251,151     251,151    
+block    standard-cell area (um2)            43,373.3    43,373.3   
+block    leakage (mW, top and 8 partitions)  8.699       8.699      
+block    workload power (mW)                 251.93      251.85     
+======== =================================== =========== ===========
+
+The only figures that move are the partition's setup at FF by +0.1 ps and
+in shift mode at SS by -0.1 ps, and the workload power of the top's own
+cells by -0.08 mW: the patched workload normalizes by 6/8 after its reset, so
+the metrics and the top's spine registers switch a little less.
+
+Correlation on the ECO layouts
+------------------------------
+
+``make correlate-eco1`` compares the layout's timer with the ECO levels'
+sign-off runs end by end, as the correlation record does for release 1.1.
+The largest difference of each class, the layout's slack minus sign-off's,
+in functional mode (shift mode gives the same classes within 0.1 ps, and at the top adds its
+scan ports: inputs +4.9 ps at setup and -4.9 ps at hold, outputs -69.6 and
+-36.8 ps):
+
+======== ===== ======================= ================ ================
+level    check class                   release 1.1 (ps) release 1.3 (ps)
+======== ===== ======================= ================ ================
+dmp_part setup ``cr_`` inputs          -0.8             +0.1
+dmp_part setup ``dec_`` outputs        -23.8            -27.1
+dmp_part setup ring ports              -6.1             -5.9
+dmp_part setup scan inputs             -0.8             -0.2
+dmp_part setup scan outputs            -23.7            -27.0
+dmp_part setup scan hops               -0.1             +0.1
+dmp_part setup register-file pins      +7.0             -1.3
+dmp_part setup resets                  -0.7             -0.3
+dmp_part setup internal register paths -0.9             -1.3
+dmp_part hold  ``cr_`` inputs          +1.7             -0.2
+dmp_part hold  ``dec_`` outputs        -15.6            -15.3
+dmp_part hold  ring ports              -3.3             -3.7
+dmp_part hold  scan inputs             +1.7             +0.2
+dmp_part hold  scan outputs            -15.7            -15.4
+dmp_part hold  scan hops               -0.1             +0.1
+dmp_part hold  register-file pins      -6.7             +0.9
+dmp_part hold  resets                  +1.6             +0.2
+dmp_part hold  internal register paths -1.0             -1.3
+dmp_top  setup ``cr_`` inputs          +1.6             +4.6
+dmp_top  setup ``dec_`` outputs        -66.8            -69.5
+dmp_top  setup ring ports              -24.2            -22.4
+dmp_top  setup scan hops               -0.1             -0.1
+dmp_top  setup partition outputs       -0.2             -0.2
+dmp_top  setup resets                  -3.1             +4.8
+dmp_top  setup internal register paths -0.2             -0.3
+dmp_top  hold  ``cr_`` inputs          -1.8             -2.8
+dmp_top  hold  ``dec_`` outputs        -37.8            -36.8
+dmp_top  hold  ring ports              -13.1            -5.2
+dmp_top  hold  scan hops               +0.1             -0.1
+dmp_top  hold  partition outputs       +0.1             +0.1
+dmp_top  hold  internal register paths +0.2             +0.2
+======== ===== ======================= ================ ================
+
+24 of the partition's 36 classes and 14 of the top's 30 are within 3 ps.
+Every register class is within 1.3 ps at the partition and 0.3 ps at the
+top, against 1.0 and 0.2 ps in release 1.1. The partition's register-file
+pins, where release 1.1 read the write-mask net 7.0 ps apart, are now within
+1.3 ps: release 1.2's branch buffer for the register files' clock buffers
+changed that net's neighbourhood, and the difference went with it. The port
+classes keep the timers' different treatment of the reference register
+(specification, Layout hold margins): the decoder and scan outputs read up to
+27.1 ps (partition) and 69.5 ps (top) less setup and 15.4 and 36.8 ps less
+hold in the layout. The top's ring ports at FF hold moved from -13.1 to
+-5.2 ps and its reset inputs at setup from -3.1 to +4.8 ps with the later
+``ring_clk`` tree of release 1.2 (run record ring_clk_1), which the
+correlation record did not see.
+
+The later ring_clk tree
+-----------------------
+
+The top's ``ring_clk`` tree of release 1.2, which ECO 1 keeps, reaches its
+flip-flops about 54 ps later than release 1.1's. Run record ring_clk_1
+traces it to the top's clock tree stage, where the partition's new views
+moved the ring sinks and the ring spare flip-flop then led the tree builder
+to a shallower trunk of smaller buffers.
+
+Not checked
+-----------
+
+- Holding every other net's wiring by making it special and splicing the
+  changed nets into the DEF was not needed: the incremental route rerouted
+  exactly the listed nets.
+- The partition testbench of the four-state RTL check fails on the netlists
+  (see above); the block's run and the ordered partition run stand in.
+- The correlation's port-class offsets of the flow's constraints were not
+  recomputed from these layouts.
+- The new scale tests alone do not catch a wrong held reset value of the
+  configuration sender.

@@ -69,3 +69,6 @@ spares_1,e2af1ff,top,final,128.4,0.0,4.2,,,,,partition clock change moved the to
 spares_1,43278ea,part,signoff,70.8,0.0,9.7,,,4872.3,28027,register-file clock buffers on a branch of their own: skew 14.7 ps; 39 groups 17.96 um 0.85%; whole run --record PASS
 spares_1,43278ea,top,signoff,157.4,0.0,6.7,,,4395.0,26935,ECO setup margin 160 ps; 72 groups 18.58 um 1.75%; hold cells 1500; skew 37.2 ps; whole run PASS; flat hold +6.7 ps
 release_4,0ce1f0d,both,release,70.8,0.0,6.7,,,,,Release 1.2 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check; --release PASS at both; make handoff 29 files; 998 and 1500 hold cells; spares 39 and 72 groups; CI 24 passed
+eco_1,315cf3a,part,eco,70.8,0.0,9.7,,0,4872.3,28027,ECO 1 on release 1.2's final partition: 12 spares from 6 groups (farthest 22.0 um) reconnected, 27 nets rerouted incrementally with no violation; frozen 0 changes; final stage setup and hold as release 1.2
+eco_1,315cf3a,part,signoff,70.8,0.0,9.7,,,4872.3,28027,dmp_part_eco1 whole run --record PASS (30); cells added/removed/moved/resized 0; nets_rerouted 27; coverage 100/98.3%; mutants 28/30 and 18/20; power 29.05 mW
+eco_1,315cf3a,top,signoff,157.4,0.0,6.7,,,4395.0,26935,dmp_top_eco1 whole run --record PASS (31): release 1.2's top with the ECO partition; frozen incl. netlist and placement 0 changes; nets_rerouted 0; block power 251.85 mW

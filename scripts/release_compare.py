@@ -69,7 +69,8 @@ def main():
 
     for level in LEVELS:
         for name in ("all",) + CLASSES:
-            label = "hold cells" if name == "all" else f"hold cells, {name}"
+            shown = f"``{name}``" if name.endswith("_") else name
+            label = "hold cells" if name == "all" else f"hold cells, {shown}"
             rows.append((level, label, *(f"{h[level][name]:,}" for h in holds)))
         rows.append((level, "placed cells", *(f"{figure(i, level, 'placed_cells'):,}" for i in range(2))))
         rows.append((level, "standard-cell area (um2)", *(f"{figure(i, level, 'cell_area_um2'):,.1f}" for i in range(2))))
