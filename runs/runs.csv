@@ -72,3 +72,4 @@ release_4,0ce1f0d,both,release,70.8,0.0,6.7,,,,,Release 1.2 from a clean checkou
 eco_1,315cf3a,part,eco,70.8,0.0,9.7,,0,4872.3,28027,ECO 1 on release 1.2's final partition: 12 spares from 6 groups (farthest 22.0 um) reconnected, 27 nets rerouted incrementally with no violation; frozen 0 changes; final stage setup and hold as release 1.2
 eco_1,315cf3a,part,signoff,70.8,0.0,9.7,,,4872.3,28027,dmp_part_eco1 whole run --record PASS (30); cells added/removed/moved/resized 0; nets_rerouted 27; coverage 100/98.3%; mutants 28/30 and 18/20; power 29.05 mW
 eco_1,315cf3a,top,signoff,157.4,0.0,6.7,,,4395.0,26935,dmp_top_eco1 whole run --record PASS (31): release 1.2's top with the ECO partition; frozen incl. netlist and placement 0 changes; nets_rerouted 0; block power 251.85 mW
+release_5,5bf1d21,both,release,70.8,0.0,6.7,,,,,Release 1.3 (release 1.2 with ECO 1) from a clean checkout: make signoff PASS at all four levels (30 31 31 32 checks) and every own check; --release PASS at all four; make handoff 31 files; base DEFs equal to release 1.2's; CI 29 passed

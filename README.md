@@ -23,6 +23,51 @@ the final GDS.
 
 ## Status
 
+### Release 1.3
+
+Release 1.3 is release 1.2's layout with ECO 1: the partition's scale
+register (ring address 0x04) resets to 0x6 in place of 0x8, so after a ring
+reset the core normalizes by 6/8 (specification, ECO 1; run record eco_1).
+The checkout's RTL, constraints and layout scripts are release 1.2's, and
+`make` rebuilds release 1.2's routed databases from them with final DEFs
+byte-equal to a clean build of commit 0ce1f0d. The change is a patch in
+`eco/` that `make` applies to a copy of the sources, and a stage script on
+release 1.2's final partition database that reconnects twelve spare cells
+(an inverter and a NAND2 or NOR2 from each of six groups, at most 22.0 um
+from the register each pair serves) and reroutes the 27 nets it touches.
+The top's own layout is release 1.2's, with the ECO partition in all eight
+places. Each ECO level has its own sign-off configuration with the base
+level's limits and a frozen table.
+
+Release 1.3 is commit 5bf1d21. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS
+for `dmp_part`, `dmp_top`, `dmp_part_eco1` and `dmp_top_eco1` in `make
+signoff` and again in `signoff run --release` at all four with nothing open,
+every own check passed, and `make handoff` built release 1.3's views (run
+record release 5).
+
+| target | requirement | measured | from |
+|---|---|---|---|
+| frozen | base layers, pins, pin order, outline and clock tree of release 1.2 (top also netlist and placement) | 0 changes at both levels | sign-off frozen |
+| cells added, removed, moved, resized | 0 | 0 at both levels | sign-off frozen |
+| nets rerouted | at most 27 (partition, derived in the specification), 0 (top) | 27, 0 | sign-off frozen |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 ps, 30 ps uncertainty; no worse than 10 ps below release 1.2 (+60.8, +147.4 ps) | partition +70.8 ps, top +157.4 ps (release 1.2: +70.8, +157.4) | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty, both modes | partition +9.7 ps, top +6.7 ps (FF, both modes; release 1.2 the same) | sign-off slack |
+| flat timing with the ECO partitions (setup / hold) | met in both modes at both corners | func +70.8 / +27.2 ps at SS, +445.5 / +6.7 ps at FF; shift +792.5 / +27.2 ps at SS, +878.9 / +6.7 ps at FF | `make flat-timing-eco1` |
+| equivalence | final netlist against the patched synthesis and the patched RTL | proved (equiv), matched (rtl) at both levels | sign-off equiv, rtl |
+| tests of the change | the patched bench fails on release 1.2's final netlists and passes on the ECO's, at both levels | partition 9 of 15 runs fail on release 1.2, top 16 of 16; all pass on ECO 1 | `make eco1-bench-fails-on-release-1.2 eco1-bench-netlists` |
+| testbench quality on the patched RTL | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 29/30 and 20/20 | sign-off coverage, mutants |
+| spares after the change | taken spares named, the rest tied and in place | 12 taken (partition), 339 free; top's 648 free; coverage left in the integration notes | `make spares-part-eco1 spares-top-eco1` |
+| timing models | both modes within the larger of 5% and 10 ps | 0.55 ps (partition), 2.58 ps (block) | `make model-check-eco1` |
+| SLVT share | at most 28% | final netlists 1.51% and 6.72% | `make vt-share-eco1` |
+| full scan, four-state reset | every chain shifts; no control output unknown | 9 and 81 chains; the block and the ordered partition run pass (the RTL check's partition testbench does not, see below) | `make scan-shift-part-eco1 scan-shift-top-eco1 reset-x-eco1` |
+| power, drop | | partition 29.05 mW, block 251.85 mW on the patched workload; drop as release 1.2 (0.24%, 0.49%) | sign-off power, ir (estimate) |
+
+Every figure above comes from the release run of commit 5bf1d21. The
+hand-off constraints written from the ECO levels equal release 1.2's, and
+every other figure of release 1.2 below holds for release 1.3 (run record
+eco_1 compares the two by level, mode and corner).
+
 ### Release 1.2
 
 Release 1.2 adds spare cells for metal-only changes to both levels,
@@ -31,7 +76,8 @@ clock tree without the skew that release 1.1 read (run record spares_1).
 The RTL is unchanged (frozen at commit 5ca3259), and so are the port
 budgets, uncertainties, OCV, corners and the locked limits.
 
-Release 1.2 is commit 0ce1f0d. A clean checkout of it, beside the locked
+Release 1.2 is commit 0ce1f0d, and a checkout of that commit still builds
+it. A clean checkout of it, beside the locked
 limits and testbenches and with an empty build folder, gave SIGNOFF PASS
 for `dmp_part` and `dmp_top` in `make signoff` and again in `signoff run
 --release` at both levels with nothing open, every own check passed, and
@@ -98,8 +144,10 @@ placed cells, 250.2 mW.
   hold up to 3.7 ps better than sign-off. The flow's mode of the
   constraints offsets each port class by the difference measured on release
   1.0; the offsets are fixed numbers, not recomputed from each layout.
-- The partition's write-mask net (64 register-file pins) reads up to 6.7 ps
-  less hold and 7.0 ps more setup in the layout's timer than at sign-off.
+- On release 1.3's layouts every register class of the layout's timer lies
+  within 1.3 ps of sign-off at the partition and 0.3 ps at the top (run
+  record eco_1); the write-mask net's 7 ps of release 1.1 is gone. The
+  port classes keep the difference above.
 - 255 of the top's 1,500 hold cells lie on the paths from the partitions'
   outputs and other register paths, at ends that sign-off reads at 0 to
   15 ps before repair: the clock-tree stage repairs on placement estimates,
