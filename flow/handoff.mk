@@ -37,15 +37,7 @@ $(TOP_VIEWS)/dmp_top.lef: $(TOP_VIEWS)/dmp_top_SS.lib
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)/dmp_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/dmp_top_$(corner).lib $(TOP_VIEWS)/dmp_top_shift_$(corner).lib)
 
-# release 1.3: release 1.2's layouts with ECO 1, whose partition views and
-# top drawing replace release 1.2's; the constraints are written from
-# release 1.2's databases, which the ECO check holds equal to the ECO's
-HANDOFF_PART_FINAL ?= $(ECO1_PART_FINAL)
-HANDOFF_PART_VIEWS ?= $(ECO1_PART_VIEWS)
-HANDOFF_TOP_GDS    ?= $(ECO1_TOP_FINAL)/dmp_top.gds
-HANDOFF_TOP_VIEWS  ?= $(ECO1_TOP_VIEWS)
-
-handoff: top-gds eco1-top eco1-top-views part-final eco1-part-final eco1-part-views
+handoff: top-gds top-views part-final part-views
 
 # hand-off constraints: one file a level and mode, written by the timer from
 # the final database after the clock tree
@@ -159,22 +151,20 @@ $(HANDOFF)/$(1): $(2)
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_view,dmp_top/dmp_top.gds,$(HANDOFF_TOP_GDS),dmp_top,layout,-))
-$(eval $(call handoff_view,dmp_top/dmp_top.lef,$(HANDOFF_TOP_VIEWS)/dmp_top.lef,dmp_top,abstract,-))
+$(eval $(call handoff_view,dmp_top/dmp_top.gds,$(TOP_DIR)/final/dmp_top.gds,dmp_top,layout,-))
+$(eval $(call handoff_view,dmp_top/dmp_top.lef,$(TOP_VIEWS)/dmp_top.lef,dmp_top,abstract,-))
 $(eval $(call handoff_view,dmp_top/dmp_top.v,$(TOP_DIR)/final/dmp_top.v,dmp_top,netlist,-))
 $(eval $(call handoff_view,dmp_top/dmp_top_nominal.spef,$(TOP_DIR)/final/dmp_top.spef,dmp_top,parasitics,nominal))
-$(eval $(call handoff_view,dmp_part/dmp_part.gds,$(HANDOFF_PART_FINAL)/dmp_part.gds,dmp_part,layout,-))
-$(eval $(call handoff_view,dmp_part/dmp_part.lef,$(HANDOFF_PART_VIEWS)/dmp_part.lef,dmp_part,abstract,-))
-$(eval $(call handoff_view,dmp_part/dmp_part.v,$(HANDOFF_PART_FINAL)/dmp_part.v,dmp_part,netlist,-))
-$(eval $(call handoff_view,dmp_part/dmp_part_nominal.spef,$(HANDOFF_PART_FINAL)/dmp_part.spef,dmp_part,parasitics,nominal))
+$(eval $(call handoff_view,dmp_part/dmp_part.gds,$(PART_FINAL)/dmp_part.gds,dmp_part,layout,-))
+$(eval $(call handoff_view,dmp_part/dmp_part.lef,$(PART_VIEWS)/dmp_part.lef,dmp_part,abstract,-))
+$(eval $(call handoff_view,dmp_part/dmp_part.v,$(PART_FINAL)/dmp_part.v,dmp_part,netlist,-))
+$(eval $(call handoff_view,dmp_part/dmp_part_nominal.spef,$(PART_FINAL)/dmp_part.spef,dmp_part,parasitics,nominal))
 $(foreach corner,SS TT FF,\
-	$(eval $(call handoff_view,dmp_top/dmp_top_$(corner).lib,$(HANDOFF_TOP_VIEWS)/dmp_top_$(corner).lib,dmp_top,timing,$(corner)))\
-	$(eval $(call handoff_view,dmp_part/dmp_part_$(corner).lib,$(HANDOFF_PART_VIEWS)/dmp_part_$(corner).lib,dmp_part,timing,$(corner))))
+	$(eval $(call handoff_view,dmp_top/dmp_top_$(corner).lib,$(TOP_VIEWS)/dmp_top_$(corner).lib,dmp_top,timing,$(corner)))\
+	$(eval $(call handoff_view,dmp_part/dmp_part_$(corner).lib,$(PART_VIEWS)/dmp_part_$(corner).lib,dmp_part,timing,$(corner))))
 $(foreach corner,SS TT FF,\
-	$(eval $(call handoff_view,dmp_top/dmp_top_shift_$(corner).lib,$(HANDOFF_TOP_VIEWS)/dmp_top_shift_$(corner).lib,dmp_top,timing,shift_$(corner)))\
-	$(eval $(call handoff_view,dmp_part/dmp_part_shift_$(corner).lib,$(HANDOFF_PART_VIEWS)/dmp_part_shift_$(corner).lib,dmp_part,timing,shift_$(corner))))
-$(eval $(call handoff_view,dmp_part/dmp_part_eco1_changes.tsv,$(ECO1_CHANGES),dmp_part,eco_changes,-))
-$(eval $(call handoff_view,dmp_part/dmp_part_eco1_nets.txt,$(ECO1_PART)/reports/eco1_nets.txt,dmp_part,eco_nets,-))
+	$(eval $(call handoff_view,dmp_top/dmp_top_shift_$(corner).lib,$(TOP_VIEWS)/dmp_top_shift_$(corner).lib,dmp_top,timing,shift_$(corner)))\
+	$(eval $(call handoff_view,dmp_part/dmp_part_shift_$(corner).lib,$(PART_VIEWS)/dmp_part_shift_$(corner).lib,dmp_part,timing,shift_$(corner))))
 $(eval $(call handoff_view,common/dmp_top.pins,views/dmp_top.pins,dmp_top,pins,-))
 $(eval $(call handoff_view,common/dmp_part.pins,views/dmp_part.pins,dmp_part,pins,-))
 $(eval $(call handoff_view,common/kit_setup.sh,scripts/kit_setup.sh,common,setup,-))
@@ -183,8 +173,8 @@ $(foreach level,dmp_top dmp_part,$(foreach mode,$(HANDOFF_MODES),\
 
 # spare lists (instance, cell, place, region), written only when the spare
 # check of the level passes
-$(HANDOFF)/dmp_part/dmp_part_spares.tsv: $(HANDOFF_PART_FINAL)/dmp_part.odb scripts/spares.py
-	$(MAKE) --no-print-directory spare-list-part SPARES_PART_DEF=$(HANDOFF_PART_FINAL)/dmp_part.def SPARES_TAKEN=$(ECO1_CHANGES)
+$(HANDOFF)/dmp_part/dmp_part_spares.tsv: $(PART_FINAL)/dmp_part.odb scripts/spares.py
+	$(MAKE) --no-print-directory spare-list-part
 $(HANDOFF)/dmp_top/dmp_top_spares.tsv: $(TOP_DIR)/5_final.odb $(TOP_DIR)/final/dmp_top.gds scripts/spares.py
 	$(MAKE) --no-print-directory spare-list-top
 HANDOFF_ROWS += dmp_top/dmp_top_spares.tsv|dmp_top|spares|- dmp_part/dmp_part_spares.tsv|dmp_part|spares|-

@@ -79,23 +79,3 @@ comma := ,
 # gate-level runs with the kit's cell models, cell timing off
 SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
 sim_netlist = $(SIM_NETLIST) --top $(1) -f $(2)
-
-# gate-level testbench runs start every sequential cell at a seeded random
-# value, as sign-off's gate-level runs do. From an all-unknown start the top
-# netlist of release 1.2 returns core_flags reads with bit 0 unknown, which
-# random and all-zero starts do not show.
-bench_netlist = $(SIM_NETLIST) -initreg random:$(3) --top $(1) -f $(2)
-
-# synthesis of the patched partition of ECO 1, whose netlist is the
-# reference of the ECO's equivalence check and the source of its cones
-ECO1_PART_SYNTH := $(BUILD)/eco1/part/synth
-
-$(ECO1_PART_SYNTH)/dmp_part.v: $(BUILD)/eco1/src/applied $(STAMPS)/part-synth-inputs.sha256
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_withdrawn.py $(ECO1_PART_RTL)
-	PART_RTL="$(ECO1_PART_RTL)" SYNTH_OUT=$(@D) $(SYNTH_CMD) tools/synth_part.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	@grep -q . $@
-	$(PYTHON) scripts/check_withdrawn.py $@
-
-.PHONY: synth-part-eco1
-synth-part-eco1: $(ECO1_PART_SYNTH)/dmp_part.v
