@@ -17,7 +17,6 @@ include flow/stamp.mk
 -include tests/bench_top.mk
 -include flow/part.mk
 -include flow/top.mk
--include flow/eco1.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/models.mk
@@ -26,15 +25,13 @@ include flow/stamp.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include flow/spares.mk
--include tests/eco1_bench.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off
-# command at each level, the project's own checks, then the same for the
-# levels of ECO 1 on those layouts
+# command at each level, then the project's own checks
 .PHONY: signoff signoff-part signoff-top own-checks bench
 bench: bench-part bench-top
 
-signoff: signoff-part signoff-top own-checks signoff-eco1 own-checks-eco1
+signoff: signoff-part signoff-top own-checks
 
 signoff-part: kit part-final part-views
 	signoff run signoff/dmp_part.toml -j $(THREADS)

@@ -8,8 +8,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode func
 }
 
-# clocks
-set core_period 969.697
+# clocks; the core period is the grade's: 833.333 ps at 1.2 GHz, which the
+# layout is built for, or 969.697 ps at 1.03125 GHz
+if {[info exists ::env(DMP_CORE_PERIOD)]} {
+    set core_period $::env(DMP_CORE_PERIOD)
+} else {
+    set core_period 833.333
+}
 set shift_period 10000.0
 set ring_period 10000.0
 
@@ -49,13 +54,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 
-# core interface: spine registers about 60 um away
+# core interface: spine registers about 60 um away, each side half the
+# period less the uncertainty, in steps of 5 ps (specification, Partition
+# port budgets): 450 ps at 969.697 ps, 385 ps at 833.333 ps
+set core_budget [expr {5 * int(($core_period / 2 - 30) / 5)}]
 set core_inputs [get_ports {cr_data[*] cr_valid cr_block_start rst_n}]
 set core_outputs [get_ports {dec_data[*] dec_valid dec_block_start cfg_ready}]
 set core_edge [at_mean_arrival clk]
-set_input_delay {*}$core_edge -max 450 $core_inputs
+set_input_delay {*}$core_edge -max $core_budget $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max 450 $core_outputs
+set_output_delay {*}$core_edge -max $core_budget $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # ring interface: neighbouring ring nodes
@@ -74,7 +82,7 @@ if {$mode eq "shift"} {
     set core_scan_budget 5000
     set ring_scan_budget 5000
 } else {
-    set core_scan_budget 450
+    set core_scan_budget $core_budget
     set ring_scan_budget 4500
 }
 set_input_delay {*}$core_edge -max $core_scan_budget $core_scan_in
@@ -87,7 +95,7 @@ set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_edge -max 450 $test_pins
+    set_input_delay {*}$core_edge -max $core_budget $test_pins
     set_input_delay {*}$core_edge -min 0 $test_pins
 
     # hold offsets of the layout's timing from the correlation with

@@ -8,8 +8,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode func
 }
 
-# clocks
-set core_period 969.697
+# clocks; the core period is the grade's: 833.333 ps at 1.2 GHz, which the
+# layout is built for, or 969.697 ps at 1.03125 GHz
+if {[info exists ::env(DMP_CORE_PERIOD)]} {
+    set core_period $::env(DMP_CORE_PERIOD)
+} else {
+    set core_period 833.333
+}
 set shift_period 10000.0
 set ring_period 10000.0
 

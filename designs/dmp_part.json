@@ -61,7 +61,8 @@
       "+test=ring_reset",
       "+test=ring_regs",
       "+test=reset_lengths",
-      "+test=cdc_resets"
+      "+test=cdc_resets",
+      "+test=scale_reset"
     ]
   },
   "spec": "doc/spec.rst",

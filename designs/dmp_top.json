@@ -67,7 +67,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=ring_registers",
+      "+test=ring_registers +then=scale_reset",
       "+test=gains"
     ]
   },

@@ -142,10 +142,9 @@ address name             width access use
 0x0B    core_flags       1     RO     bit 0 cfg_ready
 ======= ================ ===== ====== =====================================================
 
-Release 1.3 resets ``scale`` to 0x6. Release 1.2, and the RTL of the
-checkout from which release 1.3's base layers are built, reset it to 0x8;
-the new value is carried by the patch of ECO 1 in ``eco/`` and by the
-metal-only change of the partition's layout (specification, ECO 1).
+``scale`` resets to 0x6 from release 1.3 on. Release 1.3 made the change on
+release 1.2's layout as a metal-only change (specification, ECO 1), and the
+RTL of revision 2 carries it.
 
 The RW registers are in the ring domain and read back what was written. The
 core uses them from the next block start after their transfer completes

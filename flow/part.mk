@@ -139,8 +139,10 @@ ci-part-place: $(PART_DIR)/2_place.odb
 	$(PNR_LOG_CHECK) $(PART_DIR)/logs/place.log $(PART_DIR)/logs/check_place.log
 	@tail -8 $(PART_DIR)/logs/check_place.log
 
-early-part: $(PART_DIR)/2_place.odb signoff/dmp_part.toml
-	signoff run signoff/dmp_part.toml --early $(PART_DIR)/2_place.def
+# at both grades, on the layout built for 1.2 GHz
+.PHONY: early-part_1200
+early-part early-part_1200: early-%: $(PART_DIR)/2_place.odb signoff/dmp_%.toml
+	signoff run signoff/dmp_$*.toml --early $(PART_DIR)/2_place.def --out $(BUILD)/signoff_early/dmp_$*
 
 # pictures by the open layout viewer
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit

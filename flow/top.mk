@@ -182,8 +182,9 @@ top-bumps:
 TOP_EARLY_INPUT ?= $(TOP_DIR)/2_place.def
 
 # the sign-off configuration reads the partition's views at every corner
-early-top: $(TOP_EARLY_INPUT) part-views signoff/dmp_top.toml
-	signoff run signoff/dmp_top.toml --early $(TOP_EARLY_INPUT)
+.PHONY: early-top_1200
+early-top early-top_1200: early-%: $(TOP_EARLY_INPUT) part-views signoff/dmp_%.toml
+	signoff run signoff/dmp_$*.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff_early/dmp_$*
 
 $(TOP_DIR)/2_place.def: $(TOP_DIR)/2_place.odb
 

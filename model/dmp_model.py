@@ -10,7 +10,7 @@ BLOCK_CYCLES = 128
 LEVELS = (-96, -32, 32, 96)
 GRAY = (0, 1, 3, 2)
 RESET_GAINS = (16, 16, 16, 16)
-RESET_SCALE = 8
+RESET_SCALE = 6
 
 
 def signed8(value):

@@ -276,6 +276,22 @@ def partition_cases():
     one_gain.idle(4)
     cases.append(one_gain)
 
+    # a scale write while block 1 fills and a ring reset while block 3
+    # fills: blocks 2 and 3 use the written scale, block 4 the reset scale
+    scale_reset = Case("scale_reset", 12)
+    scale_reset.block()
+    scale_reset.block(cycles=1)
+    scale_reset.write(SCALE_ADDRESS, 0xB)
+    scale_reset.valid(127)
+    scale_reset.block()
+    scale_reset.block(cycles=1)
+    scale_reset.ring_reset()
+    scale_reset.valid(127)
+    scale_reset.idle(RING_RESET_SETTLE - 127)
+    scale_reset.block()
+    scale_reset.idle(4)
+    cases.append(scale_reset)
+
     # odd gains, so that the lowest gain bit shows in the metrics
     boundaries = Case("boundaries", 10, gains=(0x0B, 0x25, 0x43, 0x1D), scale=8)
     boundaries.source = BoundarySource(10)

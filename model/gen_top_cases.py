@@ -18,6 +18,8 @@ BOUNDARY_BLOCKS = 5
 CASE_BLOCKS = RANDOM_BLOCKS + BOUNDARY_BLOCKS
 ALT_GAINS = (40, 9, 200, 23)
 ALT_SCALE = 5
+SCALE_GROUP = 5
+WRITTEN_SCALE = 11
 SEED = 2024
 BOUNDARY_AXIS = (-128, -127, -97, -96, -95, -65, -64, -63, -33, -32, -31, -1, 0, 1,
                  31, 32, 33, 63, 64, 65, 95, 96, 97, 126, 127)
@@ -81,6 +83,7 @@ def main():
     symbols = []
     expected = []
     expected_alt = []
+    expected_scale = []
     for group in range(GROUPS):
         for cycles in blocks[group]:
             symbols.extend(cycles)
@@ -90,6 +93,11 @@ def main():
             changed = sum(1 for a, b in zip(output, alt) if a != b)
             assert changed > model.BLOCK_CYCLES // 2, "alternate configuration too close"
             expected_alt.extend(alt)
+            if group == SCALE_GROUP:
+                scaled = model.block_output(cycles, model.RESET_GAINS, WRITTEN_SCALE)
+                changed = sum(1 for a, b in zip(output, scaled) if a != b)
+                assert changed > model.BLOCK_CYCLES // 2, "written scale too close to the reset scale"
+                expected_scale.extend(scaled)
 
     with open(os.path.join(folder, "top_symbols.hex"), "w") as out:
         out.write(header)
@@ -103,8 +111,14 @@ def main():
     with open(os.path.join(folder, "top_alt_config.hex"), "w") as out:
         out.write(header)
         out.writelines("%02x\n" % value for value in ALT_GAINS + (ALT_SCALE,))
-    print("top cases: %d groups, %d random and %d boundary blocks each, two configurations"
-          % (GROUPS, RANDOM_BLOCKS, BOUNDARY_BLOCKS))
+    with open(os.path.join(folder, "top_expected_scale.hex"), "w") as out:
+        out.write(header)
+        out.writelines("%056x\n" % word for word in expected_scale)
+    with open(os.path.join(folder, "top_scale_config.hex"), "w") as out:
+        out.write(header)
+        out.write("%02x\n%02x\n" % (SCALE_GROUP, WRITTEN_SCALE))
+    print("top cases: %d groups, %d random and %d boundary blocks each, two configurations,"
+          " and a written scale on group %d" % (GROUPS, RANDOM_BLOCKS, BOUNDARY_BLOCKS, SCALE_GROUP))
 
 
 if __name__ == "__main__":

@@ -68,8 +68,8 @@ vt-share-selftest:
 	scripts/expect_fail.sh "above 28%" $(PYTHON) scripts/vt_share.py tests/cases/checks/slvt_heavy.v
 
 # sign-off checks of the sources, each level in its own folder
-.PHONY: signoff-function-part signoff-function-top
-signoff-function-part signoff-function-top: signoff-function-%:
+.PHONY: signoff-function-part signoff-function-top signoff-function-part_1200 signoff-function-top_1200
+signoff-function-part signoff-function-top signoff-function-part_1200 signoff-function-top_1200: signoff-function-%:
 	signoff run signoff/dmp_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
 
 # continuous integration; other make includes may add their own self-tests
@@ -78,8 +78,8 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
 CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest signoff-function-part signoff-function-top \
-	signoff-function-part-eco1 signoff-function-top-eco1 cases-eco1 cases-eco1-selftest reset-x-order-selftest ci-part-place ci-spares ci-equivalence \
-	early-part early-top check-floorplan-part check-withdrawn
+	signoff-function-part_1200 signoff-function-top_1200 ci-part-place ci-spares ci-equivalence \
+	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest
 selftest:

@@ -1,20 +1,15 @@
-include = "signoff/dmp_part.limits.toml"
+include = ["signoff/dmp_part.limits.toml", "signoff/dmp_part.common.toml"]
 design = "designs/dmp_part.json"
-
-[files]
-synth = "build/part/synth/dmp_part.v"
-def = "build/part/final/dmp_part.def"
-gds = "build/part/final/dmp_part.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/dmp_part.sdc"]
-vars = { DMP_MODE = "func" }
+vars = { DMP_MODE = "func", DMP_CORE_PERIOD = "969.697" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dmp_part.sdc"]
-vars = { DMP_MODE = "shift" }
+vars = { DMP_MODE = "shift", DMP_CORE_PERIOD = "969.697" }
 
 # port budgets of the partition, derived in the specification (Partition port budgets)
 [[timing.port]]
@@ -71,41 +66,3 @@ input_ns = [0.0, 5.0]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# toggle crossings between clk and ring_clk (specification, Crossings)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_link.u_config_rx.ack", "u_core_link.u_status_tx.req", "u_ring_node.u_config_tx.req", "u_ring_node.u_status_rx.ack"]
-reason = "request and acknowledge toggles, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_link.u_status_tx.data_hold"]
-reason = "status snapshot held until acknowledged; the ring side takes it when the synchronized request toggles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.u_config_tx.data_hold"]
-reason = "configuration held until acknowledged; the core takes it when the synchronized request toggles"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "a mode pin of the block's test interface; inside the partition only scan_en acts, on the clock gates and the scan flip-flops, and the pin stays so that the partition's test ports match the block's"
-
-# the partition's netlist build stops when a bank is built on the withdrawn macro
-[[fault]]
-name = "withdrawn_bank"
-patch = "tests/faults/part_withdrawn_bank.patch"
-command = "make synth-part"
-says = "instance u_low of fakeregfile_128x64"

@@ -12,7 +12,8 @@ module dmp_part_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real WRITE_SETTLE_NS = 110.0;
   localparam real RING_RESET_SETTLE_NS = 140.0;
-  localparam [35:0] RESET_CONFIG = 36'h810101010;
+  localparam [35:0] RESET_CONFIG = 36'h610101010;
+  localparam string CASE_FOLDER = "tests/cases/";
 
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
@@ -101,9 +102,9 @@ module dmp_part_tb;
       stim_mem[index] = {144{1'bx}};
     for (index = 0; index < EXP_DEPTH; index = index + 1)
       exp_mem[index] = {248{1'bx}};
-    $readmemh({"tests/cases/", name, ".stim"}, stim_mem);
-    $readmemh({"tests/cases/", name, ".exp"}, exp_mem);
-    $readmemh({"tests/cases/", name, ".cfg"}, cfg_mem);
+    $readmemh({CASE_FOLDER, name, ".stim"}, stim_mem);
+    $readmemh({CASE_FOLDER, name, ".exp"}, exp_mem);
+    $readmemh({CASE_FOLDER, name, ".cfg"}, cfg_mem);
     if ((^stim_mem[0] === 1'bx) || (^exp_mem[0] === 1'bx) || (^cfg_mem[0] === 1'bx))
       fail({"case files of ", name, " missing or unreadable"});
     case_name = name;
@@ -389,7 +390,7 @@ module dmp_part_tb;
     integer index;
     for (index = 0; index < 4; index = index + 1)
       shadow[index] = 16'h0010;
-    shadow[4] = 16'h0008;
+    shadow[4] = {12'd0, RESET_CONFIG[35:32]};
   endtask
 
   task automatic ring_reset(input integer length);
@@ -955,6 +956,100 @@ module dmp_part_tb;
     end
   endtask
 
+  // scale reset value of ECO 1
+  task automatic check_scale(input string when);
+    reg [15:0] data;
+    ring_read(8'h04, data);
+    if (data !== shadow[4])
+      fail($sformatf("scale reads %h %s, expected %h", data, when, shadow[4]));
+  endtask
+
+  task automatic run_scale_reset_read;
+    check_scale("after power-up");
+    ring_write(8'h04, 16'h000d, 1'b1);
+    check_scale("after a write");
+    ring_reset(4);
+    check_scale("after a ring reset");
+    check_rw_registers();
+    repeat (300) @(negedge clk);
+    play("one_block", 1'b0);
+  endtask
+
+  // the core's copy of the reset configuration after power-up, after a ring
+  // reset that follows a scale write, and after a core reset
+  task automatic run_scale_reset_block;
+    play("one_block", 1'b0);
+    ring_write(8'h04, 16'h000d, 1'b1);
+    repeat (200) @(negedge clk);
+    ring_reset(4);
+    repeat (300) @(negedge clk);
+    play("one_block", 1'b0);
+    core_reset(4);
+    base[0] = 16'd0;
+    base[1] = 16'd0;
+    base[2] = 16'd0;
+    play("one_block", 1'b0);
+    check_scale("after the blocks");
+  endtask
+
+  // the case writes the scale while block 1 fills and resets the ring while
+  // block 3 fills; the written value is read back between the two
+  task automatic run_scale_reset_traffic;
+    fork
+      play("scale_reset", 1'b0);
+      begin
+        while (line_now < 2 * BLOCK_CYCLES)
+          @(negedge clk);
+        if (shadow[4] === {12'd0, RESET_CONFIG[35:32]})
+          fail("scale_reset case: no scale written before the ring reset");
+        check_scale("in traffic after the write");
+      end
+    join
+    check_scale("after the ring reset in traffic");
+  endtask
+
+  // a ring read taken at the first edge after a ring reset, the second after
+  // ring_rst_n rises; a scale write at the edge before it must be ignored
+  task automatic run_scale_reset_first;
+    reg [31:0] ignored;
+    reg [31:0] read;
+    reg [31:0] word;
+    integer seq;
+    ring_write(8'h04, 16'h000d, 1'b1);
+    ring_idle();
+    @(posedge ring_clk);
+    ring_reset_left = 4;
+    settle_until = $realtime + RING_RESET_SETTLE_NS;
+    @(posedge ring_clk);
+    while (ring_reset_left > 0 || ring_rst_n !== 1'b0)
+      @(posedge ring_clk);
+    shadow_reset();
+    ignored = ring_format(1'b1, 6'd0, 8'h04, 16'h0003);
+    read = ring_format(1'b0, 6'd0, 8'h04, 16'h0000);
+    ring_manual_word = ignored;
+    ring_manual = 1'b1;
+    ring_post(read, 1'b1, seq);
+    @(posedge ring_clk);
+    if (ring_rst_n !== 1'b1 || ring_in_valid !== 1'b1 || ring_in_data !== ignored)
+      fail("scale write not driven at the first edge after ring_rst_n rises");
+    @(posedge ring_clk);
+    if (ring_in_valid !== 1'b1 || ring_in_data !== read)
+      fail("scale read not driven at the second edge after ring_rst_n rises");
+    ring_wait(seq, word);
+    if (word[15:0] !== shadow[4])
+      fail($sformatf("scale reads %h in the first cycle after ring reset, expected %h", word[15:0], shadow[4]));
+    repeat (300) @(negedge clk);
+    play("one_block", 1'b0);
+    check_scale("after the first-cycle read");
+  endtask
+
+  task automatic run_scale_reset;
+    run_scale_reset_read();
+    run_scale_reset_block();
+    run_scale_reset_traffic();
+    run_scale_reset_first();
+  endtask
+
   // watchdog
   initial begin
     #2_000_000;
@@ -988,6 +1083,11 @@ module dmp_part_tb;
       "ring_regs": run_ring_regs();
       "reset_lengths": run_reset_lengths();
       "cdc_resets": run_cdc_resets();
+      "scale_reset": run_scale_reset();
+      "scale_reset_read": run_scale_reset_read();
+      "scale_reset_block": run_scale_reset_block();
+      "scale_reset_traffic": run_scale_reset_traffic();
+      "scale_reset_first": run_scale_reset_first();
       default: fail({"unknown test ", test});
     endcase
 

@@ -36,6 +36,8 @@ module dmp_top_tb;
     localparam int PART_DROPPED_RECORDS = 8'h09;
     localparam int PART_BLOCKS_COMPLETED = 8'h0A;
     localparam int PART_CORE_FLAGS = 8'h0B;
+    localparam int SCALE_RESET = 6;
+    localparam string CASE_FOLDER = "tests/cases/";
 
     localparam int LOCKED = 1;
     localparam int FORWARDING = 2;
@@ -82,6 +84,7 @@ module dmp_top_tb;
     );
 
     string test_name = "workload";
+    string then_name = "";
     int errors = 0;
     real period = 0.969697;
 
@@ -141,12 +144,16 @@ module dmp_top_tb;
     logic [LINE_BITS-1:0] expected [0:CASE_LINES-1];
     logic [LINE_BITS-1:0] expected_alt [0:CASE_LINES-1];
     logic [7:0] alt_config [0:4];
+    logic [LINE_BITS-1:0] expected_scale [0:CASE_BLOCKS*BLOCK_CYCLES-1];
+    logic [7:0] scale_config [0:1];
 
     initial begin
-        $readmemh("tests/cases/top_symbols.hex", symbols);
-        $readmemh("tests/cases/top_expected.hex", expected);
-        $readmemh("tests/cases/top_expected_alt.hex", expected_alt);
-        $readmemh("tests/cases/top_alt_config.hex", alt_config);
+        $readmemh({CASE_FOLDER, "top_symbols.hex"}, symbols);
+        $readmemh({CASE_FOLDER, "top_expected.hex"}, expected);
+        $readmemh({CASE_FOLDER, "top_expected_alt.hex"}, expected_alt);
+        $readmemh({CASE_FOLDER, "top_alt_config.hex"}, alt_config);
+        $readmemh({CASE_FOLDER, "top_expected_scale.hex"}, expected_scale);
+        $readmemh({CASE_FOLDER, "top_scale_config.hex"}, scale_config);
     end
 
     // block schedule, in top-pin sampling edges
@@ -159,12 +166,14 @@ module dmp_top_tb;
     int block_skew [MAX_BLOCKS][GROUPS];
     bit block_missing [MAX_BLOCKS][GROUPS];
     bit block_alt [MAX_BLOCKS][GROUPS];
+    bit block_scale [MAX_BLOCKS][GROUPS];
     int block_expect [MAX_BLOCKS];
     int block_lines [MAX_BLOCKS][GROUPS];
 
     int skew_pattern [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
     bit missing_pattern [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
     bit alt_now [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    bit scale_now [GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
     function automatic int add_block(input int start, input int length, input int expect_kind);
         int i;
@@ -183,6 +192,7 @@ module dmp_top_tb;
             block_skew[i][p] = skew_pattern[p];
             block_missing[i][p] = missing_pattern[p];
             block_alt[i][p] = alt_now[p];
+            block_scale[i][p] = scale_now[p];
             block_lines[i][p] = 0;
         end
         block_count++;
@@ -285,6 +295,8 @@ module dmp_top_tb;
     function automatic logic [LINE_BITS-1:0] expected_line(input int i, input int p, input int line);
         if (block_alt[i][p])
             return expected_alt[(p * CASE_BLOCKS + block_case[i]) * BLOCK_CYCLES + line];
+        if (block_scale[i][p])
+            return expected_scale[block_case[i] * BLOCK_CYCLES + line];
         return expected[(p * CASE_BLOCKS + block_case[i]) * BLOCK_CYCLES + line];
     endfunction
 
@@ -292,7 +304,7 @@ module dmp_top_tb;
         logic [LINE_BITS-1:0] want;
         string configuration;
         want = expected_line(i, p, line);
-        configuration = block_alt[i][p] ? "alternate" : "reset";
+        configuration = block_alt[i][p] ? "alternate" : block_scale[i][p] ? "written scale" : "reset";
         if (seen === want)
             return;
         for (int e = 0; e < 2; e++)
@@ -634,7 +646,7 @@ module dmp_top_tb;
         returned_before = ring_received;
         ring_queued = 0;
         for (int k = 0; k < 8; k++)
-            queue_read(GROUPS, PART_SCALE, 8);
+            queue_read(GROUPS, PART_SCALE, SCALE_RESET);
         for (int k = 0; k < 8; k++) begin
             ring_in_valid = 1'b1;
             ring_in_data = ring_words[k];
@@ -691,7 +703,7 @@ module dmp_top_tb;
     task automatic check_default_config(input int p);
         for (int l = 0; l < 4; l++)
             queue_read(1 + p, PART_GAIN0 + l, 16);
-        queue_read(1 + p, PART_SCALE, 8);
+        queue_read(1 + p, PART_SCALE, SCALE_RESET);
         ring_run("reset configuration");
     endtask
 
@@ -1005,7 +1017,7 @@ module dmp_top_tb;
         for (int p = 0; p < GROUPS; p++) begin
             for (int l = 0; l < 4; l++)
                 queue_read(1 + p, PART_GAIN0 + l, 16);
-            queue_read(1 + p, PART_SCALE, 8);
+            queue_read(1 + p, PART_SCALE, SCALE_RESET);
         end
         ring_run("configuration registers");
         check_counters(1, 8, 2);
@@ -1099,7 +1111,7 @@ module dmp_top_tb;
                         if (n % 2 == 1)
                             queue_write(1 + p, address, alt_config[address]);
                         else
-                            queue_write(1 + p, address, address == PART_SCALE ? 8 : 16);
+                            queue_write(1 + p, address, address == PART_SCALE ? SCALE_RESET : 16);
                 ring_run("configuration at a slow core clock");
                 repeat (40) @(negedge ring_clk);
                 alt_now = n % 2 == 1 ? '{1, 1, 1, 1, 1, 1, 1, 1} : '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -1111,11 +1123,171 @@ module dmp_top_tb;
         end
     endtask
 
+    // scale reset value of ECO 1. Each test starts from power-up, or after
+    // another test from both resets at minimum length.
+    bit started = 1'b0;
+
+    task automatic restart();
+        wait_outputs();
+        if (!started) begin
+            power_up(20, 6);
+        end else begin
+            fork
+                core_reset(cycle + 2, cycle + 5);
+                ring_reset(ring_cycle + 2, ring_cycle + 5);
+            join
+        end
+        started = 1'b1;
+        skew_pattern = '{0, 0, 0, 0, 0, 0, 0, 0};
+        missing_pattern = '{0, 0, 0, 0, 0, 0, 0, 0};
+        alt_now = '{0, 0, 0, 0, 0, 0, 0, 0};
+        scale_now = '{0, 0, 0, 0, 0, 0, 0, 0};
+        wait_config();
+    endtask
+
+    task automatic check_scales(input int value, input string what);
+        for (int p = 0; p < GROUPS; p++)
+            queue_read(1 + p, PART_SCALE, value);
+        ring_run(what);
+    endtask
+
+    task automatic write_scales(input int value);
+        for (int p = 0; p < GROUPS; p++)
+            queue_write(1 + p, PART_SCALE, value);
+        ring_run("scale writes");
+        check_scales(value, "written scales");
+    endtask
+
+    task automatic run_scale_reset_read();
+        restart();
+        check_scales(SCALE_RESET, "scales after power-up");
+        write_scales(scale_config[1]);
+        ring_reset(ring_cycle + 2, ring_cycle + 5);
+        repeat (20) @(negedge ring_clk);
+        for (int p = 0; p < GROUPS; p++)
+            check_default_config(p);
+    endtask
+
+    // blocks on the reset configuration after power-up, after a ring reset
+    // that follows written configurations, and after a core reset
+    task automatic run_scale_reset_block();
+        int first;
+        restart();
+        first = cycle + 20;
+        add_blocks(3, first, 160, 1);
+        wait_outputs();
+        write_scales(scale_config[1]);
+        write_alt_config(ALT_GROUP);
+        repeat (20) @(negedge ring_clk);
+        ring_reset(ring_cycle + 2, ring_cycle + 5);
+        repeat (30) @(negedge ring_clk);
+        first = cycle + 20;
+        add_blocks(2, first, 160, 0);
+        wait_outputs();
+        write_scales(scale_config[1]);
+        ring_reset(ring_cycle + 2, ring_cycle + 5);
+        core_reset(cycle + 200, cycle + 203);
+        wait_config();
+        first = cycle + 20;
+        add_blocks(3, first, 160, 1);
+        wait_outputs();
+        check_top_pattern(LOCKED | FORWARDING, 2);
+        check_counters(0, 0, 2);
+    endtask
+
+    // the scale of one partition written while block 1 fills and the ring
+    // reset while block 3 fills: blocks 2 and 3 use the written scale and
+    // blocks 4 and 5 the reset scale
+    task automatic run_scale_reset_traffic();
+        int first;
+        int group;
+        int written;
+        restart();
+        group = scale_config[0];
+        written = scale_config[1];
+        first = cycle + 20;
+        skew_pattern = '{1, 0, 3, 2, 1, 0, 3, 2};
+        add_blocks(2, first, 400, 1);
+        scale_now[group] = 1'b1;
+        for (int n = 2; n < 4; n++)
+            void'(add_block(first + n * 400, BLOCK_CYCLES, EXPECT_ALL));
+        scale_now[group] = 1'b0;
+        for (int n = 4; n < 6; n++)
+            void'(add_block(first + n * 400, BLOCK_CYCLES, EXPECT_ALL));
+        wait_cycle(first + 400 + 10);
+        queue_write(1 + group, PART_SCALE, written);
+        queue_read(1 + group, PART_SCALE, written);
+        ring_run("scale write in traffic");
+        wait_cycle(first + 2 * 400 + 140);
+        queue_read(1 + group, PART_SCALE, written);
+        ring_run("written scale before the ring reset");
+        wait_cycle(first + 3 * 400 + 20);
+        ring_reset(ring_cycle + 2, ring_cycle + 5);
+        repeat (4) @(negedge ring_clk);
+        queue_read(1 + group, PART_SCALE, SCALE_RESET);
+        ring_run("scale after the ring reset in traffic");
+        wait_outputs();
+        check_top_pattern(LOCKED | FORWARDING, 5);
+        check_counters(0, 0, 5);
+    endtask
+
+    // after a ring reset the top node first takes the word at the fourth
+    // ring_clk edge after the pin rises: three scale writes at edges 1 to 3
+    // must be lost, and a read at edge 4 must return the reset scale
+    task automatic scale_first_read(input int p);
+        int returned_before;
+        returned_before = ring_received;
+        ring_queued = 0;
+        for (int k = 0; k < 3; k++)
+            queue_write(1 + p, PART_SCALE, 3);
+        queue_read(1 + p, PART_SCALE, SCALE_RESET);
+        for (int k = 0; k < 4; k++) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = ring_words[k];
+            ring_sent_cycle[k] = ring_cycle;
+            @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = $urandom;
+        repeat (2 * RING_LATENCY) @(negedge ring_clk);
+        if (ring_received - returned_before != 1) begin
+            fail($sformatf("%0d of the 4 ring words sent in the first cycles after the ring reset returned, expected the read of cycle 4",
+                ring_received - returned_before));
+        end else begin
+            ring_base = returned_before - 3;
+            check_returned($sformatf("partition %0d scale read in the first ring cycle after the reset", p), 3);
+        end
+        ring_queued = 0;
+    endtask
+
+    task automatic run_scale_reset_first();
+        int first;
+        restart();
+        for (int p = 0; p < GROUPS; p++) begin
+            write_scales(scale_config[1]);
+            ring_reset(ring_cycle + 2, ring_cycle + 5);
+            scale_first_read(p);
+        end
+        check_scales(SCALE_RESET, "scales after the first-cycle reads");
+        first = cycle + 20;
+        add_blocks(3, first, 160, 1);
+        wait_outputs();
+        check_top_pattern(LOCKED | FORWARDING, 2);
+    endtask
+
+    task automatic run_scale_reset();
+        run_scale_reset_read();
+        run_scale_reset_block();
+        run_scale_reset_traffic();
+        run_scale_reset_first();
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         #1;
-        if ($isunknown(symbols[CASE_LINES-1]) || $isunknown(expected[CASE_LINES-1]) || $isunknown(expected_alt[CASE_LINES-1]) || $isunknown(alt_config[4])) begin
-            $display("BENCH FAIL %s: case files in tests/cases missing or short", test_name);
+        if ($isunknown(symbols[CASE_LINES-1]) || $isunknown(expected[CASE_LINES-1]) || $isunknown(expected_alt[CASE_LINES-1]) || $isunknown(alt_config[4]) ||
+            $isunknown(expected_scale[CASE_BLOCKS*BLOCK_CYCLES-1]) || $isunknown(scale_config[1])) begin
+            $display("BENCH FAIL %s: case files in %s missing or short", test_name, CASE_FOLDER);
             $finish;
         end
         case (test_name)
@@ -1131,8 +1303,26 @@ module dmp_top_tb;
             "reset_min": run_reset_min();
             "ring_registers": run_ring_registers();
             "gains": run_gains();
+            "scale_reset": run_scale_reset();
+            "scale_reset_read": run_scale_reset_read();
+            "scale_reset_block": run_scale_reset_block();
+            "scale_reset_traffic": run_scale_reset_traffic();
+            "scale_reset_first": run_scale_reset_first();
             default: fail({"unknown test ", test_name});
         endcase
+
+        // the ECO 1 tests can follow another test in the same run
+        if ($value$plusargs("then=%s", then_name)) begin
+            started = 1'b1;
+            case (then_name)
+                "scale_reset": run_scale_reset();
+                "scale_reset_read": run_scale_reset_read();
+                "scale_reset_block": run_scale_reset_block();
+                "scale_reset_traffic": run_scale_reset_traffic();
+                "scale_reset_first": run_scale_reset_first();
+                default: fail({"unknown test ", then_name});
+            endcase
+        end
         check_blocks();
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0)

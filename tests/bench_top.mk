@@ -109,6 +109,6 @@ reset-x-selftest: $(BENCH_TOP_DIR)/reset_x_bad.f
 cases-top:
 	@mkdir -p $(BENCH_TOP_DIR)/cases
 	python3 model/gen_top_cases.py $(BENCH_TOP_DIR)/cases
-	@for file in top_symbols.hex top_expected.hex top_expected_alt.hex top_alt_config.hex; do \
+	@for file in top_symbols.hex top_expected.hex top_expected_alt.hex top_alt_config.hex top_expected_scale.hex top_scale_config.hex; do \
 	    cmp -s $(BENCH_TOP_DIR)/cases/$$file tests/cases/$$file || { echo "cases-top: tests/cases/$$file differs from a fresh run"; exit 1; }; \
 	done

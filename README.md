@@ -23,6 +23,21 @@ the final GDS.
 
 ## Status
 
+### Head of the checkout: revision 2 for the 1.2 GHz grade
+
+The checkout holds revision 2 of the RTL, which carries release 1.3's
+function in its own sources (the scale register resets to 0x6), and its
+layouts are built for a second speed grade, 1.2 GHz (833.333 ps), with
+every other target unchanged. Each level's one layout is judged by two
+sign-off configurations: `dmp_part` and `dmp_top` at 1.03125 GHz, and
+`dmp_part_1200` and `dmp_top_1200` at 1.2 GHz. Neither grade is signed off
+at the head yet; `signoff/pending` lists what is open.
+
+Release 1.3 is built from its own commit: `git checkout 5bf1d21` and
+`make signoff` rebuild release 1.2's layouts, ECO 1 on them and every
+sign-off run of release 1.3. The ECO's stage script, which the next
+metal-only change can follow, is `flow/eco1/part.tcl` at that commit.
+
 ### Release 1.3
 
 Release 1.3 is release 1.2's layout with ECO 1: the partition's scale
@@ -169,9 +184,8 @@ placed cells, 250.2 mW.
 - The partition testbench of the four-state reset check releases the core
   reset before the partition's registered ring reset has cleared the ring
   side's toggles. On RTL that passes; on the netlists of release 1.2 and
-  of ECO 1 it leaves `cfg_ready` unknown (`make reset-x-part-netlist-eco1`
-  fails). With the ring reset taking effect first, and for the whole
-  block, the netlists pass (`make reset-x-eco1`). From an all-unknown start
+  of ECO 1 it left `cfg_ready` unknown. With the ring reset taking effect
+  first, and for the whole block, the netlists passed. From an all-unknown start
   with no reset order of its own, release 1.2's top netlist returns bit 0
   of every partition's `core_flags` read as unknown, so the netlist runs of
   the testbenches start from seeded random values, as sign-off's do.
@@ -213,20 +227,16 @@ placed cells, 250.2 mW.
 | command | what it does |
 |---|---|
 | `make kit` | removes the withdrawn register file's views from the installed ASAP7 platform (run once) |
-| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels, the partition's flow through global placement with its equivalence proof, the early sign-off of both levels, the floorplan check and the withdrawn-macro check (about 12 minutes) |
+| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 12 minutes) |
 | `make bench` | both testbenches in Verilator |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks, then ECO 1 on those layouts with its own sign-off configuration at each level and its own checks |
-| `make eco1-part-final eco1-part-views eco1-top` | ECO 1: the patch applied to a copy of the sources, the patched synthesis, the change on release 1.2's final partition with its incremental route, the final stage, GDS and views, and the top's ECO level |
-| `make bench-eco1` | the patched testbenches on the patched RTL |
-| `make own-checks-eco1` | the project's checks on the ECO levels: spares taken and left, SLVT share, clocks, flat timing, models, hand-off constraints, the patched cases, the patched bench failing on release 1.2's netlists and passing on the ECO's, scan shift and four-state reset on the ECO netlists |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
 | `make pictures` | the floorplan pictures of both levels from the final GDS, and the spare groups of each level |
 | `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
 | `make correlate-part correlate-top` | the layout's slack against sign-off's, end by end and by path class, on the final layouts (after a whole sign-off run) |
 | `make hold-cells-part hold-cells-top` | the hold cells of each level's final layout, by the class of their path |
-| `make correlate-eco1 eco1-compare` | the correlation on the ECO layouts, and release 1.2 against 1.3 by level, mode and corner (after the whole sign-off runs) |
 
 `build/` holds every result and is never committed. The tools are the
 sign-off command `signoff` (1.6d), the synthesis, layout, simulation and
