@@ -79,3 +79,6 @@ comma := ,
 # gate-level runs with the kit's cell models, cell timing off
 SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
 sim_netlist = $(SIM_NETLIST) --top $(1) -f $(2)
+
+# RTL runs from a random start of one module's registers, with its seed
+sim_random = $(SIM_CMD) --seed $(2) --two-state=random:$(2) --two-state-module $(1)
