@@ -14,6 +14,7 @@ help:
 include flow/stamp.mk
 -include tools/tools.mk
 -include tests/bench.mk
+-include tests/bench_1200.mk
 -include tests/bench_top.mk
 -include flow/part.mk
 -include flow/top.mk
@@ -24,6 +25,7 @@ include flow/stamp.mk
 -include flow/correlate.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include tests/reset_cdc.mk
 -include flow/spares.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off

@@ -70,9 +70,10 @@ set_output_delay {*}$core_edge -min 0 $core_outputs
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set ring_edge [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_edge -max 4500 $ring_inputs
+set ring_budget 4500
+set_input_delay {*}$ring_edge -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
-set_output_delay {*}$ring_edge -max 4500 $ring_outputs
+set_output_delay {*}$ring_edge -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # scan: chains 0 to 7 on clk, chain 8 on ring_clk
@@ -83,7 +84,7 @@ if {$mode eq "shift"} {
     set ring_scan_budget 5000
 } else {
     set core_scan_budget $core_budget
-    set ring_scan_budget 4500
+    set ring_scan_budget $ring_budget
 }
 set_input_delay {*}$core_edge -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
@@ -121,6 +122,11 @@ set crossing_bound $core_period
 # of its request, and hold does not apply between unrelated clocks
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# the ring reset pin also enters the core through a two-flop synchronizer
+# that holds the configuration receiver; its bound adds one core cycle to the
+# pin's own budget
+set_max_delay -ignore_clock_latency [expr {$ring_budget + $crossing_bound}] -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 # the acknowledge and the status snapshot cross back the same way
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -143,3 +143,72 @@ covers it. Rows S1 to S4 come from a second review of the plan.
        the scale is stored with its buffer half (specification,
        Configuration use).
      - Partition bench run ``config``: back-to-back and long-gap cases.
+
+The crossing change of revision 2 (the core's configuration receiver held
+in reset while the partition's ring reset is seen, for the four-state miss
+of the partition's netlist) was reviewed before the layout of revision 2 by
+a review that had only the specification and the change. It found no lost
+transfer. Rows C1 to C6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The power-up rule stated in nanoseconds can be met before
+       ``ring_clk`` runs: ``rst_n`` released 50 ns after power-up with
+       ``ring_clk`` starting at 100 ns leaves the partition's ring reset
+       pin at its power-up value, and an unreset ring side can send
+       unreset held data that the core takes.
+     - medium
+     - The rule counts clock edges with both clocks running: ``rst_n`` is
+       released no earlier than the third ``ring_clk`` edge after
+       ``ring_rst_n`` is asserted at the top, and at a partition
+       ``ring_rst_n`` is low at three ``clk`` edges before ``rst_n`` rises
+       (specification, Reset behaviour; interface, Ports of dmp_part).
+     - ``make reset-x`` and ``make reset-x-part-netlist`` (locked four-state
+       testbenches on RTL and on the final netlist); ``make reset-cdc``
+       run ``power_up``.
+   * - C2
+     - With the core reset released long before the ring reset, the copy
+       that the core asks for arrives only with the reset values, about
+       100 ``ring_clk`` cycles later, against the 24-cycle bound.
+     - medium
+     - The 24-cycle bound holds when the ring side is out of reset;
+       otherwise the reset values arrive within 14 ``ring_clk`` cycles of
+       the ring reset's release (specification, Reset behaviour).
+     - ``make reset-cdc`` runs ``core_alone`` and ``core_transfer``.
+   * - C3
+     - The ECO 1 text justified the held data's reset value by a receiver
+       that takes the held reset values, which the configuration receiver
+       no longer does.
+     - low
+     - Reworded: the held data always equals the registers' reset values.
+     - Documentation.
+   * - C4
+     - A transfer that the ring side starts at the edge that also launches
+       the ring reset's fall can land before the hold begins, so the core
+       does not always keep its configuration until the reset values
+       arrive.
+     - low
+     - Reset behaviour names that case; the interface's row for a ring
+       reset during a transfer already allows it.
+     - ``make reset-cdc`` run ``ring_transfer`` (the reset asserted in each
+       of 48 ``clk`` cycles of a transfer).
+   * - C5
+     - The clocks and budgets tables gave only 969.697 ps, and the new bound
+       repeated the ring budget as a number.
+     - low
+     - Both grades in the tables; the constraints name the ring budget once.
+     - Sign-off ``sdc`` and ``exceptions`` at both grades.
+   * - C6
+     - The interface described ``ring_rst_n`` as a ring-clock input only and
+       stated no power-up order.
+     - low
+     - The port table and the partition's port section give both.
+     - Documentation.

@@ -430,10 +430,14 @@ reset          clock        minimum length at the pin      clears
 In functional mode 4 ``clk`` cycles are 3.88 ns, and 4 ``ring_clk`` cycles
 are 40 ns.
 
-At power-up each reset must be applied at least once, and ``ring_rst_n``
-must be asserted no later than ``rst_n`` is released, since until then the
-other domain's toggles are unknown. Asserting both together, with both
-clocks running, meets this. Either reset may later be applied alone. A core
+At power-up each reset must be applied at least once with both clocks
+running, and ``rst_n`` must be released no earlier than the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` is asserted at the block's pins.
+The ring
+reset then reaches every partition's configuration receiver before the core
+reset ends, so a core never takes a configuration from ring-side registers
+that are not reset yet (specification, Reset behaviour). Either reset may
+later be applied alone. A core
 reset keeps the ring registers, and a ring reset does not interrupt core
 traffic.
 

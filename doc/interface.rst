@@ -35,14 +35,20 @@ Ports of dmp_part
 -----------------
 
 The partition's ports carry the same names for one group, plus ``cfg_ready``.
-Its resets are synchronous inputs, registered at the top.
+Its resets are synchronous inputs, registered at the top. After power-up,
+``ring_rst_n`` must be low at three rising edges of ``clk`` before the first
+rise of ``rst_n``, and at the block's pins ``rst_n`` must be released no
+earlier than the third rising edge of ``ring_clk`` after ``ring_rst_n`` is
+asserted, with both clocks running.
 
 ========================= ====== ========= ========== ============================================
 port                      dir    width     clock      use
 ========================= ====== ========= ========== ============================================
 clk, ring_clk             in     1
 rst_n                     in     1         clk        synchronous core reset, active low
-ring_rst_n                in     1         ring_clk   synchronous ring reset, active low
+ring_rst_n                in     1         ring_clk   synchronous ring reset, active low; also
+                                                      synchronized into ``clk`` to hold the
+                                                      configuration receiver
 cr_data                   in     64        clk        lane l in bits 16l+15:16l, {I, Q}
 cr_valid, cr_block_start  in     1         clk
 dec_data                  out    28K       clk        224 at K = 8
@@ -193,9 +199,10 @@ block start while a transfer lands        the transfer counts if it completed be
 status read during an update              old or new snapshot, whole
 core reset during a transfer              the request is acknowledged without being taken;
                                           the core asks for a copy afterwards
-ring reset during a transfer              the core may take the old held values or the
-                                          reset values; a transfer of the reset values
-                                          always follows
+ring reset during a transfer              the core takes the transfer only if it lands
+                                          before the ring reset reaches the core, and
+                                          nothing more until the reset ends; a transfer
+                                          of the reset values always follows
 ========================================= =================================================
 
 Block-start alignment (top)

@@ -66,3 +66,20 @@ hold-budget-top:
 
 # the hold-cell self-test reads the partition's abstract, which CI does not build
 CI_SELFTESTS += worst-paths-selftest
+
+# the partition port budgets as the flat layout uses them (specification,
+# Partition port budgets): for every port class of each partition, the
+# worst delay outside the partition from that partition's mean register
+# clock, at the layout's grade
+PORT_PATHS_OUT ?= $(PATHS_DIR)/port_paths.tsv
+
+.PHONY: port-paths
+port-paths: $(TOP_DIR)/5_final.odb
+	@mkdir -p $(dir $(PORT_PATHS_OUT))
+	DMP_CORE_PERIOD=833.333 FLAT_LIBS="$(SLOW_LIBS)" PORT_PATHS_OUT=$(PORT_PATHS_OUT) \
+		$(PNR_CMD) flow/top/port_paths.tcl > $(PORT_PATHS_OUT).log 2>&1 || (tail -20 $(PORT_PATHS_OUT).log; exit 1)
+	@grep -q "^port paths: " $(PORT_PATHS_OUT).log || { echo "port-paths: FAIL no result in $(PORT_PATHS_OUT).log"; exit 1; }
+	@awk -F'\t' 'NR > 1 && $$5 > 0 { missing = 1; print "port-paths: FAIL " $$1 " " $$2 ", " $$5 " ports without a reported path" } \
+		END { exit missing }' $(PORT_PATHS_OUT)
+	@sort -t'	' -k2,2 -k7,7gr $(PORT_PATHS_OUT) | awk -F'\t' '$$1 != "partition" && !seen[$$2]++ { \
+		printf "%-12s %-4s worst outside %6.1f ps at %s\n", $$2, $$3, $$7, $$1 }'

@@ -216,17 +216,20 @@ def partition_cases():
     long_missing.idle(4)
     cases.append(long_missing)
 
-    # block 1 follows block 0 without a gap on new gains, block 2 follows
-    # block 1 without a gap on a new scale, block 3 comes after a long gap,
+    # block 1 follows block 0 without a gap on new gains (unless the write's
+    # settle is longer than a block), block 2 follows block 1 in the same way
+    # on a new scale, block 3 comes after a long gap,
     # and block 4 gets a new scale and gain while it fills, which only
     # block 5 may use
     change = Case("config_change", 4, gains=(16, 16, 16, 16), scale=8)
     change.block(cycles=1)
     change.write(GAIN_ADDRESS[1], 0x45)
     change.valid(127)
+    change.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
     change.block(cycles=1)
     change.write(SCALE_ADDRESS, 0x3)
     change.valid(127)
+    change.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
     change.block(cycles=1)
     change.write(GAIN_ADDRESS[3], 0xC8)
     change.valid(127)
@@ -283,6 +286,7 @@ def partition_cases():
     scale_reset.block(cycles=1)
     scale_reset.write(SCALE_ADDRESS, 0xB)
     scale_reset.valid(127)
+    scale_reset.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
     scale_reset.block()
     scale_reset.block(cycles=1)
     scale_reset.ring_reset()

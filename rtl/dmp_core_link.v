@@ -1,6 +1,7 @@
 module dmp_core_link (
     input clk,
     input rst_n,
+    input ring_rst_n,
     input config_req,
     input [35:0] config_hold,
     output config_ack,
@@ -16,11 +17,23 @@ module dmp_core_link (
 );
 
     // configuration receiver; the held data is stable while the request is new
+    wire ring_rst_sync_n;
+    wire config_rst_n;
     wire config_take;
+
+    dmp_sync2 u_ring_rst_sync (
+        .clk(clk),
+        .d(ring_rst_n),
+        .q(ring_rst_sync_n)
+    );
+
+    // the ring side's request is unknown until the ring reset has acted, so
+    // the receiver also stays in reset while the ring reset is seen
+    assign config_rst_n = rst_n & ring_rst_sync_n;
 
     dmp_toggle_rx u_config_rx (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(config_rst_n),
         .req_async(config_req),
         .take(config_take),
         .ack(config_ack)

@@ -156,6 +156,7 @@ module dmp_part #(
     dmp_core_link u_core_link (
         .clk(clk),
         .rst_n(core_rst_n),
+        .ring_rst_n(ring_rst_n),
         .config_req(config_req),
         .config_hold(config_hold),
         .config_ack(config_ack),

@@ -20,6 +20,12 @@ from = ["u_core_link.u_config_rx.ack", "u_core_link.u_status_tx.req", "u_ring_no
 reason = "request and acknowledge toggles, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_core_link.u_ring_rst_sync.stage1"]
+reason = "the ring reset pin into a two-flop synchronizer in the core, whose output holds the configuration receiver in reset while the ring side is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core_link.u_status_tx.data_hold"]
 reason = "status snapshot held until acknowledged; the ring side takes it when the synchronized request toggles"
