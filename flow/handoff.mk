@@ -39,29 +39,41 @@ top-views: $(TOP_VIEWS)/dmp_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/dmp_t
 
 handoff: top-gds top-views part-final part-views
 
-# hand-off constraints: one file a level and mode, written by the timer from
-# the final database after the clock tree
+# hand-off constraints: one file a level, mode and grade, written by the
+# timer from the final database after the clock tree, with the grade's core
+# period; the 1.03125 GHz files keep the names that the chip already reads,
+# and the 1.2 GHz ones end in _1200
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_LOGS  := $(BUILD)/handoff_check/logs
 HANDOFF_MODES := func shift
 handoff_corner_libs = $(foreach corner,SS TT FF,HANDOFF_$(corner)_LIBS="$(call kit_libs,$(corner)) $(MACRO_LIB) $(subst CORNER,$(corner),$(1))")
 
-$(HANDOFF)/dmp_part/dmp_part_%.sdc: $(PART_FINAL)/dmp_part.odb $(PART_SDC) flow/handoff_sdc.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=dmp_part HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(PART_FINAL)/dmp_part.spef \
-		HANDOFF_CONSTRAINTS=$(PART_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,) \
-		$(PNR_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/dmp_part_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/dmp_part_$*.log; exit 1)
-	@tail -1 $(HANDOFF_LOGS)/dmp_part_$*.log
+handoff_db_dmp_part          := $(PART_FINAL)/dmp_part.odb
+handoff_db_dmp_top           := $(TOP_DIR)/5_final.odb
+handoff_spef_dmp_part        := $(PART_FINAL)/dmp_part.spef
+handoff_spef_dmp_top         := $(TOP_DIR)/final/dmp_top.spef
+handoff_constraints_dmp_part := $(PART_SDC)
+handoff_constraints_dmp_top  := $(TOP_SDC)
+handoff_part_libs_dmp_part   :=
+handoff_part_libs_dmp_top    := $(PART_VIEWS)/dmp_part_CORNER.lib
+handoff_name                  = $(1)_$(2)$(GRADE_SUFFIX_$(3))
 
-$(HANDOFF)/dmp_top/dmp_top_%.sdc: $(TOP_DIR)/5_final.odb $(TOP_SDC) flow/handoff_sdc.tcl \
-		$(PART_VIEWS)/dmp_part_SS.lib $(PART_VIEWS)/dmp_part_TT.lib $(PART_VIEWS)/dmp_part_FF.lib
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=dmp_top HANDOFF_MODE=$* HANDOFF_DB=$< HANDOFF_SPEF=$(TOP_DIR)/final/dmp_top.spef \
-		HANDOFF_CONSTRAINTS=$(TOP_SDC) HANDOFF_OUT=$@ $(call handoff_corner_libs,$(PART_VIEWS)/dmp_part_CORNER.lib) \
-		$(PNR_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/dmp_top_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/dmp_top_$*.log; exit 1)
-	@tail -1 $(HANDOFF_LOGS)/dmp_top_$*.log
+# level, mode, grade
+define handoff_sdc
+$(HANDOFF)/$(1)/$(call handoff_name,$(1),$(2),$(3)).sdc: $(handoff_db_$(1)) $(handoff_constraints_$(1)) flow/handoff_sdc.tcl \
+		$(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(handoff_part_libs_$(1))))
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	DMP_CORE_PERIOD=$(GRADE_PERIOD_$(3)) HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_DB=$(handoff_db_$(1)) \
+		HANDOFF_SPEF=$(handoff_spef_$(1)) HANDOFF_CONSTRAINTS=$(handoff_constraints_$(1)) HANDOFF_OUT=$$@ \
+		$(call handoff_corner_libs,$(handoff_part_libs_$(1))) $(PNR_CMD) flow/handoff_sdc.tcl \
+		> $(HANDOFF_LOGS)/$(call handoff_name,$(1),$(2),$(3)).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(call handoff_name,$(1),$(2),$(3)).log; exit 1)
+	@tail -1 $(HANDOFF_LOGS)/$(call handoff_name,$(1),$(2),$(3)).log
+endef
 
-HANDOFF_SDC := $(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_SDC :=
+$(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
+	$(eval HANDOFF_SDC += $(HANDOFF)/$(level)/$(call handoff_name,$(level),$(mode),$(grade)).sdc)\
+	$(eval $(call handoff_sdc,$(level),$(mode),$(grade))))))
 
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDC)
@@ -69,10 +81,12 @@ handoff-sdc: $(HANDOFF_SDC)
 # read-back of the hand-off constraints in a session of their own: the
 # level's final netlist, one corner's libraries, and either the level's own
 # parasitics or those that sign-off extracted, against sign-off's worst
-# setup and hold of the same level, mode and corner
-HANDOFF_CHECK     ?= $(BUILD)/handoff_check
-HANDOFF_CHECK_SDC ?= $(HANDOFF)
-HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
+# setup and hold of the same level, mode and corner in the sign-off run of
+# the constraints' grade (dmp_part or dmp_part_1200, for instance)
+HANDOFF_CHECK        ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_LEVELS ?= dmp_part dmp_top
+HANDOFF_CHECK_SDC    ?= $(HANDOFF)
+HANDOFF_SIGNOFF      ?= $(BUILD)/signoff
 
 # the open timer that sign-off itself runs: the router's own takes a port
 # delay's reference pin at its early arrival for setup at an output, where
@@ -93,24 +107,27 @@ readback_lefs_dmp_part    := $(CELL_LEFS) $(MACRO_LEF)
 readback_lefs_dmp_top     := $(CELL_LEFS) $(PART_VIEWS)/dmp_part.lef
 readback_libs_dmp_part     = $(call readback_kit_libs,dmp_part,$(1)) $(MACRO_LIB)
 readback_libs_dmp_top      = $(call readback_kit_libs,dmp_top,$(1)) $(MACRO_LIB) $(PART_VIEWS)/dmp_part_$(1).lib
+readback_run               = $(1)$(GRADE_SUFFIX_$(2))
 readback_spef_flow         = $(if $(filter dmp_top,$(1)),$(TOP_DIR)/final/dmp_top.spef,$(PART_FINAL)/dmp_part.spef)
-readback_spef_signoff      = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+readback_spef_signoff      = $(HANDOFF_SIGNOFF)/$(call readback_run,$(1),$(2))/parasitics/$(3).spef
 
-# level, mode, corner, parasitics
+# level, mode, grade, corner, parasitics
 define handoff_readback
-$(HANDOFF_CHECK)/$(1).$(2).$(3).$(4).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(1)_$(2).sdc $(readback_netlist_$(1)) $(call readback_spef_$(4),$(1),$(3)) flow/handoff_readback.tcl \
-		$(filter $(SHIFT_LIB_DIR)/%,$(call readback_libs_$(1),$(3)))
+$(HANDOFF_CHECK)/$(call readback_run,$(1),$(3)).$(2).$(4).$(5).tsv: $(HANDOFF_CHECK_SDC)/$(1)/$(call handoff_name,$(1),$(2),$(3)).sdc \
+		$(readback_netlist_$(1)) $(call readback_spef_$(5),$(1),$(3),$(4)) flow/handoff_readback.tcl \
+		$(filter $(SHIFT_LIB_DIR)/%,$(call readback_libs_$(1),$(4)))
 	@mkdir -p $$(@D)
-	CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PARASITICS=$(4) CHECK_LIBS="$(call readback_libs_$(1),$(3))" \
-		CHECK_LEFS="$(readback_lefs_$(1))" CHECK_NETLIST=$(readback_netlist_$(1)) CHECK_SDC=$$< \
-		CHECK_SPEF=$(call readback_spef_$(4),$(1),$(3)) CHECK_OUT=$$(basename $$@) \
+	CHECK_DESIGN=$(1) CHECK_RUN=$(call readback_run,$(1),$(3)) CHECK_MODE=$(2) CHECK_CORNER=$(4) CHECK_PARASITICS=$(5) \
+		CHECK_LIBS="$(call readback_libs_$(1),$(4))" CHECK_LEFS="$(readback_lefs_$(1))" CHECK_NETLIST=$(readback_netlist_$(1)) CHECK_SDC=$$< \
+		CHECK_SPEF=$(call readback_spef_$(5),$(1),$(3),$(4)) CHECK_OUT=$$(basename $$@) \
 		$$(HANDOFF_STA_CMD) flow/handoff_readback.tcl > $$(basename $$@).log 2>&1 || (tail -20 $$(basename $$@).log; exit 1)
 endef
 
 HANDOFF_READBACKS :=
-$(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(foreach parasitics,flow signoff,\
-	$(eval HANDOFF_READBACKS += $(HANDOFF_CHECK)/$(level).$(mode).$(corner).$(parasitics).tsv)\
-	$(eval $(call handoff_readback,$(level),$(mode),$(corner),$(parasitics)))))))
+$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(foreach corner,SS TT FF,\
+	$(foreach parasitics,flow signoff,\
+		$(eval HANDOFF_READBACKS += $(HANDOFF_CHECK)/$(call readback_run,$(level),$(grade)).$(mode).$(corner).$(parasitics).tsv)\
+		$(eval $(call handoff_readback,$(level),$(mode),$(grade),$(corner),$(parasitics))))))))
 
 .PHONY: handoff-sdc-check handoff-sdc-check-selftest
 # tolerances: the port delays count from one reference pin for every
@@ -120,21 +137,25 @@ $(foreach level,dmp_part dmp_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corne
 HANDOFF_TOLERANCE := signoff=5 flow=5
 
 handoff-sdc-check: $(HANDOFF_READBACKS)
-	$(PYTHON) scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --table $(HANDOFF_CHECK)/readback.rst \
+	$(PYTHON) scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --table $(HANDOFF_CHECK)/readback.rst \
 		$(foreach item,$(HANDOFF_TOLERANCE),--tolerance $(item)) $(HANDOFF_READBACKS)
 
-# the check fails on the partition's functional constraints with the core
-# clock cut by 100 ps, on the constraints and on the figures
+# the check fails on the partition's functional constraints of each grade
+# with the core clock cut by 100 ps, on the constraints and on the figures;
+# the second run reuses the first run's read-backs
 HANDOFF_BAD := $(HANDOFF_CHECK)/selftest
 
-handoff-sdc-check-selftest: $(HANDOFF_SDC)
-	@mkdir -p $(HANDOFF_BAD)/sdc/dmp_part $(HANDOFF_BAD)/sdc/dmp_top
-	cp $(HANDOFF)/dmp_top/*.sdc $(HANDOFF_BAD)/sdc/dmp_top/
-	cp $(HANDOFF)/dmp_part/dmp_part_shift.sdc $(HANDOFF_BAD)/sdc/dmp_part/
+handoff-sdc-check-selftest: $(filter $(foreach level,$(HANDOFF_CHECK_LEVELS),$(HANDOFF)/$(level)/%),$(HANDOFF_SDC))
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),mkdir -p $(HANDOFF_BAD)/sdc/$(level) && cp $(HANDOFF)/$(level)/*.sdc $(HANDOFF_BAD)/sdc/$(level)/;)
 	sed 's/^create_clock -name clk -period 969.697000 /create_clock -name clk -period 869.697000 /' \
 		$(HANDOFF)/dmp_part/dmp_part_func.sdc > $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func.sdc
 	! cmp -s $(HANDOFF)/dmp_part/dmp_part_func.sdc $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func.sdc
-	scripts/expect_fail.sh "read-backs differ from sign-off" $(MAKE) --no-print-directory handoff-sdc-check \
+	sed 's/^create_clock -name clk -period 833.333000 /create_clock -name clk -period 733.333000 /' \
+		$(HANDOFF)/dmp_part/dmp_part_func_1200.sdc > $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func_1200.sdc
+	! cmp -s $(HANDOFF)/dmp_part/dmp_part_func_1200.sdc $(HANDOFF_BAD)/sdc/dmp_part/dmp_part_func_1200.sdc
+	scripts/expect_fail.sh "handoff-sdc: FAIL dmp_part func SS flow:" $(MAKE) --no-print-directory handoff-sdc-check \
+		HANDOFF_CHECK=$(HANDOFF_BAD)/check HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/sdc
+	scripts/expect_fail.sh "handoff-sdc: FAIL dmp_part_1200 func SS flow:" $(MAKE) --no-print-directory handoff-sdc-check \
 		HANDOFF_CHECK=$(HANDOFF_BAD)/check HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/sdc
 
 # the hand-off folder: every view of the block and of its partition, the
@@ -159,6 +180,9 @@ $(eval $(call handoff_view,dmp_part/dmp_part.gds,$(PART_FINAL)/dmp_part.gds,dmp_
 $(eval $(call handoff_view,dmp_part/dmp_part.lef,$(PART_VIEWS)/dmp_part.lef,dmp_part,abstract,-))
 $(eval $(call handoff_view,dmp_part/dmp_part.v,$(PART_FINAL)/dmp_part.v,dmp_part,netlist,-))
 $(eval $(call handoff_view,dmp_part/dmp_part_nominal.spef,$(PART_FINAL)/dmp_part.spef,dmp_part,parasitics,nominal))
+# one set of timing views serves both grades: written at 969.697 and at
+# 833.333 ps they differ only in the minimum period of clk, by less than
+# 0.001 ps
 $(foreach corner,SS TT FF,\
 	$(eval $(call handoff_view,dmp_top/dmp_top_$(corner).lib,$(TOP_VIEWS)/dmp_top_$(corner).lib,dmp_top,timing,$(corner)))\
 	$(eval $(call handoff_view,dmp_part/dmp_part_$(corner).lib,$(PART_VIEWS)/dmp_part_$(corner).lib,dmp_part,timing,$(corner))))
@@ -168,8 +192,8 @@ $(foreach corner,SS TT FF,\
 $(eval $(call handoff_view,common/dmp_top.pins,views/dmp_top.pins,dmp_top,pins,-))
 $(eval $(call handoff_view,common/dmp_part.pins,views/dmp_part.pins,dmp_part,pins,-))
 $(eval $(call handoff_view,common/kit_setup.sh,scripts/kit_setup.sh,common,setup,-))
-$(foreach level,dmp_top dmp_part,$(foreach mode,$(HANDOFF_MODES),\
-	$(eval HANDOFF_ROWS += $(level)/$(level)_$(mode).sdc|$(level)|constraints|$(mode))))
+$(foreach level,dmp_top dmp_part,$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),\
+	$(eval HANDOFF_ROWS += $(level)/$(call handoff_name,$(level),$(mode),$(grade)).sdc|$(level)|constraints|$(mode)$(GRADE_SUFFIX_$(grade))))))
 
 # spare lists (instance, cell, place, region), written only when the spare
 # check of the level passes

@@ -29,7 +29,8 @@ report_checks -path_delay min -group_path_count 3 -digits 2 > $out.hold.rpt
 set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 $out.sdc
 
-set fields [list $::env(CHECK_DESIGN) $::env(CHECK_MODE) $::env(CHECK_CORNER) $::env(CHECK_PARASITICS)]
+# rows are named by the sign-off run of the constraints' grade
+set fields [list $::env(CHECK_RUN) $::env(CHECK_MODE) $::env(CHECK_CORNER) $::env(CHECK_PARASITICS)]
 set handle [open $out.tsv w]
 puts $handle [join [concat readback $fields [format %.3f $setup] [format %.3f $hold]] \t]
 close $handle

@@ -9,8 +9,14 @@ foreach corner {SS TT FF} {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
-# the constraints as the flow reads them after the clock tree; a mode left
-# in the caller's environment by a sign-off run would win over DMP_MODE
+# the constraints as the flow reads them after the clock tree, at the
+# caller's grade; a mode left in the caller's environment by a sign-off run
+# would win over DMP_MODE
+if {![info exists ::env(DMP_CORE_PERIOD)]} {
+    puts "handoff_sdc: FAIL no core period given for $::env(HANDOFF_OUT)"
+    exit 1
+}
+set grade_period $::env(DMP_CORE_PERIOD)
 unset -nocomplain ::env(SIGNOFF_MODE)
 set ::env(DMP_MODE) $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
@@ -30,7 +36,7 @@ write_sdc -no_timestamp -digits 6 $out.raw
 set handle [open $out.raw]
 set lines [split [string trimright [read $handle]] \n]
 close $handle
-set kept [list "# $::env(HANDOFF_DESIGN) constraints, mode $::env(HANDOFF_MODE), written by the timer from the final database after the clock tree" \
+set kept [list "# $::env(HANDOFF_DESIGN) constraints, mode $::env(HANDOFF_MODE), core period $grade_period ps, written by the timer from the final database after the clock tree" \
     "# times in ps and capacitances in fF, the units of the kit's libraries"]
 set seen {}
 foreach line $lines {
@@ -58,6 +64,15 @@ foreach pattern {/opt/ /work/ /var/ /tmp/ /home/ env( source proc foreach at_mea
 foreach command {create_clock set_input_delay set_output_delay set_load set_driving_cell set_timing_derate} {
     if {![regexp -line "^$command " $text]} {
         puts "handoff_sdc: FAIL $out has no $command"
+        exit 1
+    }
+}
+
+# the functional core clock carries the grade's period
+if {$::env(HANDOFF_MODE) eq "func"} {
+    if {![regexp -line {^create_clock -name clk -period (\S+) } $text -> period]
+        || abs($period - $grade_period) > 0.001} {
+        puts "handoff_sdc: FAIL $out has no core clock of $grade_period ps"
         exit 1
     }
 }

@@ -1,8 +1,12 @@
 include flow/kit.mk
 
 # timing models against each level's own timing, in each mode at every
-# corner: the level's final layout with its parasitics and its constraints
-# in that mode, without driving cells, as the views are written
+# corner and at each grade: the level's final layout with its parasitics and
+# its constraints in that mode and at that grade's core period, without
+# driving cells, as the views are written. The views are written once, and
+# each grade's constraints are applied to them and to the level alike: the
+# partition's ring reset bound follows the core period, and so do its setup
+# figures
 MODEL_DIR         ?= $(BUILD)/models
 MODEL_CORNERS     ?= SS TT FF
 MODEL_LEVELS      ?= part top
@@ -15,7 +19,7 @@ MODEL_PART_DB     ?= $(BUILD)/part/final/dmp_part.odb
 MODEL_PART_SPEF   ?= $(BUILD)/part/final/dmp_part.spef
 MODEL_TOP_DB      ?= $(BUILD)/top/5_final.odb
 MODEL_TOP_SPEF    ?= $(BUILD)/top/final/dmp_top.spef
-MODEL_RUNS        := $(MODEL_DIR)/runs
+model_runs         = $(MODEL_DIR)/$(1)/runs
 
 MODEL_PART_INPUTS  := cr_data[0] clk cr_data[63] clk cr_valid clk cr_block_start clk rst_n clk \
 	ring_in_data[0] ring_clk ring_in_data[31] ring_clk ring_in_valid ring_clk ring_rst_n ring_clk \
@@ -60,17 +64,18 @@ model_libs_top  = $(call model_kit_libs,$(1),$(2)) $(MACRO_LIB) $(MODEL_PART_VIE
 # port list: level, mode
 model_ports = $(MODEL_$(call model_level_name,$(1))_$(if $(filter shift,$(2)),SHIFT_)$(3))
 
-# model_run: level, mode, corner, database, parasitics, model; each session
-# that fails leaves a log without its last line, which the comparison fails on
+# model_run: level, mode, corner, database, parasitics, model, grade; each
+# session that fails leaves a log without its last line, which the
+# comparison fails on
 define model_run
-	MODEL_MODE=$(2) MODEL_LIBS="$(call model_libs_$(1),$(3),$(2))" MODEL_DB=$(4) MODEL_SPEF=$(5) MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
-		MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
-		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_level.tcl > $(MODEL_RUNS)/$(1)_$(2)_$(3).level.log 2>&1 \
-		|| echo "model: $(1) $(2) $(3) level session failed ($(MODEL_RUNS)/$(1)_$(2)_$(3).level.log)"
-	MODEL_MODE=$(2) MODEL_LIB=$(6) MODEL_CELL=dmp_$(1) MODEL_WRAPPER=$(MODEL_RUNS)/dmp_$(1)_$(2)_$(3)_wrapper.v MODEL_SDC=$(MODEL_DIR)/dmp_$(1).sdc \
-		MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
-		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_wrapper.tcl > $(MODEL_RUNS)/$(1)_$(2)_$(3).model.log 2>&1 \
-		|| echo "model: $(1) $(2) $(3) model session failed ($(MODEL_RUNS)/$(1)_$(2)_$(3).model.log)"
+	DMP_CORE_PERIOD=$(GRADE_PERIOD_$(7)) MODEL_MODE=$(2) MODEL_LIBS="$(call model_libs_$(1),$(3),$(2))" MODEL_DB=$(4) MODEL_SPEF=$(5) \
+		MODEL_SDC=$(MODEL_DIR)/$(7)/dmp_$(1).sdc MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_level.tcl > $(call model_runs,$(7))/$(1)_$(2)_$(3).level.log 2>&1 \
+		|| echo "model: $(1) $(2) $(3) level session failed ($(call model_runs,$(7))/$(1)_$(2)_$(3).level.log)"
+	DMP_CORE_PERIOD=$(GRADE_PERIOD_$(7)) MODEL_MODE=$(2) MODEL_LIB=$(6) MODEL_CELL=dmp_$(1) MODEL_WRAPPER=$(call model_runs,$(7))/dmp_$(1)_$(2)_$(3)_wrapper.v \
+		MODEL_SDC=$(MODEL_DIR)/$(7)/dmp_$(1).sdc MODEL_INPUTS='$(call model_ports,$(1),$(2),INPUTS)' MODEL_OUTPUTS='$(call model_ports,$(1),$(2),OUTPUTS)' \
+		MODEL_CLOCKS="clk ring_clk" $(PNR_CMD) scripts/model_wrapper.tcl > $(call model_runs,$(7))/$(1)_$(2)_$(3).model.log 2>&1 \
+		|| echo "model: $(1) $(2) $(3) model session failed ($(call model_runs,$(7))/$(1)_$(2)_$(3).model.log)"
 endef
 model_level_name = $(if $(filter part,$(1)),PART,TOP)
 
@@ -84,23 +89,30 @@ model_inputs_part = $(MODEL_PART_DB) $(MODEL_PART_SPEF) $(foreach mode,$(MODEL_M
 model_inputs_top  = $(MODEL_TOP_DB) $(MODEL_TOP_SPEF) $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
 	$(MODEL_TOP_MODELS)/$(call model_view,top,$(mode),$(corner)).lib $(MODEL_PART_VIEWS)/$(call model_view,part,$(mode),$(corner)).lib))
 
-.PHONY: model-check model-check-selftest
-model-check: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) $(if $(filter $(BUILD)/part/views,$(MODEL_PART_MODELS)),part-views)
+# one check a grade, each in a folder of its own
+MODEL_GRADE_CHECKS := $(addprefix model-check-,$(GRADES))
+
+.PHONY: model-check model-check-selftest $(MODEL_GRADE_CHECKS)
+model-check: $(MODEL_GRADE_CHECKS)
+
+$(MODEL_GRADE_CHECKS): model-check-%: $(if $(filter $(BUILD)/top/views,$(MODEL_TOP_MODELS)),top-views) \
+		$(if $(filter $(BUILD)/part/views,$(MODEL_PART_MODELS)),part-views)
 	@status=0; for file in $(foreach level,$(MODEL_LEVELS),$(model_inputs_$(level))); do \
 		test -s $$file || { echo "model: FAIL $$file is missing"; status=1; }; done; exit $$status
-	@mkdir -p $(MODEL_RUNS)
-	rm -f $(MODEL_RUNS)/*.log $(MODEL_DIR)/model_check.rst
-	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/dmp_part.sdc
-	$(call top_view_sdc,$(MODEL_DIR)/dmp_top.sdc)
+	@echo "model: grade $*, core period $(GRADE_PERIOD_$*) ps"
+	@mkdir -p $(call model_runs,$*)
+	rm -f $(call model_runs,$*)/*.log $(MODEL_DIR)/$*/model_check.rst
+	grep -v '^set_driving_cell' constraints/dmp_part.sdc > $(MODEL_DIR)/$*/dmp_part.sdc
+	$(call top_view_sdc,$(MODEL_DIR)/$*/dmp_top.sdc)
 	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(if $(filter part,$(MODEL_LEVELS)),\
-		$(call model_run,part,$(mode),$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/$(call model_view,part,$(mode),$(corner)).lib))$(model_newline)))
+		$(call model_run,part,$(mode),$(corner),$(MODEL_PART_DB),$(MODEL_PART_SPEF),$(MODEL_PART_MODELS)/$(call model_view,part,$(mode),$(corner)).lib,$*))$(model_newline)))
 	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(if $(filter top,$(MODEL_LEVELS)),\
-		$(call model_run,top,$(mode),$(corner),$(MODEL_TOP_DB),$(MODEL_TOP_SPEF),$(MODEL_TOP_MODELS)/$(call model_view,top,$(mode),$(corner)).lib))$(model_newline)))
-	$(PYTHON) scripts/model_check.py --modes "$(MODEL_MODES)" --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/model_check.rst \
+		$(call model_run,top,$(mode),$(corner),$(MODEL_TOP_DB),$(MODEL_TOP_SPEF),$(MODEL_TOP_MODELS)/$(call model_view,top,$(mode),$(corner)).lib,$*))$(model_newline)))
+	$(PYTHON) scripts/model_check.py --modes "$(MODEL_MODES)" --corners "$(MODEL_CORNERS)" --table $(MODEL_DIR)/$*/model_check.rst \
 		$(foreach absent,$(filter $(foreach level,$(MODEL_LEVELS),$(addprefix $(level):,$(addsuffix :%,$(MODEL_MODES)))),$(MODEL_ABSENT)),\
 			--absent '$(absent)') \
 		$(foreach level,$(MODEL_LEVELS),$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
-			$(level),$(mode),$(corner),$(MODEL_RUNS)/$(level)_$(mode)_$(corner).level.log,$(MODEL_RUNS)/$(level)_$(mode)_$(corner).model.log)))
+			$(level),$(mode),$(corner),$(call model_runs,$*)/$(level)_$(mode)_$(corner).level.log,$(call model_runs,$*)/$(level)_$(mode)_$(corner).model.log)))
 
 # the partition's slow models, each with the tables of one output pin
 # scaled by 1.2: dec_data[0] in functional mode, scan_out[8] in shift mode
@@ -129,9 +141,13 @@ model-check-selftest:
 INSERTION_DIR   ?= $(MODEL_DIR)/insertion
 INSERTION_MODES ?= func shift
 
+# clock arrivals do not depend on the core period, so the check runs once,
+# with the constraints at the layout's grade
+INSERTION_PERIOD := $(GRADE_PERIOD_1200)
+
 # insertion_run: level, mode, corner, netlists, top parasitics, partition parasitics
 define insertion_run
-	INSERTION_CORNER=$(3) INSERTION_MODE=$(2) INSERTION_LIBS="$(if $(filter shift,$(2)),$(call shift_libs,$(call model_libs_part,$(3))),$(call model_libs_part,$(3)))" INSERTION_NETLISTS="$(4)" \
+	DMP_CORE_PERIOD=$(INSERTION_PERIOD) INSERTION_CORNER=$(3) INSERTION_MODE=$(2) INSERTION_LIBS="$(if $(filter shift,$(2)),$(call shift_libs,$(call model_libs_part,$(3))),$(call model_libs_part,$(3)))" INSERTION_NETLISTS="$(4)" \
 		INSERTION_TOP=dmp_$(1) INSERTION_SDC=$(MODEL_DIR)/dmp_$(1).sdc INSERTION_SPEF=$(5) INSERTION_PART_SPEF=$(6) \
 		MACRO_NAME=$(MACRO_NAME) $(PNR_CMD) scripts/clock_insertion.tcl > $(INSERTION_DIR)/$(1)_$(2)_$(3).log 2>&1 \
 		|| echo "insertion: $(1) $(2) $(3) failed ($(INSERTION_DIR)/$(1)_$(2)_$(3).log)"

@@ -189,7 +189,8 @@ early-top early-top_1200: early-%: $(TOP_EARLY_INPUT) part-views signoff/dmp_%.t
 $(TOP_DIR)/2_place.def: $(TOP_DIR)/2_place.odb
 
 # flat timing: the top's netlist with each partition's netlist and its
-# parasitics by instance path, in both modes at both corners
+# parasitics by instance path, in both modes at both corners, at each grade
+# in a folder of its own
 FLAT_DIR          := $(TOP_DIR)/flat
 FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final/dmp_top.v
 FLAT_TOP_SPEF     ?= $(TOP_DIR)/final/dmp_top.spef
@@ -202,21 +203,28 @@ flat_libs_func_fast  = $(FAST_LIBS)
 flat_libs_shift_slow = $(call shift_libs,$(SLOW_LIBS))
 flat_libs_shift_fast = $(call shift_libs,$(FAST_LIBS))
 
+# flat_run: grade, mode, corner
 define flat_run
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(flat_libs_$(1)_$(2))" FLAT_OUT=$(FLAT_DIR)/$(1).$(2) \
-		$(PNR_CMD) flow/top/flat_timing.tcl > $(FLAT_DIR)/$(1).$(2).log 2>&1 || status=1; \
-	grep -h "^flat" $(FLAT_DIR)/$(1).$(2).log || { echo "flat: $(1) $(2) did not run"; tail -5 $(FLAT_DIR)/$(1).$(2).log; status=1; }; \
+	DMP_CORE_PERIOD=$(GRADE_PERIOD_$(1)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(flat_libs_$(2)_$(3))" \
+		FLAT_OUT=$(FLAT_DIR)/$(1)/$(2).$(3) $(PNR_CMD) flow/top/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2).$(3).log 2>&1 || status=1; \
+	sed -n 's/^flat/flat $(1)/p' $(FLAT_DIR)/$(1)/$(2).$(3).log | grep . \
+		|| { echo "flat: $(1) $(2) $(3) did not run"; tail -5 $(FLAT_DIR)/$(1)/$(2).$(3).log; status=1; }; \
 
 endef
 
-.PHONY: flat-timing
-flat-timing: $(TOP_DIR)/5_final.odb $(filter $(SHIFT_LIB_DIR)/%,$(flat_libs_shift_slow) $(flat_libs_shift_fast))
-	@mkdir -p $(FLAT_DIR)
+FLAT_GRADES := $(addprefix flat-timing-,$(GRADES))
+
+.PHONY: flat-timing $(FLAT_GRADES)
+flat-timing: $(FLAT_GRADES)
+
+$(FLAT_GRADES): flat-timing-%: $(TOP_DIR)/5_final.odb $(filter $(SHIFT_LIB_DIR)/%,$(flat_libs_shift_slow) $(flat_libs_shift_fast))
+	@mkdir -p $(FLAT_DIR)/$*
+	@echo "flat: grade $*, core period $(GRADE_PERIOD_$*) ps"
 	@status=0; \
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))))exit $$status
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$*,$(mode),$(corner))))exit $$status
 
 # the flat check fails where a partition's parasitics are missing
 .PHONY: flat-timing-selftest
 flat-timing-selftest: $(TOP_DIR)/5_final.odb
-	scripts/expect_fail.sh "flat: func slow did not run" $(MAKE) --no-print-directory flat-timing \
+	scripts/expect_fail.sh "flat: 1031 func slow did not run" $(MAKE) --no-print-directory flat-timing \
 		FLAT_DIR=$(TOP_DIR)/flat_selftest FLAT_PART_SPEF=$(TOP_DIR)/flat_selftest/missing.spef

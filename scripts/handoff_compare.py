@@ -29,17 +29,18 @@ def read_readback(path):
         fail(f"cannot read {path}: {error}")
     if len(lines) != 1 or len(lines[0]) != 7 or lines[0][0] != "readback":
         fail(f"unparsed read-back {path}")
-    _, level, mode, corner, parasitics, setup, hold = lines[0]
+    _, run, mode, corner, parasitics, setup, hold = lines[0]
     try:
-        return (level, mode, corner, parasitics), float(setup), float(hold)
+        return (run, mode, corner, parasitics), float(setup), float(hold)
     except ValueError:
         fail(f"unparsed figure in {path}")
 
 
 # the sign-off run must be of the layout and views now built, or its
-# figures say nothing about these constraints
-def read_signoff(folder, level):
-    path = os.path.join(folder, level, "report.json")
+# figures say nothing about these constraints; sign-off names them under
+# build/, which stands for the build folder read back here
+def read_signoff(folder, run, build):
+    path = os.path.join(folder, run, "report.json")
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
@@ -48,10 +49,11 @@ def read_signoff(folder, level):
     for name, digest in report.get("inputs", {}).items():
         if not name.startswith("build/") or not name.endswith((".def", ".lib", ".lef")):
             continue
-        if not os.path.exists(name):
-            fail(f"{path} names {name}, which is missing")
-        if sha256(name) != digest:
-            fail(f"{path} is of another {name}")
+        built = os.path.join(build, name[len("build/"):])
+        if not os.path.exists(built):
+            fail(f"{path} names {name}, and {built} is missing")
+        if sha256(built) != digest:
+            fail(f"{path} is of another {name} than {built}")
         checked += 1
     if not checked:
         fail(f"{path} names no layout input")
@@ -70,7 +72,8 @@ def constraint_lines(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one a level and grade")
+    parser.add_argument("--build", default="build")
     parser.add_argument("--table", required=True)
     parser.add_argument("--tolerance", action="append", default=[], metavar="PARASITICS=PS")
     parser.add_argument("readbacks", nargs="+")
@@ -86,12 +89,12 @@ def main():
     failed = 0
     for path in args.readbacks:
         key, setup, hold = read_readback(path)
-        level, mode, corner, parasitics = key
+        run, mode, corner, parasitics = key
         if parasitics not in tolerance:
             fail(f"no tolerance for parasitics '{parasitics}' ({path})")
-        if level not in reports:
-            reports[level] = read_signoff(args.signoff, level)
-        figures, report_path = reports[level]
+        if run not in reports:
+            reports[run] = read_signoff(args.signoff, run, args.build)
+        figures, report_path = reports[run]
         signoff = []
         for side in ("setup", "hold"):
             name = f"{side}_slack_{mode}_{corner}_ns"
@@ -99,27 +102,27 @@ def main():
                 fail(f"{report_path} has no figure {name}")
             signoff.append(figures[name] * 1000.0)
         held = constraint_lines(path[:-len(".tsv")] + ".sdc")
-        applied = constraint_lines(os.path.join(args.signoff, level, "timing", mode, corner, "effective.sdc"))
+        applied = constraint_lines(os.path.join(args.signoff, run, "timing", mode, corner, "effective.sdc"))
         same = held == applied
         if not same:
             changed = sum(1 for ours, theirs in zip(held, applied) if ours != theirs) + abs(len(held) - len(applied))
-            print(f"handoff-sdc: FAIL {level} {mode} {corner} {parasitics}: {changed} constraint lines differ from sign-off's")
+            print(f"handoff-sdc: FAIL {run} {mode} {corner} {parasitics}: {changed} constraint lines differ from sign-off's")
         differences = [setup - signoff[0], hold - signoff[1]]
         within = max(abs(value) for value in differences) <= tolerance[parasitics]
         # every end, every port among them, meets setup and hold with the
         # hand-off constraints alone
         met = setup >= 0.0 and hold >= 0.0
         if not met:
-            print(f"handoff-sdc: FAIL {level} {mode} {corner} {parasitics}: the hand-off constraints miss "
+            print(f"handoff-sdc: FAIL {run} {mode} {corner} {parasitics}: the hand-off constraints miss "
                   f"(setup {setup:.1f} ps, hold {hold:.1f} ps)")
         status = "PASS" if same and within and met else "FAIL"
         failed += status == "FAIL"
-        rows.append((level, mode, corner, parasitics, signoff[0], signoff[1], setup, hold, *differences, status))
-        print(f"handoff-sdc: {status} {level} {mode} {corner} {parasitics}: setup {setup:.1f} ps "
+        rows.append((run, mode, corner, parasitics, signoff[0], signoff[1], setup, hold, *differences, status))
+        print(f"handoff-sdc: {status} {run} {mode} {corner} {parasitics}: setup {setup:.1f} ps "
               f"(sign-off {signoff[0]:.1f}), hold {hold:.1f} ps (sign-off {signoff[1]:.1f}), "
               f"tolerance {tolerance[parasitics]:g} ps")
 
-    header = ("level", "mode", "corner", "parasitics", "sign-off setup", "sign-off hold",
+    header = ("sign-off run", "mode", "corner", "parasitics", "sign-off setup", "sign-off hold",
               "read-back setup", "read-back hold", "setup diff", "hold diff", "result")
     cells = [header] + [row[:4] + tuple(f"{value:.1f}" for value in row[4:10]) + row[10:] for row in rows]
     widths = [max(len(str(line[column])) for line in cells) for column in range(len(header))]
