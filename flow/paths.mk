@@ -83,3 +83,15 @@ port-paths: $(TOP_DIR)/5_final.odb
 		END { exit missing }' $(PORT_PATHS_OUT)
 	@sort -t'	' -k2,2 -k7,7gr $(PORT_PATHS_OUT) | awk -F'\t' '$$1 != "partition" && !seen[$$2]++ { \
 		printf "%-12s %-4s worst outside %6.1f ps at %s\n", $$2, $$3, $$7, $$1 }'
+
+# worst setup slack by path class at SS in each sign-off run, both grades,
+# for the spare plan (specification, Spare cells)
+SLACK_CLASS_RUNS ?= dmp_part dmp_part_1200 dmp_top dmp_top_1200
+
+.PHONY: slack-classes
+slack-classes:
+	@for run in $(SLACK_CLASS_RUNS); do \
+	    level=$$(echo $$run | sed 's/^dmp_//; s/_1200$$//'); \
+	    echo "== $$run"; \
+	    $(PYTHON) scripts/slack_classes.py --timing $(PATHS_SIGNOFF)/$$run/timing --level $$level || exit 1; \
+	done

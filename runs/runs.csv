@@ -73,3 +73,7 @@ eco_1,315cf3a,part,eco,70.8,0.0,9.7,,0,4872.3,28027,ECO 1 on release 1.2's final
 eco_1,315cf3a,part,signoff,70.8,0.0,9.7,,,4872.3,28027,dmp_part_eco1 whole run --record PASS (30); cells added/removed/moved/resized 0; nets_rerouted 27; coverage 100/98.3%; mutants 28/30 and 18/20; power 29.05 mW
 eco_1,315cf3a,top,signoff,157.4,0.0,6.7,,,4395.0,26935,dmp_top_eco1 whole run --record PASS (31): release 1.2's top with the ECO partition; frozen incl. netlist and placement 0 changes; nets_rerouted 0; block power 251.85 mW
 release_5,5bf1d21,both,release,70.8,0.0,6.7,,,,,Release 1.3 (release 1.2 with ECO 1) from a clean checkout: make signoff PASS at all four levels (30 31 31 32 checks) and every own check; --release PASS at all four; make handoff 31 files; base DEFs equal to release 1.2's; CI 29 passed
+grade_1200_1,4cdbe43,part,signoff-timing,43.7,0.0,9.4,1,0,4878.8,28458,trial at 833.333 ps: flow settings of release 1.2; slack group at 1.2 GHz (+180.1 ps at 1.03125 GHz); gain scaling worst class; SLVT 8.3%
+grade_1200_1,4cdbe43,top,signoff-timing,85.8,0.0,3.8,,,4409.1,27202,trial at 833.333 ps; cr_ inputs worst class; reset bound +152.0 ps; SLVT 15.7%; +222.2 ps at 1.03125 GHz
+grade_1200_2,ade782f,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,dmp_part PASS (29) +201.5 ps and dmp_part_1200 OPEN (case timing of the locked cases) +65.1 ps; --record; SLVT 8.67%; power 28.92 / 32.37 mW
+grade_1200_2,ade782f,top,signoff,57.5,0.0,3.9,,0,4500.2,28324,dmp_top PASS (30) +193.8 ps and dmp_top_1200 OPEN (levels) +57.5 ps; --record; SLVT 11.69%; block power 251.6 / 281.5 mW; hold cells 2987

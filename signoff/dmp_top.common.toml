@@ -53,6 +53,12 @@ to = ["u_node.status_copy"]
 reason = "aligner status held until acknowledged; the ring node takes it when the synchronized request toggles"
 
 [[crossing]]
+scheme = "other"
+from = ["part_ring_rst_n"]
+to = ["u_part*.ring_rst_n"]
+reason = "the ring reset's spine register into each partition's ring_rst_n pin, which the partition registers on ring_clk and also takes into clk through a two-flop synchronizer of its own that holds the configuration receiver; the partition's sign-off proves that synchronizer (its ring_rst_n crossing entry)"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]

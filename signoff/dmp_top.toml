@@ -18,3 +18,4 @@ name = "dmp_part"
 lef = "build/part/views/dmp_part.lef"
 gds = "build/part/final/dmp_part.gds"
 lib = { slow = "build/part/views/dmp_part_SS.lib", typical = "build/part/views/dmp_part_TT.lib", fast = "build/part/views/dmp_part_FF.lib" }
+report = "build/signoff/dmp_part/report.json"
