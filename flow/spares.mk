@@ -19,17 +19,19 @@ SPARES_TOP_LIST    ?= $(HANDOFF)/dmp_top/dmp_top_spares.tsv
 spares_check = $(PYTHON) scripts/spares.py $(1) --level $(2) --chains $(3) --limit $(SPARES_LIMIT) \
 	--lef $(SPARES_LEFS) --blocks dmp_part $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
-# spares_fixed: placed DEF, final DEF; every spare keeps its cell, place and
-# orientation from placement to the final layout
+# spares_fixed: placed DEF, final DEF, level; every spare keeps its cell,
+# place and orientation from placement to the final layout, each level in a
+# folder of its own, since both DEFs of a level share their names with the
+# other level's
 define spares_fixed
 	@for file in $(1) $(2); do test -s $$file || { echo "spares: FAIL $$file is missing"; exit 1; }; done
-	@mkdir -p $(SPARES_DIR)
-	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' $(1) | sort > $(SPARES_DIR)/$(notdir $(1)).spares
-	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' $(2) | sort > $(SPARES_DIR)/$(notdir $(2)).spares
-	@test -s $(SPARES_DIR)/$(notdir $(1)).spares || { echo "spares: FAIL no spare in $(1)"; exit 1; }
-	@diff $(SPARES_DIR)/$(notdir $(1)).spares $(SPARES_DIR)/$(notdir $(2)).spares > $(SPARES_DIR)/$(notdir $(2)).moved \
-		|| { head -20 $(SPARES_DIR)/$(notdir $(2)).moved; echo "spares: FAIL spares of $(1) moved, resized or removed in $(2)"; exit 1; }
-	@echo "spares: $$(wc -l < $(SPARES_DIR)/$(notdir $(2)).spares) spares of $(notdir $(1)) unchanged in $(notdir $(2))"
+	@mkdir -p $(SPARES_DIR)/$(3)
+	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' $(1) | sort > $(SPARES_DIR)/$(3)/$(notdir $(1)).spares
+	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' $(2) | sort > $(SPARES_DIR)/$(3)/$(notdir $(2)).spares
+	@test -s $(SPARES_DIR)/$(3)/$(notdir $(1)).spares || { echo "spares: FAIL no spare in $(1)"; exit 1; }
+	@diff $(SPARES_DIR)/$(3)/$(notdir $(1)).spares $(SPARES_DIR)/$(3)/$(notdir $(2)).spares > $(SPARES_DIR)/$(3)/$(notdir $(2)).moved \
+		|| { head -20 $(SPARES_DIR)/$(3)/$(notdir $(2)).moved; echo "spares: FAIL spares of $(1) moved, resized or removed in $(2)"; exit 1; }
+	@echo "spares: $$(wc -l < $(SPARES_DIR)/$(3)/$(notdir $(2)).spares) spares of $(notdir $(1)) unchanged in $(notdir $(2))"
 endef
 
 SPARES_PART_PLACED ?= $(BUILD)/part/2_place.def
@@ -38,11 +40,11 @@ SPARES_TOP_PLACED  ?= $(BUILD)/top/2_place.def
 .PHONY: spares-part spares-top spare-list-part spare-list-top spares-selftest ci-spares
 spares-part:
 	$(call spares_check,$(SPARES_PART_DEF),part,$(SPARES_PART_CHAINS))
-	$(call spares_fixed,$(SPARES_PART_PLACED),$(SPARES_PART_DEF))
+	$(call spares_fixed,$(SPARES_PART_PLACED),$(SPARES_PART_DEF),part)
 
 spares-top:
 	$(call spares_check,$(SPARES_TOP_DEF),top,$(SPARES_TOP_CHAINS))
-	$(call spares_fixed,$(SPARES_TOP_PLACED),$(SPARES_TOP_DEF))
+	$(call spares_fixed,$(SPARES_TOP_PLACED),$(SPARES_TOP_DEF),top)
 
 # spare_list: DEF, level, chain list, list; written only when the check passes
 define spare_list
