@@ -8,53 +8,58 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-The hand-off is release 1.3: release 1.2's layouts with ECO 1, the
-partition's scale register resetting to 0x6 (specification, ECO 1). ``make
-handoff`` builds both levels to GDS, makes the ECO on the partition, builds
-the views, and copies every view that the chip receives into
-``build/handoff/``. The top's own layout, netlist and parasitics are release
-1.2's; its drawing holds the ECO partition, and its models read the ECO
-partition's. Nothing under
+The hand-off is release 2.0: revision 2 of the RTL (commit ade782f) on one
+new layout of each level, built for the 1.2 GHz grade. Each layout is
+signed off at 1.03125 GHz, with SIGNOFF PASS for ``dmp_part`` and
+``dmp_top``. At 1.2 GHz (``dmp_part_1200``, ``dmp_top_1200``) the same
+layouts pass every check but the partition testbench's case-timing check
+of the locked cases, so the partition's bench, coverage, mutants and
+gate-level runs stay open and the top is open through its partition run
+(README, open points). ``make handoff`` builds both levels to GDS, builds
+the views and the hand-off constraints of each mode and grade, and copies
+every view that the chip receives into ``build/handoff/``. Nothing under
 ``build/`` is committed. ``MANIFEST.tsv`` lists each file with its level,
 view, corner or mode (``-`` for none), size, SHA-256 and the commit of the
 tree that wrote it, marked ``-dirty`` when that tree held uncommitted
 changes. The files are:
 
-====================================== ======== =========== ============== ===============================================
-file                                   level    view        corner or mode built as
-====================================== ======== =========== ============== ===============================================
-``dmp_top/dmp_top.gds``                dmp_top  layout      none           ``build/eco1/top/final/dmp_top.gds``
-``dmp_top/dmp_top.lef``                dmp_top  abstract    none           ``build/eco1/top/views/dmp_top.lef``
-``dmp_top/dmp_top.v``                  dmp_top  netlist     none           ``build/top/final/dmp_top.v``
-``dmp_top/dmp_top_nominal.spef``       dmp_top  parasitics  nominal        ``build/top/final/dmp_top.spef``
-``dmp_top/dmp_top_SS.lib``             dmp_top  timing      SS             ``build/eco1/top/views/dmp_top_SS.lib``
-``dmp_top/dmp_top_TT.lib``             dmp_top  timing      TT             ``build/eco1/top/views/dmp_top_TT.lib``
-``dmp_top/dmp_top_FF.lib``             dmp_top  timing      FF             ``build/eco1/top/views/dmp_top_FF.lib``
-``dmp_top/dmp_top_shift_SS.lib``       dmp_top  timing      shift_SS       ``build/eco1/top/views/dmp_top_shift_SS.lib``
-``dmp_top/dmp_top_shift_TT.lib``       dmp_top  timing      shift_TT       ``build/eco1/top/views/dmp_top_shift_TT.lib``
-``dmp_top/dmp_top_shift_FF.lib``       dmp_top  timing      shift_FF       ``build/eco1/top/views/dmp_top_shift_FF.lib``
-``dmp_top/dmp_top_func.sdc``           dmp_top  constraints func           written by the timer
-``dmp_top/dmp_top_shift.sdc``          dmp_top  constraints shift          written by the timer
-``dmp_top/dmp_top_spares.tsv``         dmp_top  spares      none           written by ``make spare-list-top``
-``dmp_part/dmp_part.gds``              dmp_part layout      none           ``build/eco1/part/final/dmp_part.gds``
-``dmp_part/dmp_part.lef``              dmp_part abstract    none           ``build/eco1/part/views/dmp_part.lef``
-``dmp_part/dmp_part.v``                dmp_part netlist     none           ``build/eco1/part/final/dmp_part.v``
-``dmp_part/dmp_part_nominal.spef``     dmp_part parasitics  nominal        ``build/eco1/part/final/dmp_part.spef``
-``dmp_part/dmp_part_SS.lib``           dmp_part timing      SS             ``build/eco1/part/views/dmp_part_SS.lib``
-``dmp_part/dmp_part_TT.lib``           dmp_part timing      TT             ``build/eco1/part/views/dmp_part_TT.lib``
-``dmp_part/dmp_part_FF.lib``           dmp_part timing      FF             ``build/eco1/part/views/dmp_part_FF.lib``
-``dmp_part/dmp_part_shift_SS.lib``     dmp_part timing      shift_SS       ``build/eco1/part/views/dmp_part_shift_SS.lib``
-``dmp_part/dmp_part_shift_TT.lib``     dmp_part timing      shift_TT       ``build/eco1/part/views/dmp_part_shift_TT.lib``
-``dmp_part/dmp_part_shift_FF.lib``     dmp_part timing      shift_FF       ``build/eco1/part/views/dmp_part_shift_FF.lib``
-``dmp_part/dmp_part_func.sdc``         dmp_part constraints func           written by the timer
-``dmp_part/dmp_part_shift.sdc``        dmp_part constraints shift          written by the timer
-``dmp_part/dmp_part_spares.tsv``       dmp_part spares      none           written by ``make spare-list-part``
-``dmp_part/dmp_part_eco1_changes.tsv`` dmp_part eco_changes none           ``build/eco1/part/reports/eco1_changes.tsv``
-``dmp_part/dmp_part_eco1_nets.txt``    dmp_part eco_nets    none           ``build/eco1/part/reports/eco1_nets.txt``
-``common/dmp_top.pins``                dmp_top  pins        none           ``views/dmp_top.pins``
-``common/dmp_part.pins``               dmp_part pins        none           ``views/dmp_part.pins``
-``common/kit_setup.sh``                common   setup       none           ``scripts/kit_setup.sh``
-====================================== ======== =========== ============== ===============================================
+==================================== ======== =========== ============== ==========================================
+file                                 level    view        corner or mode built as
+==================================== ======== =========== ============== ==========================================
+``dmp_top/dmp_top.gds``              dmp_top  layout      none           ``build/top/final/dmp_top.gds``
+``dmp_top/dmp_top.lef``              dmp_top  abstract    none           ``build/top/views/dmp_top.lef``
+``dmp_top/dmp_top.v``                dmp_top  netlist     none           ``build/top/final/dmp_top.v``
+``dmp_top/dmp_top_nominal.spef``     dmp_top  parasitics  nominal        ``build/top/final/dmp_top.spef``
+``dmp_top/dmp_top_SS.lib``           dmp_top  timing      SS             ``build/top/views/dmp_top_SS.lib``
+``dmp_top/dmp_top_TT.lib``           dmp_top  timing      TT             ``build/top/views/dmp_top_TT.lib``
+``dmp_top/dmp_top_FF.lib``           dmp_top  timing      FF             ``build/top/views/dmp_top_FF.lib``
+``dmp_top/dmp_top_shift_SS.lib``     dmp_top  timing      shift_SS       ``build/top/views/dmp_top_shift_SS.lib``
+``dmp_top/dmp_top_shift_TT.lib``     dmp_top  timing      shift_TT       ``build/top/views/dmp_top_shift_TT.lib``
+``dmp_top/dmp_top_shift_FF.lib``     dmp_top  timing      shift_FF       ``build/top/views/dmp_top_shift_FF.lib``
+``dmp_top/dmp_top_func.sdc``         dmp_top  constraints func           written by the timer
+``dmp_top/dmp_top_func_1200.sdc``    dmp_top  constraints func_1200      written by the timer
+``dmp_top/dmp_top_shift.sdc``        dmp_top  constraints shift          written by the timer
+``dmp_top/dmp_top_shift_1200.sdc``   dmp_top  constraints shift_1200     written by the timer
+``dmp_top/dmp_top_spares.tsv``       dmp_top  spares      none           written by ``make spare-list-top``
+``dmp_part/dmp_part.gds``            dmp_part layout      none           ``build/part/final/dmp_part.gds``
+``dmp_part/dmp_part.lef``            dmp_part abstract    none           ``build/part/views/dmp_part.lef``
+``dmp_part/dmp_part.v``              dmp_part netlist     none           ``build/part/final/dmp_part.v``
+``dmp_part/dmp_part_nominal.spef``   dmp_part parasitics  nominal        ``build/part/final/dmp_part.spef``
+``dmp_part/dmp_part_SS.lib``         dmp_part timing      SS             ``build/part/views/dmp_part_SS.lib``
+``dmp_part/dmp_part_TT.lib``         dmp_part timing      TT             ``build/part/views/dmp_part_TT.lib``
+``dmp_part/dmp_part_FF.lib``         dmp_part timing      FF             ``build/part/views/dmp_part_FF.lib``
+``dmp_part/dmp_part_shift_SS.lib``   dmp_part timing      shift_SS       ``build/part/views/dmp_part_shift_SS.lib``
+``dmp_part/dmp_part_shift_TT.lib``   dmp_part timing      shift_TT       ``build/part/views/dmp_part_shift_TT.lib``
+``dmp_part/dmp_part_shift_FF.lib``   dmp_part timing      shift_FF       ``build/part/views/dmp_part_shift_FF.lib``
+``dmp_part/dmp_part_func.sdc``       dmp_part constraints func           written by the timer
+``dmp_part/dmp_part_func_1200.sdc``  dmp_part constraints func_1200      written by the timer
+``dmp_part/dmp_part_shift.sdc``      dmp_part constraints shift          written by the timer
+``dmp_part/dmp_part_shift_1200.sdc`` dmp_part constraints shift_1200     written by the timer
+``dmp_part/dmp_part_spares.tsv``     dmp_part spares      none           written by ``make spare-list-part``
+``common/dmp_top.pins``              dmp_top  pins        none           ``views/dmp_top.pins``
+``common/dmp_part.pins``             dmp_part pins        none           ``views/dmp_part.pins``
+``common/kit_setup.sh``              common   setup       none           ``scripts/kit_setup.sh``
+==================================== ======== =========== ============== ==========================================
 
 The block's GDS holds the partitions' own drawings. Its netlist instantiates
 the partition eight times (``u_part0`` to ``u_part7``), so a flat netlist
@@ -62,47 +67,61 @@ needs ``dmp_part.v`` beside it, and a flat extraction reads each copy of the
 partition's SPEF under its instance path. Both levels are extracted with the
 kit's one RC set and its via resistances, by the extractor and settings that
 sign-off runs (the same SPEF net for net), and sign-off takes that set for
-every corner, so one SPEF serves every corner. The pin files are committed and written by
-``scripts/pin_order.py``.
+every corner, so one SPEF serves every corner. The pin files are committed
+and written by ``scripts/pin_order.py``.
 
 Each timing model is written by a timer run of its own, with only its
 corner's libraries loaded and from the constraints without
 ``set_driving_cell``, so the fast model carries fast clock-to-output delays
 and no driver delay is counted into its arcs. Each level has two sets, one
 for each chip mode, and each set has a model for SS (setup), TT and FF
-(hold). The functional models (``dmp_top_SS.lib`` and the rest) serve
-functional timing on the 969.697 ps ``clk``, with ``scan_en`` and
-``test_mode`` held low. The shift-mode models (``dmp_top_shift_SS.lib`` and
-the rest) serve scan shift on the 10 ns ``clk`` and ``ring_clk``, with both
-pins held high. They are written with the copies of the sequential libraries
-whose clock-gate arcs carry no condition (see Test), so the clock reaches
-every gated register, and carry the scan inputs' setup and hold and the
-scan outputs' clock to output, on ``clk`` for the core chains and on
+(hold). One set of models serves both grades, because models written at
+either core period differ only in the minimum period of ``clk``. The
+functional models (``dmp_top_SS.lib`` and the rest) serve functional timing
+on ``clk`` at 969.697 or 833.333 ps, with ``scan_en`` and ``test_mode`` held
+low. The shift-mode models (``dmp_top_shift_SS.lib`` and the rest) serve
+scan shift on the 10 ns ``clk`` and ``ring_clk``, with both pins held high.
+They are written with the copies of the sequential libraries whose
+clock-gate arcs carry no condition (see Test), so the clock reaches every
+gated register, and carry the scan inputs' setup and hold and the scan
+outputs' clock to output, on ``clk`` for the core chains and on
 ``ring_clk`` for the ring chains. Neither set has arcs at ``scan_en`` or
 ``test_mode``, which the chip must hold at the level of the mode that it
 times, as the hand-off constraints of that mode do. The block's models read
 the partitions through the partition's models of the same mode and corner.
 The functional block model has no arcs at ``scan_in``, which functional
 mode does not time, and carries a clock to output arc at ``scan_out``, which
-can only make the chip's timing tighter. The partition's two sets differ by
-under 0.2 ps, because its constraints time its scan ports in both modes.
-Each model matches its level's own timing in its mode within 2.6 ps at SS,
-TT and FF (0.55 ps the partition's, 2.58 ps the block's, both in shift
-mode), and the block's models carry no check at its reset pins (see Port
-timing), by ``make model-check`` on the release 1.2 layouts, and by
-``make model-check-eco1`` on release 1.3's with the same largest
-differences.
+can only make the chip's timing tighter.
+
+``make model-check`` compares each model with its level's own timing in its
+mode, at each grade's core period, on the layouts of release 2.0. At both
+grades every arc matches within 2.63 ps at SS, TT and FF (0.36 ps the
+partition's, 2.63 ps the block's, both in shift mode), but one. The
+partition's functional model reads the setup of ``ring_rst_n`` 172 ps
+earlier than the level at SS (107 ps at FF), within the check's bound of
+5%, because that pin now reaches a ``clk`` synchronizer under a bound of
+its own as well as the ring registers. The block's models carry no check at
+its reset pins (see Port timing).
 
 The constraints are written by the timer from each level's final database
-after the clock tree, in ps and fF. Each port delay is a number against the
-register clock pin that the mean clock arrival picked over SS, TT and FF (see
-Port timing). The partition's constraints keep the register files' 10%
-derate. The files of both levels also carry the drivers and loads of the
-sign-off configuration (``BUFx4_ASAP7_75t_L`` on every input, clocks
-included, and 8 fF at the partition's outputs, 5 fF at the block's), which
-the chip replaces by its own. Read back with the final netlists, they give
-sign-off's worst setup and hold within 5 ps at SS and FF in both modes
-(``make handoff-sdc-check``, run record of the hand-off constraints).
+after the clock tree, in ps and fF, one file for each level, mode and grade.
+A chip that runs the block at 1.03125 GHz reads ``dmp_top_func.sdc`` and
+``dmp_top_shift.sdc``, with ``clk`` at 969.697 ps in functional mode. At
+1.2 GHz it reads ``dmp_top_func_1200.sdc`` and ``dmp_top_shift_1200.sdc``,
+with ``clk`` at 833.333 ps. The shift files of both grades clock ``clk`` and
+``ring_clk`` at 10 ns, but every bound that follows the core period
+(specification, Clocks and resets) takes the grade's period, so a chip uses
+the files of its own grade in both modes. The partition's files follow the
+same names. Each port delay is a number against the register clock pin that
+the mean clock arrival picked over SS, TT and FF (see Port timing). The
+partition's constraints keep the register files' 10% derate. The files of
+both levels also carry the drivers and loads of the sign-off configuration
+(``BUFx4_ASAP7_75t_L`` on every input, clocks included, and 8 fF at the
+partition's outputs, 5 fF at the block's), which the chip replaces by its
+own. ``make handoff-sdc-check`` reads each file back with the final netlist
+and compares it with sign-off's worst setup and hold of the same grade, mode
+and corner, with a tolerance of 5 ps. Its results on release 2.0 are not
+given here.
 
 The register file has a typical-only Liberty view, and every figure that
 rests on it is an estimate: the partition's timing to and from its register
@@ -120,24 +139,25 @@ Both levels carry groups of spare cells for metal-only changes
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
 all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
 cell of either level lies within 20 um (along x plus y, between centres) of
-a spare of each of the seven kinds. On the layouts of release 1.2
-(``make spares-part spares-top``):
+a spare of each of the seven kinds. On the layouts of release 2.0 (``make
+spares-part spares-top``):
 
-========= ====== ===== ========== ======== =============================================
-level     groups cells area       farthest groups by region
-========= ====== ===== ========== ======== =============================================
-dmp_part  39     351   40.9 um2   18.0 um  front 10, buffer 2, merge 23, output 3, ring 1
-dmp_top   72     648   75.6 um2   18.6 um  spine0 to spine7 70, aligner 1, ring 1
-========= ====== ===== ========== ======== =============================================
+======== ====== ===== ======== ======== =============================================
+level    groups cells area     farthest groups by region
+======== ====== ===== ======== ======== =============================================
+dmp_part 37     333   38.8 um2 18.25 um front 8, buffer 1, merge 24, output 3, ring 1
+dmp_top  70     630   73.5 um2 18.66 um spine0 to spine7 68, aligner 1, ring 1
+======== ====== ===== ======== ======== =============================================
 
-The area is 0.85% (partition) and 1.75% (top) of each level's other
-standard cells. The block so has 8 x 39 + 72 = 384 groups.
+The area is 0.80% (partition) and 1.66% (top) of each level's other
+standard cells. The block so has 8 x 37 + 70 = 366 groups.
 
 A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``aoi``, ``xor``, ``tielo``, ``tiehi``), and
 ``dmp_part_spares.tsv`` and ``dmp_top_spares.tsv`` of the hand-off list each
-one with its cell, place (lower left corner, um), region and group. Every
-input of a combinational spare and the flip-flop's D pin are on the group's
+one with its cell, place (lower left corner, um), region, group and kind,
+and the net that it drives once taken (``-`` while it is free). Every input
+of a combinational spare and the flip-flop's D pin are on the group's
 tie-low net ``spare_<region>_<n>_low``, and every output is open, the
 tie-high's too. The flip-flop's clock pin is on the ungated ``clk`` tree, or
 on ``ring_clk`` in the group beside a ring node (region ``ring``), and its
@@ -149,47 +169,18 @@ tie-low net to the new signals, and those it does not need stay there, or
 go to the group's tie-high output where a 1 is needed. Its output is wired
 to the new loads. A flip-flop's D pin moves from the tie-low net to the new
 data. Its clock, scan enable, scan input and ``QN`` output stay as they are,
-because ``QN`` also drives the next flip-flop of its chain; the new logic
-adds its loads to that net. ``SDFHx1`` has only an inverted output. The
-change must leave every cell, fill and tap where it is and of the same
+because ``QN`` also drives the next flip-flop of its chain, and the new
+logic adds its loads to that net. ``SDFHx1`` has only an inverted output.
+The change must leave every cell, fill and tap where it is and of the same
 size (the sign-off frozen check, with ``keep = ["base_layers", ...]`` and
 no entry for the spares, which keep their places), route only on the signal
-layers, and leave
-the clock tree, the power grid and the chains' order alone, so that the
-chain lists stay true. Spares that no change takes stay tied.
+layers, and leave the clock tree, the power grid and the chains' order
+alone, so that the chain lists stay true. Spares that no change takes stay
+tied.
 
-ECO 1 takes twelve spares of the partition, an inverter and a NAND2 or NOR2
-from each of six groups, one pair for each changed register. In release
-1.3 each partition therefore has 339 free spares. ``dmp_part_spares.tsv``
-gives, for every spare, the net that it drives once taken (``-`` for a free
-one), and ``dmp_part_eco1_changes.tsv`` the register each pair serves. By
-``make spares-part-eco1`` on the ECO layout:
-
-======================== ===== ============================ ================
-spare                    kind  drives                       farthest cell
-======================== ===== ============================ ================
-``spare_ring_0_inv``     inv   ``eco1_data_hold_34_cone_n`` 9.6 um
-``spare_ring_0_nand2``   nand2 ``eco1_data_hold_34_next``   9.2 um
-``spare_output_0_inv``   inv   ``eco1_data_hold_33_cone_n`` 10.2 um
-``spare_output_0_nand2`` nand2 ``eco1_data_hold_33_next``   21.7 um
-``spare_output_1_inv``   inv   ``eco1_data_hold_35_cone_n`` 21.7 um
-``spare_output_1_nor2``  nor2  ``eco1_data_hold_35_next``   30.5 um
-``spare_front_9_inv``    inv   ``eco1_scale_3_cone_n``      16.8 um
-``spare_front_9_nor2``   nor2  ``eco1_scale_3_next``        14.7 um
-``spare_front_3_inv``    inv   ``eco1_scale_2_cone_n``      21.6 um
-``spare_front_3_nand2``  nand2 ``eco1_scale_2_next``        24.0 um
-``spare_buffer_1_inv``   inv   ``eco1_scale_1_cone_n``      17.7 um
-``spare_buffer_1_nand2`` nand2 ``eco1_scale_1_next``        19.4 um
-======================== ===== ============================ ================
-
-The farthest cell is the farthest of the cells on the spare's nets (its
-inputs' drivers and its output's loads). Every other spare is tied and in
-place. The free spares leave every cell within 20 um of a flip-flop,
-buffer, AOI22 and XOR2 spare, but around the ring node 2,364 cells are now
-farther than 20 um from a free inverter (at most 30.6 um), 288 from a free
-NAND2 (22.6 um) and 20 from a free NOR2 (21.5 um). A further change near the
-ring node can take an inverter from farther away, or make one of an XOR2
-with an input on the group's tie-high. The top's spares are all free.
+Release 1.3's metal-only change and the spares that it took are described
+in that release's integration notes at commit 5bf1d21, and the placement of
+release 2.0 places every spare afresh, so all of them are free and tied.
 
 Memory release
 --------------
@@ -216,7 +207,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 1.2
+pins are the M9 straps of the final layout of release 2.0
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -251,17 +242,21 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off run of release 1.2 (ir
-check of each level, on the workload power below) is an estimate, because
-that power rests on the register file's typical-only view:
+drops add. The static drop of the whole sign-off runs of release 2.0 (ir
+check of each level and grade, on the workload power of that grade below)
+is an estimate, because that power rests on the register file's
+typical-only view:
 
-============ ======== ================= ================= =======================================
-level        limit    VDD               VSS               worst place
-============ ======== ================= ================= =======================================
-``dmp_part`` 0.8%     0.21% (1.46 mV)   0.24% (1.68 mV)   the register files' branch clock buffer
-``dmp_top``  1.7%     0.49% (3.40 mV)   0.47% (3.31 mV)   middle of a partition's M6 pins
-block        2.5%     0.70% (4.86 mV)   0.71% (4.99 mV)   sum of both levels
-============ ======== ================= ================= =======================================
+============ =========== ===== =============== =============== =================================
+level        grade       limit VDD             VSS             worst place
+============ =========== ===== =============== =============== =================================
+``dmp_part`` 1.03125 GHz 0.8%  0.26% (1.84 mV) 0.22% (1.57 mV) a leaf buffer of the ``clk`` tree
+``dmp_part`` 1.2 GHz     0.8%  0.30% (2.11 mV) 0.26% (1.80 mV) the same buffer
+``dmp_top``  1.03125 GHz 1.7%  0.48% (3.39 mV) 0.47% (3.30 mV) middle of a partition's M6 pins
+``dmp_top``  1.2 GHz     1.7%  0.54% (3.80 mV) 0.53% (3.69 mV) the same place
+block        1.03125 GHz 2.5%  0.75% (5.23 mV) 0.69% (4.86 mV) sum of both levels
+block        1.2 GHz     2.5%  0.84% (5.91 mV) 0.78% (5.49 mV) sum of both levels
+============ =========== ===== =============== =============== =================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
 partition's load at the middle of its M6 pins.
@@ -269,70 +264,84 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off run of release 1.2 (power
-check of each level), on each level's workload test (``+test=workload``) in
-functional mode at the typical corner, with ``clk`` at 0.97 ns and
-``ring_clk`` at 10 ns. The activity comes from a simulation without cell
-delays, so glitch power is left out. The power is an estimate, because the
-register files have a typical-only Liberty view, and the sign-off
-configuration adds 1.2 mW a macro (the specification's figure) to what that
-view gives. The top counts
-each partition with the power of the partition's own run. The figures are in
-mW, summed from ``power/instances.tsv`` and given in ``report.json`` of each
-run:
+The power below is that of the whole sign-off runs of release 2.0 (power
+check of each level and grade), on each level's workload test
+(``+test=workload``) in functional mode at the typical corner, with ``clk``
+at 969.697 ps (``dmp_part``, ``dmp_top``) or 833.333 ps (``dmp_part_1200``,
+``dmp_top_1200``) and ``ring_clk`` at 10 ns. The activity comes from a
+simulation without cell delays, so glitch power is left out. The power is
+an estimate, because the register files have a typical-only Liberty view,
+and the sign-off configuration adds to what that view gives 1.2 mW a macro
+at 1.03125 GHz and 1.4 mW at 1.2 GHz, the figures of the limits. The top
+counts each partition with the power of the partition's own run of
+the same grade. The figures are in mW, summed from ``power/instances.tsv``
+and given in ``report.json`` of each run:
 
-=========================== ======== ========= ======= ===== ======
-part                        internal switching leakage added total
-=========================== ======== ========= ======= ===== ======
-partition, standard cells   6.60     3.51      0.05          10.16
-partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-``dmp_part``                14.84    3.53      1.08    9.60  29.05
-top, own standard cells     13.69    5.80      0.09          19.57
-top, 8 partitions                                            232.37
-``dmp_top``                                                  251.93
-=========================== ======== ========= ======= ===== ======
+=========== =========================== ======== ========= ======= ===== ======
+grade       part                        internal switching leakage added total
+=========== =========================== ======== ========= ======= ===== ======
+1.03125 GHz partition, standard cells   6.49     3.47      0.07          10.03
+1.03125 GHz partition, 8 register files 8.24     0.02      1.03    9.60  18.89
+1.03125 GHz ``dmp_part``                14.73    3.49      1.10    9.60  28.92
+1.03125 GHz top, own standard cells     14.23    5.89      0.13          20.25
+1.03125 GHz top, 8 partitions                                            231.37
+1.03125 GHz ``dmp_top``                                                  251.62
+1.2 GHz     partition, standard cells   7.10     3.77      0.07          10.95
+1.2 GHz     partition, 8 register files 9.18     0.02      1.03    11.20 21.42
+1.2 GHz     ``dmp_part``                16.28    3.79      1.10    11.20 32.37
+1.2 GHz     top, own standard cells     15.85    6.56      0.13          22.54
+1.2 GHz     top, 8 partitions                                            258.97
+1.2 GHz     ``dmp_top``                                                  281.52
+=========== =========================== ======== ========= ======= ===== ======
 
-The block has one rail pair, so VDD and VSS each carry the whole current:
-360 mA for the block at 0.7 V (251.93 mW), of which 41.5 mA for each
-partition (29.05 mW) and 28.0 mA for the top's own cells (19.57 mW). The
-spare cells draw 0.49 mW of it, mostly at their flip-flops' clock pins.
-Release 1.1 drew 359 mA (251.02 mW). Release 1.3's whole sign-off runs give the same partition
-figures, and 251.85 mW for the block, since the patched workload's metrics
-switch a little less after the reset value of 6/8.
+The block has one rail pair, so VDD and VSS each carry the whole current,
+at 0.7 V:
+
+=============== ================== ==================
+current         1.03125 GHz        1.2 GHz
+=============== ================== ==================
+block           359 mA (251.62 mW) 402 mA (281.52 mW)
+each partition  41.3 mA (28.92 mW) 46.2 mA (32.37 mW)
+top's own cells 28.9 mA (20.25 mW) 32.2 mA (22.54 mW)
+=============== ================== ==================
+
+The spare cells draw 0.47 mW of the block's power at 1.03125 GHz and
+0.54 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 1.3
+drew 251.85 mW at 1.03125 GHz (run record grade_1200_2).
 
 Clocks
 ------
 
-``clk`` is 969.697 ps in functional mode and 10 ns in shift mode.
-``ring_clk`` is 10 ns and asynchronous to ``clk``. Both enter at the west
-edge and must run whenever a reset is asserted, because the registers take
-their resets synchronously.
+``clk`` is 969.697 ps (1.03125 GHz) or 833.333 ps (1.2 GHz) in functional
+mode and 10 ns in shift mode. ``ring_clk`` is 10 ns and asynchronous to
+``clk``. Both enter at the west edge and must run whenever a reset is
+asserted, because the registers take their resets synchronously.
 
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 1.2, with every partition read through its own netlist
-and parasitics. Functional and shift modes agree to 0.1 ps. The partition's
-register files are clocked about 34 ps earlier at SS than in release 1.1,
-because their clock buffers now hang on a branch of their own (run record
-spares_1). Each entry gives the mean and, in parentheses, the least and the
-most, in ps:
+layouts of release 2.0, with every partition read through its own netlist
+and parasitics. It does not depend on the grade, and functional and shift
+modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
+least and the most, in ps:
 
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,804 flip-flops         544.9 (506.6 to 566.3) 422.3 (393.3 to 438.7) 352.7 (327.5 to 366.4)
-``clk``      partitions, 54,808 flip-flops 498.9 (465.5 to 512.3) 392.4 (365.9 to 404.1) 331.5 (308.8 to 342.0)
-``clk``      partitions, 64 register files 528.1 (495.1 to 537.2) 413.2 (387.0 to 421.6) 347.7 (325.9 to 355.6)
-``ring_clk`` top, 126 flip-flops           414.9 (400.8 to 421.5) 315.2 (303.0 to 320.5) 257.7 (246.5 to 262.4)
-``ring_clk`` partitions, 1,304 flip-flops  406.2 (390.0 to 416.6) 311.3 (298.2 to 320.4) 256.4 (243.1 to 264.7)
+``clk``      top, 6,802 flip-flops         553.5 (510.4 to 575.6) 430.2 (396.8 to 448.6) 360.2 (330.5 to 376.9)
+``clk``      partitions, 54,808 flip-flops 480.9 (445.5 to 497.5) 379.7 (351.8 to 394.0) 322.2 (298.7 to 335.3)
+``clk``      partitions, 64 register files 512.8 (476.1 to 524.2) 404.8 (375.4 to 415.0) 343.4 (318.9 to 352.7)
+``ring_clk`` top, 126 flip-flops           397.9 (387.9 to 406.2) 302.6 (292.9 to 308.2) 247.8 (238.5 to 253.0)
+``ring_clk`` partitions, 1,304 flip-flops  390.4 (373.8 to 398.5) 297.2 (283.1 to 304.7) 244.1 (231.1 to 252.0)
 ============ ============================= ====================== ====================== ======================
 
-``ring_clk`` reaches the block's registers about 50 ps later at SS than in
-release 1.1, as the top's ring tree came out (cause not traced). Its budgets count
-from the new mean arrival (see Port timing), 4.5 ns each way in a 10 ns
-period. Every register of the block takes the ``clk`` edge between 465.5 and
-566.3 ps after the pin at SS. The chip should balance against the mean of
+The partitions' flip-flops take the ``clk`` edge about 18 ps earlier at SS
+than in release 1.3 (480.9 against 498.9 ps), because the layout built for
+1.2 GHz has a shorter partition tree, while the top's own flip-flops take it
+about 9 ps later (553.5 against 544.9 ps). ``ring_clk`` budgets count from
+the mean arrival (see Port timing), 4.5 ns each way in a 10 ns period.
+Every register of the block takes the ``clk`` edge between 445.5 and
+575.6 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -344,24 +353,24 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off run of release 1.2
+register lies close to that mean. The whole sign-off runs of release 2.0
 (clocks check, with the driving cell of the constraints at the clock pin
-and the derates taken midway between early and late) puts the reference at:
+and the derates taken midway between early and late) put the reference at
+the same place at both grades:
 
-============ ======== ======== ======== ===============================
+============ ======== ======== ======== ============================
 clock        SS       TT       FF       port registers, farthest off
-============ ======== ======== ======== ===============================
-``clk``      549.5 ps 425.3 ps 354.4 ps 18.1 ps (2,336 registers)
-``ring_clk`` 441.9 ps 329.8 ps 266.5 ps 6.8 ps (66 registers)
-============ ======== ======== ======== ===============================
+============ ======== ======== ======== ============================
+``clk``      557.1 ps 432.5 ps 361.3 ps 21.7 ps (2,336 registers)
+``ring_clk`` 418.5 ps 313.8 ps 254.7 ps 5.4 ps (66 registers)
+============ ======== ======== ======== ============================
 
 The hand-off constraints name as reference the register whose arrival lies
-nearest that mean over the three corners; read back, they give sign-off's
-worst slack within 0.4 ps at SS, TT and FF. The chip's own budgets must
-count from the same edge. The timing models need no such care, because their
+nearest that mean over the three corners. The chip's own budgets must count
+from the same edge. The timing models need no such care, because their
 check and output arcs count from the clock pin and carry the clock tree as
 insertion arcs. The budgets and the minimum delays that the block assumes
-at its pins (``constraints/dmp_top.sdc``) are:
+at its pins (``constraints/dmp_top.sdc``) are the same at both grades:
 
 ================================================ ============ =========== ================ =================
 ports                                            clock        modes       outside, at most outside, at least
@@ -376,40 +385,28 @@ ports                                            clock        modes       outsid
 The scan ports are not timed in functional mode, and ``scan_en`` and
 ``test_mode`` are static in each mode. ``rst_n`` and ``ring_rst_n`` have no
 hold check, since each synchronizer asserts at once. Their release must
-reach the synchronizer within one period of its clock, counted without clock
-latency (``set_max_delay -ignore_clock_latency``). A Liberty arc cannot hold
-that bound, so the block's timing models carry no check at these two pins,
-and the chip's constraints must apply the bound there (the hand-off
-constraints hold it). A plain setup arc would have been 488 ps (``rst_n``)
-and 340 ps (``ring_rst_n``) looser at SS than the bound (run record of the
-timing-model check).
+reach the synchronizer within one functional period of its clock, counted
+without clock latency (``set_max_delay -ignore_clock_latency``), in both
+modes: 969.697 or 833.333 ps by grade for ``rst_n``, and 10 ns for
+``ring_rst_n``. A Liberty arc cannot hold that bound, so
+the block's timing models carry no check at these two pins, and the chip's
+constraints must apply the bound there (the hand-off constraints hold it).
 
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 1.2 has 1,500 hold cells (release 1.1: 1,732), 1,160 of
-them on the ``cr_`` input paths and 85 on other port paths (``make
+The top of release 2.0 has 2,987 hold cells (release 1.3: 1,500), 1,343 of
+them on the ``cr_`` input paths and 178 on other port paths (``make
 hold-cells-top``; the specification's Layout hold margins give the margins
-that placed them). A larger minimum delay guaranteed by the chip would let a
-rebuilt top leave out the port path cells that the following numbers count,
-each end keeping its present slack at FF (``make hold-budget-top`` on the
-release 1.2 sign-off run, an estimate taken from the repaired layout):
-
-============ ======= ======== ==== ==== =====
-chip minimum ``cr_`` ``dec_`` scan ring all
-============ ======= ======== ==== ==== =====
-20 ps        152     27       3    9    191
-40 ps        575     27       5    21   628
-60 ps        1,036   27       8    28   1,099
-============ ======= ======== ==== ==== =====
-
-The 27 ``dec_`` cells lie on ends that sign-off reads at 50.7 ps before
-repair, and were placed by the layout's timer, which reads output hold
-worse (specification, Layout hold margins). The other 255 hold cells lie on
-the paths from the partitions' outputs to the top's output registers and on
-a few other register paths, and no chip minimum changes them. The delivered
-layout keeps all of its hold cells. The minimum delays that the block
-assumes are unchanged from release 1.0.
+that placed them). A larger minimum delay guaranteed by the chip would let
+a rebuilt top leave out part of the port path cells, which ``make
+hold-budget-top`` counts on a sign-off run. Another 1,460 lie on the paths
+from the partitions' outputs into the spine registers (release 1.3: 252),
+since the shorter partition tree brings those outputs earlier against the
+top's own tree (see Clocks), and 6 on other register paths. No chip minimum
+changes those. Each partition has 919 hold cells (``make hold-cells-part``),
+so the block has 10,339. The delivered layout keeps all of its hold cells.
+The minimum delays that the block assumes are unchanged from release 1.0.
 
 Resets
 ------
@@ -427,19 +424,18 @@ reset          clock        minimum length at the pin      clears
 ``ring_rst_n`` ``ring_clk`` 4 rising edges of ``ring_clk`` ring registers of every node
 ============== ============ ============================== ==============================
 
-In functional mode 4 ``clk`` cycles are 3.88 ns, and 4 ``ring_clk`` cycles
-are 40 ns.
+In functional mode 4 ``clk`` cycles are 3.88 ns at 1.03125 GHz and 3.33 ns
+at 1.2 GHz, and 4 ``ring_clk`` cycles are 40 ns.
 
 At power-up each reset must be applied at least once with both clocks
 running, and ``rst_n`` must be released no earlier than the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` is asserted at the block's pins.
-The ring
-reset then reaches every partition's configuration receiver before the core
-reset ends, so a core never takes a configuration from ring-side registers
-that are not reset yet (specification, Reset behaviour). Either reset may
-later be applied alone. A core
-reset keeps the ring registers, and a ring reset does not interrupt core
-traffic.
+The ring reset then reaches every partition's configuration receiver before
+the core reset ends, so a core never takes a configuration from ring-side
+registers that are not reset yet (specification, Reset behaviour). The rule
+holds at both grades, and for any core period up to 5.5 ns. Either reset may
+later be applied alone. A core reset keeps the ring registers, and a ring
+reset does not interrupt core traffic.
 
 The top's input registers first sample ``cr_`` at the fourth ``clk`` edge
 after ``rst_n`` rises, and ``ring_in_*`` is first taken at the fourth
@@ -447,10 +443,12 @@ after ``rst_n`` rises, and ``ring_in_*`` is first taken at the fourth
 and scales of every partition to their reset values, which reach the cores
 within 14 ``ring_clk`` cycles of its release, so the ring master must write
 them again. After a core reset every partition asks the ring side for a copy
-of its configuration, which arrives within 24 ``ring_clk`` cycles. The aligner
-locks on the first block start seen on all lane groups within its window,
-and does not deliver that block. Blocks are delivered from the next block
-start on all groups at which every partition holds its configuration.
+of its configuration, which arrives within 24 ``ring_clk`` cycles if the ring
+side is out of reset, and otherwise within 14 ``ring_clk`` cycles of the
+ring reset's release. The aligner locks on the first block start seen on
+all lane groups within its window, and does not deliver that block. Blocks
+are delivered from the next block start on all groups at which every
+partition holds its configuration.
 
 Register ring
 -------------
@@ -475,41 +473,42 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it stitches the chains after global
 placement (``build/top/2_place.chains``, ``build/part/2_place.chains``), and
 count the spare flip-flops. The scan shift check (``make scan-shift-part
-scan-shift-top`` on the layouts of release 1.2) shifted a single one through
+scan-shift-top`` on the layouts of release 2.0) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
 
-=========== ======= ================= ============ ====== ======== ==============================
-level       chain   block index       clock        length output   flip-flops
-=========== ======= ================= ============ ====== ======== ==============================
-top         0       0                 ``clk``      834    true     spine of lane group 0
-top         1, 2    1, 2              ``clk``      835    inverted spine of lane groups 1 and 2
-top         3       3                 ``clk``      875    inverted spine of lane group 3, aligner
-top         4       4                 ``clk``      923    inverted spine of lane group 4, aligner
-top         5       5                 ``clk``      836    true     spine of lane group 5
-top         6       6                 ``clk``      833    inverted spine of lane group 6
-top         7       7                 ``clk``      831    inverted spine of lane group 7
-top         8       8                 ``ring_clk`` 124    true     ring node, return register
-partition p 0 to 6  9 + 9p to 15 + 9p ``clk``      857    inverted core
-partition p 7       16 + 9p           ``clk``      852    true     core
-partition p 8       17 + 9p           ``ring_clk`` 163    inverted ring node
-=========== ======= ================= ============ ====== ======== ==============================
+=========== ====== ================= ============ ====== ======== ==============================
+level       chain  block index       clock        length output   flip-flops
+=========== ====== ================= ============ ====== ======== ==============================
+top         0      0                 ``clk``      835    inverted spine of lane group 0
+top         1      1                 ``clk``      833    inverted spine of lane group 1
+top         2      2                 ``clk``      834    true     spine of lane group 2
+top         3      3                 ``clk``      876    true     spine of lane group 3, aligner
+top         4      4                 ``clk``      924    true     spine of lane group 4, aligner
+top         5, 6   5, 6              ``clk``      834    true     spine of lane groups 5 and 6
+top         7      7                 ``clk``      830    true     spine of lane group 7
+top         8      8                 ``ring_clk`` 124    true     ring node, return register
+partition p 0 to 6 9 + 9p to 15 + 9p ``clk``      857    inverted core
+partition p 7      16 + 9p           ``clk``      852    true     core
+partition p 8      17 + 9p           ``ring_clk`` 163    inverted ring node
+=========== ====== ================= ============ ====== ======== ==============================
 
-Chain g of the top (0 to 7) also holds a few of the aligner's flip-flops,
-partition g's core reset register and the spare flip-flops nearest
-partition g's column, and chain 8 the partitions' ring reset registers and
-the ring group's spare. The top's chains hold 6,926 of its 6,930
-flip-flops, 72 of them spares. The other four are the stages of the two
-reset synchronizers, which have an asynchronous reset and no scan input. A
-partition's chains hold all of its 7,014 flip-flops, 39 of them spares. The
-longest chain has 923 flip-flops, so a full load takes 923 shifts (9.23 us
-at 10 ns).
+Chain g of the top (0 to 7) also holds partition g's core reset register
+and the spare flip-flops nearest partition g's column, and chains 0 to 6
+hold a few of the aligner's flip-flops besides. Chain 8 holds the
+partitions' ring reset registers and the ring group's spare. The top's
+chains hold 6,924 of its 6,928 flip-flops, 70 of them spares. The other
+four are the stages of the two reset synchronizers, which have an
+asynchronous reset and no scan input. A partition's chains hold all of its
+7,014 flip-flops, 37 of them spares. The longest chain has 924 flip-flops,
+so a full load takes 924 shifts (9.24 us at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock
 depend on its test enable, so with ``scan_en`` high the timer disables it
 and every gated register loses its clock. Sign-off times with copies of those
-libraries without the condition, and so do the shift-mode timing models.
-Read back with the hand-off constraints of shift mode, every end of either
-level, the scan ports included, meets hold at SS, TT and FF, the worst by
-+6.7 ps at FF, and setup and hold are within 0.4 ps of sign-off's (``make handoff-sdc-check`` on the release 1.2 layouts).
+libraries without the condition, and so do the shift-mode timing models and
+the read-back of the hand-off constraints. Timed so, every end of either
+level meets hold in shift mode at SS, TT and FF at both grades, the worst by
++9.2 ps (partition) and +3.9 ps (top) at FF (whole sign-off runs of release
+2.0).

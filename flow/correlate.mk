@@ -37,9 +37,10 @@ correlate-runs-top: $(filter $(SHIFT_LIB_DIR)/%,$(call shift_libs,$(SLOW_LIBS) $
 	$(call corr_run,top,func)
 	$(call corr_run,top,shift)
 
-# sign-off's timing folder of each level: that of a whole run by default
-CORR_PART_TIMING ?= $(CORR_SIGNOFF)/dmp_part/timing
-CORR_TOP_TIMING  ?= $(CORR_SIGNOFF)/dmp_top/timing
+# sign-off's timing folder of each level: that of a whole run at the
+# layout's grade, whose period the layout's own timing takes
+CORR_PART_TIMING ?= $(CORR_SIGNOFF)/dmp_part_1200/timing
+CORR_TOP_TIMING  ?= $(CORR_SIGNOFF)/dmp_top_1200/timing
 
 correlate-part correlate-top: correlate-%: correlate-runs-%
 	$(PYTHON) scripts/correlate.py --level $* --flow $(CORR_DIR)/$* --signoff $(CORR_$(shell echo $* | tr a-z A-Z)_TIMING) \

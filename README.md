@@ -116,11 +116,17 @@ signoff` rebuild its layouts and sign-off runs.
   since the RTL testbench cannot see an unknown request. `make reset-cdc`
   fails on that RTL from every random start and the locked four-state
   testbench fails on its netlist; neither runs inside the mutant check.
-- The partition's timing model reads `ring_rst_n`'s setup 172 ps earlier
-  than the level does at SS (4,544 against 4,716 ps), within the model
-  check's bound of 5%, since the pin now reaches a `clk` synchronizer
-  under its own bound of the ring budget plus one core period as well as
-  the ring registers.
+- The partition's timing model gives `ring_rst_n` 172 ps less setup than
+  the level's own timing at SS (4,544 against 4,716 ps), within the model
+  check's bound of 5%: the view writer drops the pin's own bound into the
+  new `clk` synchronizer (the ring budget plus one core period), so the
+  model is optimistic there. The top drives the pin from a spine register
+  with about 4 ns to spare against either figure.
+- On the layouts of release 2.0 the layout's timer agrees with sign-off at
+  1.2 GHz within 0.4 ps on every register class of the top and within
+  1.3 ps at the partition, except partition hold on internal register paths
+  (4.6 ps pessimistic at one end); the port classes keep the reference
+  register difference below (`make correlate-part correlate-top`).
 - The two timers take a port budget's reference register differently (the
   layout's as a register outside the block, sign-off's on the data path's
   own side), so the layout reads output hold worse and input hold up to
