@@ -77,3 +77,4 @@ grade_1200_1,4cdbe43,part,signoff-timing,43.7,0.0,9.4,1,0,4878.8,28458,trial at 
 grade_1200_1,4cdbe43,top,signoff-timing,85.8,0.0,3.8,,,4409.1,27202,trial at 833.333 ps; cr_ inputs worst class; reset bound +152.0 ps; SLVT 15.7%; +222.2 ps at 1.03125 GHz
 grade_1200_2,ade782f,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,dmp_part PASS (29) +201.5 ps and dmp_part_1200 OPEN (case timing of the locked cases) +65.1 ps; --record; SLVT 8.67%; power 28.92 / 32.37 mW
 grade_1200_2,ade782f,top,signoff,57.5,0.0,3.9,,0,4500.2,28324,dmp_top PASS (30) +193.8 ps and dmp_top_1200 OPEN (levels) +57.5 ps; --record; SLVT 11.69%; block power 251.6 / 281.5 mW; hold cells 2987
+release_6,b675420,both,release,65.1,0.0,3.9,,0,,256140,Release 2.0 from a clean checkout: make -j2 signoff exit 0 (3668 s); dmp_part PASS 30 and dmp_top PASS 31 also with --release; dmp_part_1200 and dmp_top_1200 OPEN for the listed case-timing items only; handoff 33 files; DEFs equal to the recorded runs

@@ -64,9 +64,14 @@ shorter period and 1.4 mW a register file.
 | withdrawn 128x64 macro | in no netlist, the build fails on it | none; the fault patches stop each level's netlist build | one layout | `make check-withdrawn`; sign-off faults |
 | outline, channels, layers | fixed at RTL freeze; channels at most 12 um | 12,317 um2 and 124,230 um2; 6.624 um; partition M2 to M6, top M2 to M7 | one layout | sign-off goals, routing; `make check-floorplan-part check-floorplan-top` |
 
-Every figure above comes from the whole sign-off runs of the four
-configurations with `--record` on the layout of commit ade782f and from the
-own checks on the same layout (run record grade_1200_2). Against release
+Release 2.0 is commit b675420. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS for
+`dmp_part` and `dmp_top` in `make signoff` and again in `signoff run
+--release`, SIGNOFF OPEN for the 1.2 GHz configurations with only the listed
+items open, every own check passed at both grades, and `make handoff` built
+33 files (run record release_6). Its final DEFs are byte-equal to those of
+the whole sign-off runs with `--record` (run record grade_1200_2) that give
+every figure above. Against release
 1.3, setup at 1.03125 GHz rose from +70.8 to +201.5 ps (partition) and from
 +157.4 to +193.8 ps (top), because placement's repair now works against
 833.333 ps; that took the SLVT share from 1.51% to 8.67% and from 6.72% to
