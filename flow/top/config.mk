@@ -36,6 +36,8 @@ TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY TOP_PLACE_SETUP_MARGIN TOP_SCAN_COLUMN_W
 export TOP_TRUNK_BUFFER     ?= BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_Y          ?= 21.6
 export TOP_SPINE_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+# the longest spine chain: the clock stage takes stages off its head until
+# each column meets its partition's insertion at the fast corner
 export TOP_SPINE_DELAY_STAGES ?= 7
 export TOP_CTS_ROOT_BUFFER  ?= BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -162,6 +162,112 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) {*}$::env(PNR_TREE_ARGS)
 set_propagated_clock [all_clocks]
 
+# balance each spine column against its partition at the fast corner, where
+# hold is decided: the column's flip-flops should take the edge when the
+# partition's do, at the partition pin's arrival plus the midpoint of the
+# clock tree arcs in the partition's fast model. A fixed chain followed the
+# partition tree of one layout and left the spine late when that tree
+# became shorter, so stages come off the chain's head until the column lies
+# within half a stage of its partition.
+estimate_parasitics -placement
+unset_timing_derate
+
+set model [read [set channel [open $::env(TOP_PART_FAST_LIB)]]]
+close $channel
+set clock_pin [string range $model [string first {pin("clk")} $model] end]
+set clock_pin [string range $clock_pin 0 [string first {pin(} $clock_pin 5]]
+set model_tables {}
+foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\W*values\\(\"(\[^\"\]*)\"\\)" \
+            $clock_pin -> template values]} {
+        error "cts: no ${kind}_clock_tree_path arc on clk in $::env(TOP_PART_FAST_LIB)"
+    }
+    regexp "lu_table_template\\($template\\)\[^(\]*index_1\\(\"(\[^\"\]*)\"\\)" $model -> index
+    lappend model_tables [list [split $index ,] [split $values ,]]
+}
+
+proc table_value {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# each clk flip-flop by the spine buffer above it
+proc spine_arrivals {} {
+    set sums [dict create]
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            if {[regexp {^clk_spine(\d)_clk$} [$net getName] -> column]} {
+                dict lappend sums $column [get_property $pin arrival_min_rise]
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set input [lsearch -inline -all -not -exact [lmap iterm [[$driver getInst] getITerms] {
+                expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : ""}}] ""]
+            if {[llength $input] != 1} {
+                break
+            }
+            set net [[lindex $input 0] getNet]
+        }
+    }
+    return [dict map {column arrivals} $sums {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+}
+
+set arrivals [spine_arrivals]
+set chain_stages [expr {$::env(TOP_SPINE_DELAY_STAGES) - 1}]
+for {set p 0} {$p < 8} {incr p} {
+    set part_pin [get_pins u_part$p/clk]
+    set slew [get_property $part_pin slew_min_rise]
+    set insertion [expr {([table_value [lindex $model_tables 0] $slew] + [table_value [lindex $model_tables 1] $slew]) / 2}]
+    set target [expr {[get_property $part_pin arrival_min_rise] + $insertion}]
+    set stage_delay [expr {[get_property [get_pins clk_spine${p}_delay2/A] arrival_min_rise] \
+        - [get_property [get_pins clk_spine${p}_delay1/A] arrival_min_rise]}]
+    set late [expr {[dict get $arrivals $p] - $target}]
+    set remove [expr {max(0, min($chain_stages, round($late / $stage_delay)))}]
+    puts [format "clock: column %d partition pin %.1f + model insertion %.1f = %.1f ps, spine flip-flops %.1f ps, %d of %d chain stages taken off" \
+        $p [get_property $part_pin arrival_min_rise] $insertion $target [dict get $arrivals $p] $remove $chain_stages]
+    if {!$remove} {
+        continue
+    }
+    set head [expr {$remove < $chain_stages ? "clk_spine${p}_delay[expr {$remove + 1}]" : "clk_spine$p"}]
+    set chain {}
+    for {set stage 1} {$stage <= $chain_stages} {incr stage} {
+        lappend chain [$block findInst clk_spine${p}_delay$stage]
+    }
+    lappend chain [$block findInst clk_spine$p]
+    set chain_nets [lmap inst $chain {[$inst findITerm A] getNet}]
+    foreach object [concat $chain $chain_nets] {
+        $object setDoNotTouch 0
+    }
+    set head_input [[$block findInst $head] findITerm A]
+    set tap_net [lindex $chain_nets 0]
+    foreach inst [lrange $chain 0 [expr {$remove - 1}]] {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    $head_input connect $tap_net
+    foreach object [concat [lrange $chain $remove end] $tap_net [lrange $chain_nets [expr {$remove + 1}] end]] {
+        $object setDoNotTouch 1
+    }
+}
+
+estimate_parasitics -placement
+set arrivals [spine_arrivals]
+for {set p 0} {$p < 8} {incr p} {
+    puts [format "clock: column %d spine flip-flops %.1f ps after balancing, partition pin %.1f ps" \
+        $p [dict get $arrivals $p] [get_property [get_pins u_part$p/clk] arrival_min_rise]]
+}
+
 # port budgets now count from the mean arrival of the tree that stands
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
