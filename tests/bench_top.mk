@@ -75,21 +75,49 @@ $(BENCH_TOP_DIR)/reset_x_bad.f: tests/cases/reset_x_bad/dmp_part.v tb/reset_x_pa
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-.PHONY: reset-x reset-x-selftest
-reset-x: $(BENCH_TOP_DIR)/reset_x_top.f $(BENCH_TOP_DIR)/reset_x_part.f
-	@test -n "$(SIM_X_CMD)" || (echo "reset-x: SIM_X_CMD is not set"; exit 1)
+# power-up runs of the block, each ring_clk phase:edge:delay:inputs. rst_n
+# rises the delay in ns after the given ring_clk edge after ring_rst_n falls,
+# so the 0.05 ns runs have that edge just before the release and the 9.95 ns
+# runs the next edge just after it. Active inputs hold every lane valid with
+# a block start in every cycle
+RESET_X_TOP_RUNS ?= 7.70:3:0.05:idle 7.70:3:0.05:active 7.70:3:9.95:active \
+                    7.95:3:0.05:active 7.95:3:9.95:active 8.20:3:0.05:active \
+                    8.20:3:9.95:active 8.45:3:0.05:active 8.45:3:9.95:active
+
+# reset_x_top_runs: simulator command, file list, log folder, name
+define reset_x_top_runs
 	@status=0; \
-	for level in top part; do \
-	    log=$(BENCH_TOP_DIR)/reset_x_$$level.log; \
-	    top=reset_x_tb; [ $$level = part ] && top=reset_x_part_tb; \
-	    if timeout 300 $(SIM_X_CMD) -f $(BENCH_TOP_DIR)/reset_x_$$level.f --top $$top --seed 1 > $$log 2>&1 \
+	for run in $(RESET_X_TOP_RUNS); do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    plusargs="+ring_phase_ns=$$1 +release_edge=$$2 +release_ns=$$3"; \
+	    [ $$4 = active ] && plusargs="$$plusargs +cr_active"; \
+	    log=$(3)/reset_x_top.$$run.log; \
+	    if timeout 300 $(1) -f $(2) --top reset_x_tb $$plusargs > $$log 2>&1 \
 	        && grep -q '^RESET-X PASS' $$log && ! grep -q 'RESET-X FAIL' $$log; then \
-	        echo "reset-x $$level pass"; \
+	        echo "$(4) top $$run pass"; \
 	    else \
-	        echo "reset-x $$level FAIL ($$log)"; grep 'RESET-X FAIL' $$log | head -5; status=1; \
+	        echo "$(4) top $$run FAIL ($$log)"; grep 'RESET-X FAIL' $$log | head -5; status=1; \
 	    fi; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: reset-x reset-x-top reset-x-part reset-x-selftest
+reset-x: reset-x-top reset-x-part
+
+reset-x-top: $(BENCH_TOP_DIR)/reset_x_top.f
+	@test -n "$(SIM_X_CMD)" || (echo "reset-x: SIM_X_CMD is not set"; exit 1)
+	$(call reset_x_top_runs,$(SIM_X_CMD) --seed 1,$(BENCH_TOP_DIR)/reset_x_top.f,$(BENCH_TOP_DIR),reset-x)
+
+reset-x-part: $(BENCH_TOP_DIR)/reset_x_part.f
+	@test -n "$(SIM_X_CMD)" || (echo "reset-x: SIM_X_CMD is not set"; exit 1)
+	@log=$(BENCH_TOP_DIR)/reset_x_part.log; \
+	if timeout 300 $(SIM_X_CMD) -f $(BENCH_TOP_DIR)/reset_x_part.f --top reset_x_part_tb --seed 1 > $$log 2>&1 \
+	    && grep -q '^RESET-X PASS' $$log && ! grep -q 'RESET-X FAIL' $$log; then \
+	    echo "reset-x part pass"; \
+	else \
+	    echo "reset-x part FAIL ($$log)"; grep 'RESET-X FAIL' $$log | head -5; exit 1; \
+	fi
 
 # the check must fail on a partition whose dec_valid is never reset
 reset-x-selftest: $(BENCH_TOP_DIR)/reset_x_bad.f
