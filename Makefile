@@ -22,7 +22,6 @@ help:
 include flow/stamp.mk
 -include tools/tools.mk
 -include tests/bench.mk
--include tests/bench_1200.mk
 -include tests/bench_top.mk
 -include flow/part.mk
 -include flow/top.mk
@@ -60,4 +59,4 @@ signoff-top_1200: kit top-gds signoff-part_1200
 own-checks: check-withdrawn size-spec vt-share-part vt-share-top check-floorplan-part \
 	check-floorplan-top clock-part clock-top scan-shift-part scan-shift-top reset-x \
 	$(addprefix flat-timing-,$(GRADES)) $(addprefix model-check-,$(GRADES)) clock-insertion size-units \
-	handoff-sdc-check spares-part spares-top reset-x-part-netlist reset-cdc bench-part-1200
+	handoff-sdc-check spares-part spares-top reset-x-part-netlist reset-x-netlist reset-x-hold-selftest reset-cdc

@@ -1,7 +1,8 @@
 """Writes the testbench cases of tests/cases from the reference model.
 
 Usage: python3 model/gen_cases.py [OUTPUT_FOLDER]   (default tests/cases)
-The format is described in tests/cases/README.rst.
+The 1.2 GHz partition set goes to OUTPUT_FOLDER/grade_1200. The format is
+described in tests/cases/README.rst.
 """
 
 import os
@@ -11,9 +12,12 @@ import sys
 import dmp_model as model
 
 # a ring write or reset counts for block starts at least this many core
-# cycles later, and no block start may fall inside that window
+# cycles later, and no block start may fall inside that window. At 1.2 GHz
+# the write window is stretched to 132 cycles, so that a block start comes
+# more than 110 ns after the write, the testbench's settle window
 WRITE_SETTLE = 120
 RING_RESET_SETTLE = 200
+GRADE_SETTLE = {"": (WRITE_SETTLE, RING_RESET_SETTLE), "grade_1200": (132, 200)}
 
 FLAG_VALID = 0x01
 FLAG_START = 0x02
@@ -90,9 +94,10 @@ class Case:
     """One partition case: input cycles, ring events and the expected output."""
 
     def __init__(self, name, seed, gains=model.RESET_GAINS, scale=model.RESET_SCALE,
-                 noiseless=False):
+                 noiseless=False, settle=(WRITE_SETTLE, RING_RESET_SETTLE)):
         self.name = name
         self.seed = seed
+        self.write_settle, self.ring_reset_settle = settle
         self.source = SymbolSource(seed, noiseless)
         self.initial = (tuple(gains), scale)
         self.lines = []
@@ -118,12 +123,12 @@ class Case:
         """A ring write that the testbench issues with the last line."""
         self.lines[-1][0] |= FLAG_WRITE
         self.lines[-1][1] = (address << 16) | value
-        self.events.append((len(self.lines) - 1, WRITE_SETTLE, ("write", address, value)))
+        self.events.append((len(self.lines) - 1, self.write_settle, ("write", address, value)))
 
     def ring_reset(self):
         """A ring reset that the testbench begins with the last line."""
         self.lines[-1][0] |= FLAG_RING_RESET
-        self.events.append((len(self.lines) - 1, RING_RESET_SETTLE, ("reset",)))
+        self.events.append((len(self.lines) - 1, self.ring_reset_settle, ("reset",)))
 
     def config_at(self, line):
         """Configuration in force at a block start on this line."""
@@ -183,10 +188,11 @@ class Case:
         return len(self.lines), len(expected) // model.BLOCK_CYCLES
 
 
-def partition_cases():
+def partition_cases(settle=(WRITE_SETTLE, RING_RESET_SETTLE)):
+    write_settle, ring_reset_settle = settle
     cases = []
 
-    workload = Case("workload", 1, gains=(16, 23, 61, 255), scale=8)
+    workload = Case("workload", 1, gains=(16, 23, 61, 255), scale=8, settle=settle)
     workload.idle(3)
     for _ in range(6):
         workload.block()
@@ -194,7 +200,7 @@ def partition_cases():
     cases.append(workload)
 
     # each short block follows a full one, so it fills while that one drains
-    short = Case("short_blocks", 2, gains=(16, 40, 9, 130), scale=6)
+    short = Case("short_blocks", 2, gains=(16, 40, 9, 130), scale=6, settle=settle)
     for records in (4, 64, 260, 508):
         short.block()
         short.block(cycles=records // 4)
@@ -202,7 +208,7 @@ def partition_cases():
     short.idle(4)
     cases.append(short)
 
-    long_missing = Case("long_missing", 3, gains=(20, 16, 90, 33), scale=9)
+    long_missing = Case("long_missing", 3, gains=(20, 16, 90, 33), scale=9, settle=settle)
     long_missing.valid(5)
     long_missing.idle(2)
     long_missing.block(gaps={10: 3, 100: 1})
@@ -221,15 +227,15 @@ def partition_cases():
     # on a new scale, block 3 comes after a long gap,
     # and block 4 gets a new scale and gain while it fills, which only
     # block 5 may use
-    change = Case("config_change", 4, gains=(16, 16, 16, 16), scale=8)
+    change = Case("config_change", 4, gains=(16, 16, 16, 16), scale=8, settle=settle)
     change.block(cycles=1)
     change.write(GAIN_ADDRESS[1], 0x45)
     change.valid(127)
-    change.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
+    change.idle(max(0, write_settle + 1 - model.BLOCK_CYCLES))
     change.block(cycles=1)
     change.write(SCALE_ADDRESS, 0x3)
     change.valid(127)
-    change.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
+    change.idle(max(0, write_settle + 1 - model.BLOCK_CYCLES))
     change.block(cycles=1)
     change.write(GAIN_ADDRESS[3], 0xC8)
     change.valid(127)
@@ -241,63 +247,63 @@ def partition_cases():
     change.idle(300)
     change.write(GAIN_ADDRESS[0], 0x07)
     change.valid(88)
-    change.idle(WRITE_SETTLE + 1)
+    change.idle(write_settle + 1)
     change.block()
     change.idle(4)
     cases.append(change)
 
-    ring_reset = Case("ring_reset", 5, gains=(40, 50, 60, 70), scale=5)
+    ring_reset = Case("ring_reset", 5, gains=(40, 50, 60, 70), scale=5, settle=settle)
     # the reset comes while block 0 drains and block 1 fills
     ring_reset.block()
     ring_reset.block(cycles=1)
     ring_reset.ring_reset()
     ring_reset.valid(127)
-    ring_reset.idle(RING_RESET_SETTLE - 127)
+    ring_reset.idle(ring_reset_settle - 127)
     ring_reset.block()
     ring_reset.idle(4)
     cases.append(ring_reset)
 
-    noiseless = Case("noiseless_gains", 6, gains=(0, 1, 2, 255), scale=8, noiseless=True)
+    noiseless = Case("noiseless_gains", 6, gains=(0, 1, 2, 255), scale=8, noiseless=True, settle=settle)
     gain_sets = ((3, 7, 15, 16), (17, 31, 64, 100), (128, 160, 200, 254))
     noiseless.block()
     for gains in gain_sets:
         for lane, gain in enumerate(gains):
-            noiseless.idle(WRITE_SETTLE + 1)
+            noiseless.idle(write_settle + 1)
             noiseless.write(GAIN_ADDRESS[lane], gain)
-        noiseless.idle(WRITE_SETTLE + 1)
+        noiseless.idle(write_settle + 1)
         noiseless.block()
     noiseless.idle(4)
     cases.append(noiseless)
 
-    one = Case("one_block", 7)
+    one = Case("one_block", 7, settle=settle)
     one.block()
     one.idle(4)
     cases.append(one)
 
-    one_gain = Case("one_block_gain", 9, gains=(0x33, 16, 16, 16))
+    one_gain = Case("one_block_gain", 9, gains=(0x33, 16, 16, 16), settle=settle)
     one_gain.block()
     one_gain.idle(4)
     cases.append(one_gain)
 
     # a scale write while block 1 fills and a ring reset while block 3
     # fills: blocks 2 and 3 use the written scale, block 4 the reset scale
-    scale_reset = Case("scale_reset", 12)
+    scale_reset = Case("scale_reset", 12, settle=settle)
     scale_reset.block()
     scale_reset.block(cycles=1)
     scale_reset.write(SCALE_ADDRESS, 0xB)
     scale_reset.valid(127)
-    scale_reset.idle(max(0, WRITE_SETTLE + 1 - model.BLOCK_CYCLES))
+    scale_reset.idle(max(0, write_settle + 1 - model.BLOCK_CYCLES))
     scale_reset.block()
     scale_reset.block(cycles=1)
     scale_reset.ring_reset()
     scale_reset.valid(127)
-    scale_reset.idle(RING_RESET_SETTLE - 127)
+    scale_reset.idle(ring_reset_settle - 127)
     scale_reset.block()
     scale_reset.idle(4)
     cases.append(scale_reset)
 
     # odd gains, so that the lowest gain bit shows in the metrics
-    boundaries = Case("boundaries", 10, gains=(0x0B, 0x25, 0x43, 0x1D), scale=8)
+    boundaries = Case("boundaries", 10, gains=(0x0B, 0x25, 0x43, 0x1D), scale=8, settle=settle)
     boundaries.source = BoundarySource(10)
     for _ in range(5):
         boundaries.block()
@@ -411,18 +417,23 @@ class TopCase:
         return length, self.blocks - 1
 
 
-def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+def partition_set(folder, settle):
     os.makedirs(folder, exist_ok=True)
-    cases = partition_cases()
-    for case in cases:
+    for case in partition_cases(settle):
         lines, blocks = case.write_files(folder)
         if case.name == "noiseless_gains":
             check_noiseless_labels(case)
         print("%-16s %5d lines %2d blocks" % (case.name, lines, blocks))
     lines, blocks = write_race_case(folder)
     print("%-16s %5d lines %2d blocks" % ("write_race", lines, blocks))
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    for grade, settle in GRADE_SETTLE.items():
+        print("%s: write settle %d, ring reset settle %d cycles" % ((grade or "1.03125 GHz",) + settle))
+        partition_set(os.path.join(folder, grade), settle)
     top = TopCase("top_workload", 8, skews=(0, 3, 7, 1, 5, 2, 6, 4), blocks=4,
                   gains=(16, 23, 61, 200), scale=8)
     lines, blocks = top.write_files(folder)

@@ -67,16 +67,18 @@ vt-share-top:
 vt-share-selftest:
 	scripts/expect_fail.sh "above 28%" $(PYTHON) scripts/vt_share.py tests/cases/checks/slvt_heavy.v
 
-# sign-off checks of the sources, each level in its own folder
-.PHONY: signoff-function-part signoff-function-top
-signoff-function-part signoff-function-top: signoff-function-%:
+# sign-off checks of the sources, each level in its own folder; the
+# partition at 1.2 GHz runs on its own cases, so it takes coverage and
+# mutants too
+.PHONY: signoff-function-part signoff-function-top signoff-function-part_1200
+signoff-function-part signoff-function-top signoff-function-part_1200: signoff-function-%:
 	signoff run signoff/dmp_$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
 
-# the 1.2 GHz grade runs the same testbench at its own period; coverage and
-# mutants do not depend on the period
-.PHONY: signoff-function-part_1200 signoff-function-top_1200
-signoff-function-part_1200 signoff-function-top_1200: signoff-function-%:
-	signoff run signoff/dmp_$*.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_$*
+# the top at 1.2 GHz runs the same testbench and cases at its own period;
+# coverage and mutants do not depend on the period
+.PHONY: signoff-function-top_1200
+signoff-function-top_1200:
+	signoff run signoff/dmp_top_1200.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_top_1200
 
 # continuous integration; other make includes may add their own self-tests
 CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-selftest \
@@ -84,7 +86,7 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
 CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc signoff-function-part signoff-function-top \
-	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 bench-part-1200-selftest ci-part-place ci-spares ci-equivalence \
+	signoff-function-part_1200 signoff-function-top_1200 ci-part-place ci-spares ci-equivalence \
 	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest

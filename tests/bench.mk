@@ -50,10 +50,14 @@ bench-part-sim: $(BENCH_PART)/files.f
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_PART)/sim_short_blocks.log && \
 	  ! grep -q 'BENCH FAIL' $(BENCH_PART)/sim_short_blocks.log
 
-# the committed cases must be exactly what the generator writes
+# the committed cases of both grades must be exactly what the generator writes
 cases:
 	@rm -rf $(BENCH_PART)/cases && mkdir -p $(BENCH_PART)/cases
 	python3 $(CASES_GEN) $(BENCH_PART)/cases
-	@status=0; for file in $(BENCH_PART)/cases/*; do \
-	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "differs: tests/cases/$$(basename $$file)"; status=1; }; \
+	@status=0; for file in $(BENCH_PART)/cases/*.* $(BENCH_PART)/cases/grade_1200/*; do \
+	  committed=tests/cases/$${file#$(BENCH_PART)/cases/}; \
+	  cmp -s $$file $$committed || { echo "differs: $$committed"; status=1; }; \
+	done; \
+	for file in tests/cases/grade_1200/*; do \
+	  test -e $(BENCH_PART)/cases/$${file#tests/cases/} || { echo "not written by the generator: $$file"; status=1; }; \
 	done; exit $$status
