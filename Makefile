@@ -50,10 +50,15 @@ signoff-part: kit part-final part-views
 signoff-part_1200: kit part-final part-views
 	signoff run signoff/dmp_part_1200.toml -j $(THREADS)
 
-signoff-top: kit top-gds signoff-part
+# under make signoff the .WAIT above runs the partitions first, and a top
+# then runs even where its partition's run failed, so that make -k signoff
+# judges every level in one pass
+signoff_after_part = $(if $(filter signoff,$(MAKECMDGOALS)),,signoff-part$(1))
+
+signoff-top: kit top-gds $(call signoff_after_part,)
 	signoff run signoff/dmp_top.toml -j $(THREADS)
 
-signoff-top_1200: kit top-gds signoff-part_1200
+signoff-top_1200: kit top-gds $(call signoff_after_part,_1200)
 	signoff run signoff/dmp_top_1200.toml -j $(THREADS)
 
 own-checks: check-withdrawn size-spec vt-share-part vt-share-top check-floorplan-part \
