@@ -78,3 +78,8 @@ grade_1200_1,4cdbe43,top,signoff-timing,85.8,0.0,3.8,,,4409.1,27202,trial at 833
 grade_1200_2,ade782f,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,dmp_part PASS (29) +201.5 ps and dmp_part_1200 OPEN (case timing of the locked cases) +65.1 ps; --record; SLVT 8.67%; power 28.92 / 32.37 mW
 grade_1200_2,ade782f,top,signoff,57.5,0.0,3.9,,0,4500.2,28324,dmp_top PASS (30) +193.8 ps and dmp_top_1200 OPEN (levels) +57.5 ps; --record; SLVT 11.69%; block power 251.6 / 281.5 mW; hold cells 2987
 release_6,b675420,both,release,65.1,0.0,3.9,,0,,256140,Release 2.0 from a clean checkout: make -j2 signoff exit 0 (3668 s); dmp_part PASS 30 and dmp_top PASS 31 also with --release; dmp_part_1200 and dmp_top_1200 OPEN for the listed case-timing items only; handoff 33 files; DEFs equal to the recorded runs
+top_hold_cells_2,f1de09b,top,cts,42.1,0.0,4.7,,,4326.6,25494,spine chain trimmed per column against the partition model's clock tree arcs at FF (3 stages off columns 0 3 4 and 2 off the others); 1167 hold cells at the clock stage against 2955; flow mode
+top_hold_cells_2,f1de09b,top,final,92.6,0.0,3.5,0,0,4384.8,26651,top hold cells 2987 -> 1244 (partition pins 1460 -> 1); partition DEF unchanged; flow mode
+top_hold_cells_2,f1de09b,top,signoff-timing,89.6,0.0,3.9,,0,4384.8,26651,dmp_top +226.0 ps and dmp_top_1200 +89.6 ps (28 passed each; lock levels record failed: testbenches newer than the lock and partition GDS rewritten after its run); skew 23.1 ps SS; no --record
+bench_hold_1,eabe0b3,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,power_up run kills the receiver-hold mutant: mutants 27/30 -> 28/30 at both grades; dmp_part and dmp_part_1200 --record 28 passed; lock failed alone; 1.2 GHz bench coverage mutants gatesim pass on tests/cases/grade_1200
+reset_x_2,a8dcbd6,top,sim,,,,,,,,block four-state testbench under the power-up rule: 9 runs pass on RTL and on the final netlists; synthesized partition without the receiver hold fails when rst_n rises after the second ring_clk edge

@@ -80,6 +80,45 @@ from +6.7 to +3.9 ps and its hold cells doubled: the faster partition has
 23 ps less clock insertion, so its outputs reach the spine registers
 earlier. Power at 1.03125 GHz is release 1.3's within 0.1%.
 
+### Work after release 2.0 (candidate for release 2.1)
+
+Release 2.0 stays the product. The commits after it prepare release 2.1,
+which is to pass all four configurations on one layout a level. They change
+the testbenches and the top's clock, not the RTL or the partition's layout
+(final DEF byte-equal to release 2.0's):
+
+- The partition has a case set for each grade. `tests/cases/` serves the
+  1.03125 GHz runs and `tests/cases/grade_1200/` (write settle 132 cycles,
+  ring-reset settle 200) the 1.2 GHz runs, through the testbench's `+cases`
+  plusarg. `make cases` checks both sets against the generator.
+- A new partition bench run, `power_up`, starts from a random register
+  state, releases the core reset before the ring side is reset, and fails on
+  the mutant that removes the configuration receiver's hold (run record
+  bench_hold_1).
+- The block's four-state testbench follows the power-up rule, in nine runs
+  over four `ring_clk` phases, on RTL and on the final netlists (`make
+  reset-x reset-x-netlist`, run record reset_x_2).
+- The top's spine columns are balanced at FF against each partition pin's
+  insertion from the partition's model, which takes the top's hold cells
+  from 2,987 to 1,244 (run record top_hold_cells_2).
+
+Sign-off runs in the development build at commit 7ccc0ee (partitions with
+`--record`) and f1de09b (tops, in folders of their own): `dmp_part` and
+`dmp_part_1200` each pass 28 items and fail `lock` alone, since the locked
+copies of `tb/dmp_part_tb.sv` and `tb/reset_x_tb.sv` are older than these
+testbenches. At 1.2 GHz the partition's bench, coverage, mutants and
+gate-level runs now run and pass on the grade's own cases. `dmp_top` and
+`dmp_top_1200` each pass 28 items and fail `lock`, `levels` and `record`
+(the partition's GDS had been written again after its run, and the top's
+figures changed with its layout). The sign-off command does not let the
+lock item stand as pending, so every configuration stays SIGNOFF FAIL until
+the lock takes the two testbenches. Against release 2.0 the balanced top
+has setup +226.0 ps at 1.03125 GHz and +89.6 ps at 1.2 GHz (+193.8 and
++57.5 ps), hold +3.9 ps at FF, flip-flop skew 23.1 ps at SS (42.5 ps),
+26,651 placed cells (28,324) and SLVT 12.3% by the layout's count. The
+clean-checkout run of `make -k -j2 signoff` on the candidate, with every own
+check, has not been run yet.
+
 ### Earlier releases
 
 Each release is built from its own commit: a checkout of it and `make
@@ -94,33 +133,23 @@ signoff` rebuild its layouts and sign-off runs.
 
 ### Open points and weaknesses
 
-- The 1.2 GHz configurations are open, not signed off. The partition's
-  cases place each block start 120 core cycles after a ring write and 200
-  after a ring reset, and its testbench stops a run whose block start comes
-  within 110 ns or 140 ns of such an event. At 0.833333 ns 120 cycles are
-  100 ns, so the runs `config`, `gain_labels` and `scale_reset` end on the
-  testbench's own case-timing check before the design is judged, and
+- In release 2.0 the 1.2 GHz configurations are open, not signed off: the
+  locked partition cases space ring events for 0.969697 ns, so at
+  0.833333 ns three runs stop on the testbench's case-timing check, and
   bench, coverage, mutants and gate-level simulation of `dmp_part_1200`
-  are listed in `signoff/pending`; `dmp_top_1200` is open through its
-  partition run (levels). Every other check passes at both grades. The
-  testbench and the cases are the specification's and stay unchanged. `make
-  bench-part-1200` stands in: the same three runs on cases from the same
-  generator with a write settle of 133 cycles, through a copy of the
-  testbench that differs only in its case folder, pass at 0.833333 and
-  0.969697 ns; on the committed cases at 0.833333 ns they fail for the
-  case-timing reason (`make bench-part-1200-selftest`). The stretched cases
-  no longer start a block right after the write of the block before it.
-- The top has 2,987 hold cells (release 1.3: 1,500), 1,460 of them on the
-  paths from the partitions' outputs into the spine registers (252). The
-  partition's clock insertion fell from 225 to 202 ps with the faster
-  layout, so its outputs reach the spine registers earlier against the
-  top's 557 ps tree. A top tree with less insertion to the spine, or a
-  later partition output register, would recover them.
-- A mutant that removes the configuration receiver's hold (the
-  synchronized ring reset stuck high) survives the sign-off mutant runs,
-  since the RTL testbench cannot see an unknown request. `make reset-cdc`
-  fails on that RTL from every random start and the locked four-state
-  testbench fails on its netlist; neither runs inside the mutant check.
+  stayed open. The candidate's own 1.2 GHz cases close these items, and
+  its configurations now wait only for the lock to take the new
+  testbenches.
+- Release 2.0's top has 2,987 hold cells (release 1.3: 1,500), 1,460 of
+  them on the paths from the partitions' outputs into the spine registers,
+  because the spine's fixed clock chain followed release 1.3's longer
+  partition tree. The candidate balances each spine column against the
+  partition's model (1,244 hold cells, one on a partition pin).
+- In release 2.0 a mutant that removes the configuration receiver's hold
+  survives the sign-off mutant runs. The candidate's `power_up` run kills
+  it (mutants 28 of 30 at both grades). On the gate-level runs the
+  simulator's own seed comes ahead of the run's, so the run's random starts
+  there are probably one start.
 - The partition's timing model gives `ring_rst_n` 172 ps less setup than
   the level's own timing at SS (4,544 against 4,716 ps), within the model
   check's bound of 5%: the view writer drops the pin's own bound into the
@@ -143,9 +172,12 @@ signoff` rebuild its layouts and sign-off runs.
   ring_clk_1); the sign-off clock checks pass.
 - At power-up the chip must release `rst_n` no earlier than the third
   `ring_clk` edge after `ring_rst_n` is asserted, with both clocks running
-  (integration notes). The block's four-state testbench asserts both
-  together and holds `rst_n` for four core cycles, and passes because its
-  ring clock runs from the start.
+  (integration notes). Release 2.0's four-state block testbench releases
+  `rst_n` earlier and passes through its ring clock's phase; the
+  candidate's follows the rule. On RTL a partition without the receiver
+  hold passes every four-state run, since the simulator never loads an
+  unknown take, so the check that fails on it runs that partition as a
+  synthesized netlist (`make reset-x-hold-selftest`).
 - Power, drop and every path into or out of the register files rest on the
   kit's typical-only register-file view with a 10% derate, so they are
   estimates.
@@ -176,10 +208,9 @@ signoff` rebuild its layouts and sign-off runs.
 | `make bench` | both testbenches in Verilator |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
-| `make -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
+| `make -k -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode and grade, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
-| `make bench-part-1200` | the partition's three case-timed runs at 1.2 GHz on cases with longer settle windows |
-| `make reset-cdc reset-x-part-netlist` | the reset crossing runs from random starts, and the partition's four-state testbench on its final netlist |
+| `make reset-cdc reset-x-part-netlist reset-x-netlist` | the reset crossing runs from random starts, and the four-state testbenches on the final netlists |
 | `make port-paths slack-classes` | the partition port budgets as the flat layout uses them, and the worst slack by path class in each sign-off run |
 | `make pictures` | the floorplan pictures of both levels from the final GDS, and the spare groups of each level |
 | `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
