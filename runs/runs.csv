@@ -83,3 +83,4 @@ top_hold_cells_2,f1de09b,top,final,92.6,0.0,3.5,0,0,4384.8,26651,top hold cells 
 top_hold_cells_2,f1de09b,top,signoff-timing,89.6,0.0,3.9,,0,4384.8,26651,dmp_top +226.0 ps and dmp_top_1200 +89.6 ps (28 passed each; lock levels record failed: testbenches newer than the lock and partition GDS rewritten after its run); skew 23.1 ps SS; no --record
 bench_hold_1,eabe0b3,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,power_up run kills the receiver-hold mutant: mutants 27/30 -> 28/30 at both grades; dmp_part and dmp_part_1200 --record 28 passed; lock failed alone; 1.2 GHz bench coverage mutants gatesim pass on tests/cases/grade_1200
 reset_x_2,a8dcbd6,top,sim,,,,,,,,block four-state testbench under the power-up rule: 9 runs pass on RTL and on the final netlists; synthesized partition without the receiver hold fails when rst_n rises after the second ring_clk edge
+top_hold_cells_2,7c39a71,top,signoff,89.6,0.0,3.9,,0,4384.8,26651,dmp_top +226.0 ps and dmp_top_1200 +89.6 ps with --record: 28 passed each; lock failed (testbenches newer than the lock); levels open through the partition's lock; block power 251.46 / 281.34 mW

@@ -37,31 +37,31 @@ dmp_part_1200,timed_endpoints,30692
 dmp_part_1200,wire_length_um,196252
 dmp_top,bench_cycles,3395
 dmp_top,bench_symbols_per_cycle,32
-dmp_top,cell_area_um2,4500.23
+dmp_top,cell_area_um2,4384.8
 dmp_top,core_area_um2,14347
 dmp_top,die_area_um2,124230
 dmp_top,excepted_endpoints,398
 dmp_top,exceptions,12
-dmp_top,hold_slack_ns,0.003903
+dmp_top,hold_slack_ns,0.003886
 dmp_top,max_delays_ns,10.9697
 dmp_top,period_ns,0.969697
-dmp_top,power_mw,251.619
-dmp_top,setup_slack_ns,0.193817
+dmp_top,power_mw,251.461
+dmp_top,setup_slack_ns,0.225961
 dmp_top,synth_cells,18508
 dmp_top,timed_endpoints,33170
-dmp_top,wire_length_um,308280
+dmp_top,wire_length_um,307619
 dmp_top_1200,bench_cycles,3577
 dmp_top_1200,bench_symbols_per_cycle,32
-dmp_top_1200,cell_area_um2,4500.23
+dmp_top_1200,cell_area_um2,4384.8
 dmp_top_1200,core_area_um2,14347
 dmp_top_1200,die_area_um2,124230
 dmp_top_1200,excepted_endpoints,398
 dmp_top_1200,exceptions,12
-dmp_top_1200,hold_slack_ns,0.003903
+dmp_top_1200,hold_slack_ns,0.003886
 dmp_top_1200,max_delays_ns,10.8333
 dmp_top_1200,period_ns,0.833333
-dmp_top_1200,power_mw,281.517
-dmp_top_1200,setup_slack_ns,0.057453
+dmp_top_1200,power_mw,281.34
+dmp_top_1200,setup_slack_ns,0.089597
 dmp_top_1200,synth_cells,18508
 dmp_top_1200,timed_endpoints,33170
-dmp_top_1200,wire_length_um,308280
+dmp_top_1200,wire_length_um,307619

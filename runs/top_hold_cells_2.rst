@@ -132,6 +132,12 @@ judged that file, and the top's power then left out the partitions
 (20.1 mW). A partition run on the same GDS and a new ``--record`` run of
 the top settle both items.
 
+After both partitions' runs on that GDS, the tops were run again with
+``--record`` (commit 7c39a71): 28 items passed at each grade, ``lock``
+failed, and ``levels`` stood open through the partition's lock. Block power
+is 251.46 mW at 1.03125 GHz and 281.34 mW at 1.2 GHz (release 2.0: 251.6
+and 281.5 mW).
+
 Not checked
 -----------
 

@@ -102,15 +102,15 @@ the testbenches and the top's clock, not the RTL or the partition's layout
   insertion from the partition's model, which takes the top's hold cells
   from 2,987 to 1,244 (run record top_hold_cells_2).
 
-Sign-off runs in the development build at commit 7ccc0ee (partitions with
-`--record`) and f1de09b (tops, in folders of their own): `dmp_part` and
-`dmp_part_1200` each pass 28 items and fail `lock` alone, since the locked
-copies of `tb/dmp_part_tb.sv` and `tb/reset_x_tb.sv` are older than these
-testbenches. At 1.2 GHz the partition's bench, coverage, mutants and
-gate-level runs now run and pass on the grade's own cases. `dmp_top` and
-`dmp_top_1200` each pass 28 items and fail `lock`, `levels` and `record`
-(the partition's GDS had been written again after its run, and the top's
-figures changed with its layout). The sign-off command does not let the
+Sign-off runs with `--record` in the development build at commit 7c39a71
+(the candidate's content): `dmp_part` and `dmp_part_1200` each pass 28
+items and fail `lock` alone, since the locked copies of `tb/dmp_part_tb.sv`
+and `tb/reset_x_tb.sv` are older than these testbenches. At 1.2 GHz the
+partition's bench, coverage, mutants and gate-level runs now run and pass
+on the grade's own cases. `dmp_top` and `dmp_top_1200` each pass 28 items,
+fail `lock` and list `levels` as open, because their partition's run fails
+its lock; block power is 251.46 mW and 281.34 mW on the workload.
+The sign-off command does not let the
 lock item stand as pending, so every configuration stays SIGNOFF FAIL until
 the lock takes the two testbenches. Against release 2.0 the balanced top
 has setup +226.0 ps at 1.03125 GHz and +89.6 ps at 1.2 GHz (+193.8 and
