@@ -62,8 +62,7 @@
       "+test=ring_regs",
       "+test=reset_lengths",
       "+test=cdc_resets",
-      "+test=scale_reset",
-      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=scale_reset"
     ]
   },
   "spec": "doc/spec.rst",

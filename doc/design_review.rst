@@ -171,9 +171,10 @@ transfer. Rows C1 to C6 are its findings.
        ``ring_rst_n`` is asserted at the top, and at a partition
        ``ring_rst_n`` is low at three ``clk`` edges before ``rst_n`` rises
        (specification, Reset behaviour; interface, Ports of dmp_part).
-     - ``make reset-x`` and ``make reset-x-part-netlist`` (locked four-state
-       testbenches on RTL and on the final netlist); ``make reset-cdc``
-       run ``power_up``.
+     - ``make reset-x`` (the renewed block testbench's nine power-up runs
+       and the locked four-state testbenches on RTL), ``make
+       reset-x-netlist`` and ``make reset-x-part-netlist`` (on the final
+       netlists); ``make reset-cdc`` run ``power_up``.
    * - C2
      - With the core reset released long before the ring reset, the copy
        that the core asks for arrives only with the reset values, about

@@ -1,12 +1,19 @@
-# partition testbench and the generated cases
+# partition testbench and the generated cases. The own runs take the renewed
+# testbench in tb/proposed/ (case folder from +cases, run power_up); the
+# sign-off bench runs the locked copy in tb/ until the lock takes the renewal
 
 BENCH_PART    := $(BUILD)/bench_part
-PART_TB       := tb/dmp_part_tb.sv
+PART_TB       := tb/proposed/dmp_part_tb.sv
 PART_TB_TOP   := dmp_part_tb
 PART_PERIOD   ?= 0.969697
 PART_SIM_SEED ?= 1
 PART_RUNS     := workload short_blocks long_missing config gain_labels core_reset ring_reset \
-                 ring_regs reset_lengths cdc_resets
+                 ring_regs reset_lengths cdc_resets scale_reset power_up
+# power_up starts from random register contents
+PART_RUN_ARGS_power_up := +verilator+rand+reset+2 +verilator+seed+7
+# the 1.2 GHz runs take the case set of their grade
+PART_1200_PERIOD := 0.833333
+PART_1200_CASES  := tests/cases/grade_1200/
 PART_BENCH_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 PART_MACRO_MODEL := sim/fakeregfile_64x64.v
 CASES_GEN     := model/gen_cases.py
@@ -34,14 +41,26 @@ $(BENCH_PART)/obj/V$(PART_TB_TOP): $(BENCH_PART)/files.f
 .PHONY: bench-part bench-part-verilator bench-part-sim cases
 bench-part: bench-part-verilator bench-part-sim
 
-bench-part-verilator: $(BENCH_PART)/obj/V$(PART_TB_TOP)
+# part_runs: binary, period, extra plusargs, log name prefix
+define part_runs
 	@status=0; for run in $(PART_RUNS); do \
-	  timeout 120 $< +test=$$run +period_ns=$(PART_PERIOD) > $(BENCH_PART)/$$run.log 2>&1; \
+	  log=$(BENCH_PART)/$(4)$$run.log; \
+	  case $$run in power_up) extra="$(PART_RUN_ARGS_power_up)";; *) extra="";; esac; \
+	  timeout 120 $(1) +test=$$run +period_ns=$(2) $(3) $$extra > $$log 2>&1; \
 	  code=$$?; \
-	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_PART)/$$run.log && ! grep -q 'BENCH FAIL' $(BENCH_PART)/$$run.log; \
-	  then echo "pass $$run"; else echo "FAIL $$run"; grep -m 5 'BENCH FAIL\|Error' $(BENCH_PART)/$$run.log; status=1; fi; \
-	  grep '^FIGURE' $(BENCH_PART)/$$run.log || true; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	  then echo "pass $(4)$$run"; else echo "FAIL $(4)$$run"; grep -m 5 'BENCH FAIL\|Error' $$log; status=1; fi; \
+	  grep '^FIGURE' $$log || true; \
 	done; exit $$status
+endef
+
+bench-part-verilator: $(BENCH_PART)/obj/V$(PART_TB_TOP)
+	$(call part_runs,$<,$(PART_PERIOD),,)
+
+# every run at the 1.2 GHz grade's period on its own case set
+.PHONY: bench-part-1200
+bench-part-1200: $(BENCH_PART)/obj/V$(PART_TB_TOP)
+	$(call part_runs,$<,$(PART_1200_PERIOD),+cases=$(PART_1200_CASES),grade_1200.)
 
 bench-part-sim: $(BENCH_PART)/files.f
 	timeout 600 $(SIM_PART_CMD) $(PART_TB_TOP) -f $(BENCH_PART)/files.f --seed $(PART_SIM_SEED) \

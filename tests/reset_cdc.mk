@@ -28,7 +28,7 @@ reset-x-netlist: $(SCAN_CELLS)
 	    test -s $$file || { echo "reset-x-netlist: no netlist $$file"; exit 1; }; \
 	done
 	@mkdir -p $(RESET_X_TOP_DIR)
-	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST) tb/reset_x_tb.sv > $(RESET_X_TOP_DIR)/files.f
+	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(RESET_X_PART_NETLIST) $(RESET_X_TOP_NETLIST) $(RESET_X_TB) > $(RESET_X_TOP_DIR)/files.f
 	$(call reset_x_top_runs,$(SIM_NETLIST),$(RESET_X_TOP_DIR)/files.f,$(RESET_X_TOP_DIR),reset-x-netlist)
 
 # the block run must fail on partitions whose configuration receiver is not
