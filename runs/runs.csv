@@ -69,7 +69,7 @@ spares_1,e2af1ff,top,final,128.4,0.0,4.2,,,,,partition clock change moved the to
 spares_1,43278ea,part,signoff,70.8,0.0,9.7,,,4872.3,28027,register-file clock buffers on a branch of their own: skew 14.7 ps; 39 groups 17.96 um 0.85%; whole run --record PASS
 spares_1,43278ea,top,signoff,157.4,0.0,6.7,,,4395.0,26935,ECO setup margin 160 ps; 72 groups 18.58 um 1.75%; hold cells 1500; skew 37.2 ps; whole run PASS; flat hold +6.7 ps
 release_4,0ce1f0d,both,release,70.8,0.0,6.7,,,,,Release 1.2 from a clean checkout: make signoff PASS at both levels (30 and 31 checks) and every own check; --release PASS at both; make handoff 29 files; 998 and 1500 hold cells; spares 39 and 72 groups; CI 24 passed
-eco_1,315cf3a,part,eco,70.8,0.0,9.7,,0,4872.3,28027,ECO 1 on release 1.2's final partition: 12 spares from 6 groups (farthest 22.0 um) reconnected, 27 nets rerouted incrementally with no violation; frozen 0 changes; final stage setup and hold as release 1.2
+eco_1,315cf3a,part,eco,70.8,0.0,9.7,,0,4872.3,28027,"ECO 1 on release 1.2's final partition: 12 spares from 6 groups (farthest 22.0 um) reconnected, 27 nets rerouted incrementally with no violation; frozen 0 changes; final stage setup and hold as release 1.2"
 eco_1,315cf3a,part,signoff,70.8,0.0,9.7,,,4872.3,28027,dmp_part_eco1 whole run --record PASS (30); cells added/removed/moved/resized 0; nets_rerouted 27; coverage 100/98.3%; mutants 28/30 and 18/20; power 29.05 mW
 eco_1,315cf3a,top,signoff,157.4,0.0,6.7,,,4395.0,26935,dmp_top_eco1 whole run --record PASS (31): release 1.2's top with the ECO partition; frozen incl. netlist and placement 0 changes; nets_rerouted 0; block power 251.85 mW
 release_5,5bf1d21,both,release,70.8,0.0,6.7,,,,,Release 1.3 (release 1.2 with ECO 1) from a clean checkout: make signoff PASS at all four levels (30 31 31 32 checks) and every own check; --release PASS at all four; make handoff 31 files; base DEFs equal to release 1.2's; CI 29 passed
@@ -84,3 +84,5 @@ top_hold_cells_2,f1de09b,top,signoff-timing,89.6,0.0,3.9,,0,4384.8,26651,dmp_top
 bench_hold_1,eabe0b3,part,signoff,65.1,0.0,9.2,,0,4892.0,28477,power_up run kills the receiver-hold mutant: mutants 27/30 -> 28/30 at both grades; dmp_part and dmp_part_1200 --record 28 passed; lock failed alone; 1.2 GHz bench coverage mutants gatesim pass on tests/cases/grade_1200
 reset_x_2,a8dcbd6,top,sim,,,,,,,,block four-state testbench under the power-up rule: 9 runs pass on RTL and on the final netlists; synthesized partition without the receiver hold fails when rst_n rises after the second ring_clk edge
 top_hold_cells_2,7c39a71,top,signoff,89.6,0.0,3.9,,0,4384.8,26651,dmp_top +226.0 ps and dmp_top_1200 +89.6 ps with --record: 28 passed each; lock failed (testbenches newer than the lock); levels open through the partition's lock; block power 251.46 / 281.34 mW
+candidate_1,e43d912,block,signoff,89.6,0.0,3.9,,0,4384.8,26651,clean checkout of the candidate tree (renewed testbenches in place): 29 passed at each of the four configurations; lock failed alone on tb/dmp_part_tb.sv and tb/reset_x_tb.sv; tops levels open; 1.2 GHz partition bench coverage mutants gatesim pass on grade_1200; every own check passed; hold cells 919 and 1244; DEFs byte-equal to the development build
+main_locked_1,e43d912,block,signoff,226.0,0.0,3.9,,0,4384.8,26651,development build with the locked testbenches: dmp_part SIGNOFF PASS (30 passed) and dmp_top SIGNOFF PASS (31 passed) at 1.03125 GHz on the balanced top

@@ -20,7 +20,9 @@ files in four banks (green), the top's own cells in the 25.92 um spine band
 along the south edge (orange), and the 2,336 data pins below it (inputs cyan,
 outputs pink), with the clock, reset, ring and scan pins on the west edge.
 The supply grid and the wiring are left out. `make pictures` draws it from
-the final GDS.
+the final GDS; the picture is of the layout that this commit builds (run
+record candidate_1), whose top differs from release 2.0's in the spine's
+clock chain and hold cells only.
 
 ## Status
 
@@ -89,8 +91,8 @@ the testbenches and the top's clock, not the RTL or the partition's layout
 
 - The partition has a case set for each grade. `tests/cases/` serves the
   1.03125 GHz runs and `tests/cases/grade_1200/` (write settle 132 cycles,
-  ring-reset settle 200) the 1.2 GHz runs, through the testbench's `+cases`
-  plusarg. `make cases` checks both sets against the generator.
+  ring-reset settle 200) the 1.2 GHz runs, through the renewed testbench's
+  `+cases` plusarg. `make cases` checks both sets against the generator.
 - A new partition bench run, `power_up`, starts from a random register
   state, releases the core reset before the ring side is reset, and fails on
   the mutant that removes the configuration receiver's hold (run record
@@ -102,22 +104,46 @@ the testbenches and the top's clock, not the RTL or the partition's layout
   insertion from the partition's model, which takes the top's hold cells
   from 2,987 to 1,244 (run record top_hold_cells_2).
 
-Sign-off runs with `--record` in the development build at commit 7c39a71
-(the candidate's content): `dmp_part` and `dmp_part_1200` each pass 28
-items and fail `lock` alone, since the locked copies of `tb/dmp_part_tb.sv`
-and `tb/reset_x_tb.sv` are older than these testbenches. At 1.2 GHz the
-partition's bench, coverage, mutants and gate-level runs now run and pass
-on the grade's own cases. `dmp_top` and `dmp_top_1200` each pass 28 items,
-fail `lock` and list `levels` as open, because their partition's run fails
-its lock; block power is 251.46 mW and 281.34 mW on the workload.
-The sign-off command does not let the
-lock item stand as pending, so every configuration stays SIGNOFF FAIL until
-the lock takes the two testbenches. Against release 2.0 the balanced top
-has setup +226.0 ps at 1.03125 GHz and +89.6 ps at 1.2 GHz (+193.8 and
-+57.5 ps), hold +3.9 ps at FF, flip-flop skew 23.1 ps at SS (42.5 ps),
-26,651 placed cells (28,324) and SLVT 12.3% by the layout's count. The
-clean-checkout run of `make -k -j2 signoff` on the candidate, with every own
-check, has not been run yet.
+The sign-off command compares `tb/` with the locked testbenches and does
+not let a lock item stand as pending. So `tb/` keeps the locked copies, and
+`designs/dmp_part.json` and `designs/dmp_part_1200.json` keep release 2.0's
+bench runs on them; the renewed testbenches wait in `tb/proposed/`, with the
+design descriptions that name their runs in `designs/proposed/` and the
+candidate's pending list in `signoff/proposed/`. `scripts/candidate_tree.sh`
+writes the candidate's tree, a copy with those files in the place of the
+locked ones. The project's own runs (`make bench-part bench-part-1200
+reset-x reset-x-netlist`) already take the renewed testbenches, and CI runs
+the candidate tree's function items at 1.2 GHz (`make candidate-function`).
+
+**Candidate run** (run record candidate_1, commit e43d912, the same
+content as this commit for everything the build and the sign-off read): a
+clean clone beside the lock, with the candidate's files put in place and
+an empty build folder, `make -k -j2 signoff THREADS=6`. Every configuration
+fails `lock` alone, since the locked copies of `tb/dmp_part_tb.sv` and
+`tb/reset_x_tb.sv` are release 2.0's; the tops list `levels` as open for
+that reason. Every other item passes: 29 at each level and grade, among
+them bench, coverage, mutants and gate-level runs of `dmp_part_1200` on the
+grade's own cases (coverage 100% / 98.3%, mutants 28 of 30 and 18 of 20).
+Every own check passed at both grades. The final DEFs are byte-equal to
+the development build's (partition `f7c466c6...2550`, release 2.0's;
+top `f62fa46b...6ede`).
+
+| figure, top at SS or FF | release 2.0 | candidate |
+|---|---|---|
+| setup, func SS, 1.03125 / 1.2 GHz | +193.8 / +57.5 ps | +226.0 / +89.6 ps |
+| setup, shift SS, 1.03125 / 1.2 GHz | +193.8 / +57.5 ps | +234.1 / +97.7 ps |
+| hold, both modes FF | +3.9 ps | +3.9 ps |
+| flip-flop skew, insertion at SS (sign-off clocks) | 41.6 ps, 557.1 ps | 23.4 ps, 517.9 ps |
+| port skew | 21.7 ps | 11.5 ps |
+| hold cells | 2,987 | 1,244 |
+| placed cells, standard-cell area | 28,324, 4,500.2 um2 | 26,651, 4,384.8 um2 |
+| SLVT share (layout's count) | 11.69% | 12.26% |
+| block power on the workload, 1.03125 / 1.2 GHz | 251.62 / 281.52 mW | 251.46 / 281.34 mW |
+
+On main, with the locked testbenches, the development build's runs of this
+layout give SIGNOFF PASS for `dmp_part` (30 passed) and for `dmp_top` (31
+passed, `record` among them, at commit e43d912); the 1.2 GHz configurations stay open on the locked cases as
+in release 2.0 (`signoff/pending`).
 
 ### Earlier releases
 
@@ -137,9 +163,17 @@ signoff` rebuild its layouts and sign-off runs.
   locked partition cases space ring events for 0.969697 ns, so at
   0.833333 ns three runs stop on the testbench's case-timing check, and
   bench, coverage, mutants and gate-level simulation of `dmp_part_1200`
-  stayed open. The candidate's own 1.2 GHz cases close these items, and
-  its configurations now wait only for the lock to take the new
-  testbenches.
+  stayed open. On main they stay open (`signoff/pending`), since `tb/`
+  keeps the locked copies. The candidate's own 1.2 GHz cases close these
+  items, and its configurations wait only for the lock to take the
+  renewed testbenches (run record candidate_1).
+- While the renewal waits, the renewed sign-off bench runs only in the
+  candidate tree, where the lock item fails by construction; CI runs its
+  function items there with `--only`, which the command reports as
+  SIGNOFF PARTIAL, never as a pass.
+- The top's testbench has no power-up run from a random register start;
+  the partition's `power_up` run and the block's four-state power-up runs
+  cover the receiver hold.
 - Release 2.0's top has 2,987 hold cells (release 1.3: 1,500), 1,460 of
   them on the paths from the partitions' outputs into the spine registers,
   because the spine's fixed clock chain followed release 1.3's longer
@@ -204,8 +238,10 @@ signoff` rebuild its layouts and sign-off runs.
 | command | what it does |
 |---|---|
 | `make kit` | removes the withdrawn register file's views from the installed ASAP7 platform (run once) |
-| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 12 minutes) |
+| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the renewed partition testbench at 1.2 GHz on its own cases (`make bench-part-1200`) and the candidate tree's function items (`make candidate-function`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 25 minutes) |
 | `make bench` | both testbenches in Verilator |
+| `make bench-part-1200` | every partition run of the renewed testbench at 0.833333 ns on `tests/cases/grade_1200/` |
+| `scripts/candidate_tree.sh . DIR` | writes the release candidate's tree: a copy with `tb/proposed/`, `designs/proposed/` and `signoff/proposed/pending` in the place of the locked testbenches, their design descriptions and the pending list |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
 | `make -k -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
