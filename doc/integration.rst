@@ -15,7 +15,14 @@ signed off at 1.03125 GHz, with SIGNOFF PASS for ``dmp_part`` and
 layouts pass every check but the partition testbench's case-timing check
 of the locked cases, so the partition's bench, coverage, mutants and
 gate-level runs stay open and the top is open through its partition run
-(README, open points). ``make handoff`` builds both levels to GDS, builds
+(README, open points). The figures in these notes are release 2.0's, built
+from its commit b675420. Later commits, the candidate for release 2.1,
+keep the partition's layout, the pins and the constraints as they are, but
+rebalance the top's spine clock chain, so ``make handoff`` on them writes a
+top layout and top views with less clock insertion (517.9 ps at SS,
+against 557.1 ps) and 1,244 hold cells (run records top_hold_cells_2 and
+candidate_1).
+``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
 ``build/`` is committed. ``MANIFEST.tsv`` lists each file with its level,
