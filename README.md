@@ -238,7 +238,7 @@ signoff` rebuild its layouts and sign-off runs.
 | command | what it does |
 |---|---|
 | `make kit` | removes the withdrawn register file's views from the installed ASAP7 platform (run once) |
-| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the renewed partition testbench at 1.2 GHz on its own cases (`make bench-part-1200`) and the candidate tree's function items (`make candidate-function`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 25 minutes) |
+| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the renewed partition testbench at 1.2 GHz on its own cases (`make bench-part-1200`) and the candidate tree's function items (`make candidate-function`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 30 minutes) |
 | `make bench` | both testbenches in Verilator |
 | `make bench-part-1200` | every partition run of the renewed testbench at 0.833333 ns on `tests/cases/grade_1200/` |
 | `scripts/candidate_tree.sh . DIR` | writes the release candidate's tree: a copy with `tb/proposed/`, `designs/proposed/` and `signoff/proposed/pending` in the place of the locked testbenches, their design descriptions and the pending list |
