@@ -62,7 +62,8 @@
       "+test=ring_regs",
       "+test=reset_lengths",
       "+test=cdc_resets",
-      "+test=scale_reset"
+      "+test=scale_reset",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

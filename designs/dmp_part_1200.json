@@ -52,17 +52,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=short_blocks",
-      "+test=long_missing",
-      "+test=config",
-      "+test=gain_labels",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_regs",
-      "+test=reset_lengths",
-      "+test=cdc_resets",
-      "+test=scale_reset"
+      "+test=workload +cases=tests/cases/grade_1200/",
+      "+test=short_blocks +cases=tests/cases/grade_1200/",
+      "+test=long_missing +cases=tests/cases/grade_1200/",
+      "+test=config +cases=tests/cases/grade_1200/",
+      "+test=gain_labels +cases=tests/cases/grade_1200/",
+      "+test=core_reset +cases=tests/cases/grade_1200/",
+      "+test=ring_reset +cases=tests/cases/grade_1200/",
+      "+test=ring_regs +cases=tests/cases/grade_1200/",
+      "+test=reset_lengths +cases=tests/cases/grade_1200/",
+      "+test=cdc_resets +cases=tests/cases/grade_1200/",
+      "+test=scale_reset +cases=tests/cases/grade_1200/",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7 +cases=tests/cases/grade_1200/"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,32 +80,13 @@ signoff-function-part signoff-function-top signoff-function-part_1200: signoff-f
 signoff-function-top_1200:
 	signoff run signoff/dmp_top_1200.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_top_1200
 
-# the release candidate: this tree with the renewed testbenches in the place
-# of the locked copies (scripts/candidate_tree.sh). Its lock item fails
-# until the lock takes them, so only the function items are run here, from
-# the candidate's own root; each run must end SIGNOFF PARTIAL
-CANDIDATE_TREE := $(INFRA)/ci/candidate/tree
-CANDIDATE_OUT  := $(abspath $(INFRA)/ci/candidate/signoff)
-
-.PHONY: candidate-tree candidate-function
-candidate-tree:
-	scripts/candidate_tree.sh . $(CANDIDATE_TREE)
-
-candidate-function: candidate-tree
-	cd $(CANDIDATE_TREE) && signoff run signoff/dmp_part_1200.toml --only design,bench,coverage,mutants -j $(THREADS) \
-		--out $(CANDIDATE_OUT)/dmp_part_1200 | tee $(CANDIDATE_OUT).part_1200.log
-	grep -q '^SIGNOFF PARTIAL' $(CANDIDATE_OUT).part_1200.log
-	cd $(CANDIDATE_TREE) && signoff run signoff/dmp_part.toml --only design,bench -j $(THREADS) \
-		--out $(CANDIDATE_OUT)/dmp_part | tee $(CANDIDATE_OUT).part.log
-	grep -q '^SIGNOFF PARTIAL' $(CANDIDATE_OUT).part.log
-
 # continuous integration; other make includes may add their own self-tests
 CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-selftest \
 	check-floorplan-selftest vt-share-selftest
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
 CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc signoff-function-part signoff-function-top \
-	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 candidate-function ci-part-place ci-spares ci-equivalence \
+	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 ci-part-place ci-spares ci-equivalence \
 	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
 
 .PHONY: ci selftest

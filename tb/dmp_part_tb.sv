@@ -95,6 +95,7 @@ module dmp_part_tb;
   reg [35:0] cfg_mem [0:15];
   integer line_edge [0:STIM_DEPTH-1];
   string case_name = "";
+  string case_folder = CASE_FOLDER;
 
   task automatic load_case(input string name);
     integer index;
@@ -102,9 +103,9 @@ module dmp_part_tb;
       stim_mem[index] = {144{1'bx}};
     for (index = 0; index < EXP_DEPTH; index = index + 1)
       exp_mem[index] = {248{1'bx}};
-    $readmemh({CASE_FOLDER, name, ".stim"}, stim_mem);
-    $readmemh({CASE_FOLDER, name, ".exp"}, exp_mem);
-    $readmemh({CASE_FOLDER, name, ".cfg"}, cfg_mem);
+    $readmemh({case_folder, name, ".stim"}, stim_mem);
+    $readmemh({case_folder, name, ".exp"}, exp_mem);
+    $readmemh({case_folder, name, ".cfg"}, cfg_mem);
     if ((^stim_mem[0] === 1'bx) || (^exp_mem[0] === 1'bx) || (^cfg_mem[0] === 1'bx))
       fail({"case files of ", name, " missing or unreadable"});
     case_name = name;
@@ -1050,6 +1051,74 @@ module dmp_part_tb;
     run_scale_reset_first();
   endtask
 
+  // the configuration receiver is held while the ring reset is seen, so
+  // after a core reset nothing is taken until the ring reset ends
+  reg hold_check = 1'b0;
+  string hold_step = "";
+
+  always @(negedge clk)
+    if (hold_check && cfg_ready !== 1'b0) begin
+      fail({"cfg_ready rose while the ring reset held the configuration receiver, ", hold_step});
+      hold_check = 1'b0;
+    end
+
+  task automatic ring_reset_end;
+    hold_check = 1'b0;
+    ring_reset_hold = 1'b0;
+    @(negedge ring_clk);
+    shadow_reset();
+    repeat (14) @(negedge ring_clk);
+    if (cfg_ready !== 1'b1)
+      fail("no configuration 14 ring_clk cycles after the ring reset's release");
+    check_rw_registers();
+    play("one_block", 1'b0);
+  endtask
+
+  // power-up from the run's random start with the core reset released
+  // first, three clk edges after ring_rst_n falls and before the ring side
+  // is reset. Then the same order from a known state, with a transfer that
+  // the ring side starts (for a write served one edge earlier) at the edge
+  // that registers the ring reset. The core reset is held for 10 ring_clk
+  // cycles first, so that the copy asked for by its reset snapshot is
+  // acknowledged and the sender is idle at that edge.
+  task automatic run_power_up;
+    integer trial;
+    integer seq;
+
+    repeat (4) @(posedge clk);
+    core_reset_hold = 1'b0;
+    repeat (3) @(negedge clk);
+    hold_step = "power-up";
+    hold_check = 1'b1;
+    repeat (30) @(negedge ring_clk);
+    ring_reset_end();
+
+    for (trial = 0; trial < 2; trial = trial + 1) begin
+      if (trial == 1) begin
+        ring_write(8'h02, 16'h0021, 1'b1);
+        repeat (300) @(negedge clk);
+      end
+      ring_idle();
+      repeat (20) @(negedge ring_clk);
+      core_reset_hold = 1'b1;
+      repeat (10) @(negedge ring_clk);
+      hold_step = $sformatf("transfer at the reset edge, trial %0d", trial);
+      hold_check = 1'b1;
+      ring_post(ring_format(1'b1, 6'd0, trial ? 8'h04 : 8'h01, trial ? 16'h000b : 16'h00c4), 1'b1, seq);
+      while (ring_head <= seq)
+        @(posedge ring_clk);
+      ring_reset_hold = 1'b1;
+      @(negedge ring_clk);
+      repeat (3) @(posedge clk);
+      core_reset_hold = 1'b0;
+      base[0] = 16'd0;
+      base[1] = 16'd0;
+      base[2] = 16'd0;
+      repeat (30) @(negedge ring_clk);
+      ring_reset_end();
+    end
+  endtask
+
   // watchdog
   initial begin
     #2_000_000;
@@ -1060,17 +1129,22 @@ module dmp_part_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = CASE_FOLDER;
     shadow_reset();
     base[0] = 16'd0;
     base[1] = 16'd0;
     base[2] = 16'd0;
 
-    // power-up: ring reset released first, as the specification requires
-    repeat (8) @(negedge ring_clk);
-    ring_reset_hold = 1'b0;
-    repeat (2) @(negedge ring_clk);
-    core_reset_hold = 1'b0;
-    repeat (4) @(negedge clk);
+    // power-up: ring reset released first, as the specification requires;
+    // the power-up run makes its own order
+    if (test != "power_up") begin
+      repeat (8) @(negedge ring_clk);
+      ring_reset_hold = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      core_reset_hold = 1'b0;
+      repeat (4) @(negedge clk);
+    end
 
     case (test)
       "workload": run_workload();
@@ -1088,6 +1162,7 @@ module dmp_part_tb;
       "scale_reset_block": run_scale_reset_block();
       "scale_reset_traffic": run_scale_reset_traffic();
       "scale_reset_first": run_scale_reset_first();
+      "power_up": run_power_up();
       default: fail({"unknown test ", test});
     endcase
 

@@ -1,9 +1,8 @@
-# partition testbench and the generated cases. The own runs take the renewed
-# testbench in tb/proposed/ (case folder from +cases, run power_up); the
-# sign-off bench runs the locked copy in tb/ until the lock takes the renewal
+# partition testbench and the generated cases. The testbench takes its case
+# folder from +cases (default tests/cases/), so both grades run one copy
 
 BENCH_PART    := $(BUILD)/bench_part
-PART_TB       := tb/proposed/dmp_part_tb.sv
+PART_TB       := tb/dmp_part_tb.sv
 PART_TB_TOP   := dmp_part_tb
 PART_PERIOD   ?= 0.969697
 PART_SIM_SEED ?= 1

@@ -63,15 +63,9 @@ bench-top-sim: $(BENCH_TOP_DIR)/files.f $(BENCH_TOP_CASES)
 
 # four-state reset check: from X, after both resets, no control output of the
 # top or of a partition is unknown
-# the power-up runs take the renewed testbench in tb/proposed/; the locked
-# copy in tb/ keeps its single run (reset-x-locked) until the lock takes it
-RESET_X_TB := tb/proposed/reset_x_tb.sv
+RESET_X_TB := tb/reset_x_tb.sv
 
 $(BENCH_TOP_DIR)/reset_x_top.f: $(BENCH_TOP_RTL) $(BENCH_TOP_MODELS) $(RESET_X_TB)
-	@mkdir -p $(@D)
-	printf '%s\n' $^ > $@
-
-$(BENCH_TOP_DIR)/reset_x_locked.f: $(BENCH_TOP_RTL) $(BENCH_TOP_MODELS) tb/reset_x_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
@@ -110,18 +104,8 @@ define reset_x_top_runs
 	exit $$status
 endef
 
-.PHONY: reset-x reset-x-top reset-x-part reset-x-locked reset-x-selftest
-reset-x: reset-x-top reset-x-part reset-x-locked
-
-reset-x-locked: $(BENCH_TOP_DIR)/reset_x_locked.f
-	@test -n "$(SIM_X_CMD)" || (echo "reset-x: SIM_X_CMD is not set"; exit 1)
-	@log=$(BENCH_TOP_DIR)/reset_x_locked.log; \
-	if timeout 300 $(SIM_X_CMD) -f $(BENCH_TOP_DIR)/reset_x_locked.f --top reset_x_tb --seed 1 > $$log 2>&1 \
-	    && grep -q '^RESET-X PASS' $$log && ! grep -q 'RESET-X FAIL' $$log; then \
-	    echo "reset-x locked top pass"; \
-	else \
-	    echo "reset-x locked top FAIL ($$log)"; grep 'RESET-X FAIL' $$log | head -5; exit 1; \
-	fi
+.PHONY: reset-x reset-x-top reset-x-part reset-x-selftest
+reset-x: reset-x-top reset-x-part
 
 reset-x-top: $(BENCH_TOP_DIR)/reset_x_top.f
 	@test -n "$(SIM_X_CMD)" || (echo "reset-x: SIM_X_CMD is not set"; exit 1)

@@ -104,16 +104,11 @@ the testbenches and the top's clock, not the RTL or the partition's layout
   insertion from the partition's model, which takes the top's hold cells
   from 2,987 to 1,244 (run record top_hold_cells_2).
 
-The sign-off command compares `tb/` with the locked testbenches and does
-not let a lock item stand as pending. So `tb/` keeps the locked copies, and
-`designs/dmp_part.json` and `designs/dmp_part_1200.json` keep release 2.0's
-bench runs on them; the renewed testbenches wait in `tb/proposed/`, with the
-design descriptions that name their runs in `designs/proposed/` and the
-candidate's pending list in `signoff/proposed/`. `scripts/candidate_tree.sh`
-writes the candidate's tree, a copy with those files in the place of the
-locked ones. The project's own runs (`make bench-part bench-part-1200
-reset-x reset-x-netlist`) already take the renewed testbenches, and CI runs
-the candidate tree's function items at 1.2 GHz (`make candidate-function`).
+The lock now holds the renewed testbenches (`tb/dmp_part_tb.sv`,
+`tb/reset_x_tb.sv`) and the 1.2 GHz case set, so they stand in `tb/`, the
+design descriptions name their runs, and `signoff/pending` lists nothing.
+The release run of this tree is still to come; until its record lands,
+release 2.0 is the product and the figures below are the candidate's.
 
 **Candidate run** (run record candidate_1, commit e43d912, the same
 content as this commit for everything the build and the sign-off read): a
@@ -140,10 +135,6 @@ top `f62fa46b...6ede`).
 | SLVT share (layout's count) | 11.69% | 12.26% |
 | block power on the workload, 1.03125 / 1.2 GHz | 251.62 / 281.52 mW | 251.46 / 281.34 mW |
 
-On main, with the locked testbenches, the development build's runs of this
-layout give SIGNOFF PASS for `dmp_part` (30 passed) and for `dmp_top` (31
-passed, `record` among them, at commit e43d912); the 1.2 GHz configurations stay open on the locked cases as
-in release 2.0 (`signoff/pending`).
 
 ### Earlier releases
 
@@ -160,17 +151,10 @@ signoff` rebuild its layouts and sign-off runs.
 ### Open points and weaknesses
 
 - In release 2.0 the 1.2 GHz configurations are open, not signed off: the
-  locked partition cases space ring events for 0.969697 ns, so at
-  0.833333 ns three runs stop on the testbench's case-timing check, and
-  bench, coverage, mutants and gate-level simulation of `dmp_part_1200`
-  stayed open. On main they stay open (`signoff/pending`), since `tb/`
-  keeps the locked copies. The candidate's own 1.2 GHz cases close these
-  items, and its configurations wait only for the lock to take the
-  renewed testbenches (run record candidate_1).
-- While the renewal waits, the renewed sign-off bench runs only in the
-  candidate tree, where the lock item fails by construction; CI runs its
-  function items there with `--only`, which the command reports as
-  SIGNOFF PARTIAL, never as a pass.
+  locked partition cases of that release space ring events for
+  0.969697 ns, so at 0.833333 ns three runs stop on the testbench's
+  case-timing check. The grade's own cases, now locked, close these items
+  (run record candidate_1); the release run of this tree is to confirm it.
 - The top's testbench has no power-up run from a random register start;
   the partition's `power_up` run and the block's four-state power-up runs
   cover the receiver hold.
@@ -238,10 +222,9 @@ signoff` rebuild its layouts and sign-off runs.
 | command | what it does |
 |---|---|
 | `make kit` | removes the withdrawn register file's views from the installed ASAP7 platform (run once) |
-| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, the renewed partition testbench at 1.2 GHz on its own cases (`make bench-part-1200`) and the candidate tree's function items (`make candidate-function`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 30 minutes) |
+| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, every partition run at 1.2 GHz on its own cases (`make bench-part-1200`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check (about 30 minutes) |
 | `make bench` | both testbenches in Verilator |
-| `make bench-part-1200` | every partition run of the renewed testbench at 0.833333 ns on `tests/cases/grade_1200/` |
-| `scripts/candidate_tree.sh . DIR` | writes the release candidate's tree: a copy with `tb/proposed/`, `designs/proposed/` and `signoff/proposed/pending` in the place of the locked testbenches, their design descriptions and the pending list |
+| `make bench-part-1200` | every partition run at 0.833333 ns on `tests/cases/grade_1200/` |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
 | `make -k -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
