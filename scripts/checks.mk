@@ -85,13 +85,21 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 	check-floorplan-selftest vt-share-selftest
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
-CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc signoff-function-part signoff-function-top \
+CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc signoff-function-part \
 	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 ci-part-place ci-spares ci-equivalence \
 	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
+
+# the top's function items (its mutant runs are the longest step) run in a
+# second lane beside the rest, once the kit is set up; the threads are
+# shared out between the lanes
+CI_BESIDE         ?= signoff-function-top
+CI_BESIDE_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CI_MAIN_THREADS   ?= $(shell echo $$(( $(THREADS) - ($(THREADS) + 1) / 2 > 0 ? $(THREADS) - ($(THREADS) + 1) / 2 : 1 )))
 
 .PHONY: ci selftest
 selftest:
 	scripts/ci_steps.sh $(INFRA)/ci/logs $(CI_SELFTESTS)
 
 ci:
-	scripts/ci_steps.sh $(INFRA)/ci/logs $(CI_STEPS)
+	CI_BESIDE="$(CI_BESIDE)" CI_BESIDE_THREADS=$(CI_BESIDE_THREADS) CI_MAIN_THREADS=$(CI_MAIN_THREADS) \
+		scripts/ci_steps.sh $(INFRA)/ci/logs $(CI_STEPS)
