@@ -213,3 +213,40 @@ transfer. Rows C1 to C6 are its findings.
      - low
      - The port table and the partition's port section give both.
      - Documentation.
+
+Cases found by runs
+-------------------
+
+Row G1 was found by the sign-off run of release 2.0 at the 1.2 GHz grade
+(run record release_6), not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The partition cases placed each block start 120 core cycles after a
+       ring write and 200 after a ring reset, and the partition testbench
+       stops a run whose block start comes within 110 ns or 140 ns of such
+       an event. At 0.833333 ns, 120 cycles are 100 ns, so the runs
+       ``config``, ``gain_labels`` and ``scale_reset`` stopped on the
+       testbench's case-timing check before the design was judged, and
+       bench, coverage, mutants and gate-level runs of the 1.2 GHz grade
+       stayed open.
+     - medium
+     - A case set for each grade: ``tests/cases/`` for 1.03125 GHz and
+       ``tests/cases/grade_1200/`` (write settle 132 cycles, ring-reset
+       settle 200) for 1.2 GHz, from the same generator; the partition
+       testbench takes the folder from the plusarg ``cases`` (Testbench
+       cases, Cases for the 1.2 GHz grade).
+     - The sign-off bench, coverage, mutant and gate-level runs of
+       ``dmp_part_1200`` on ``tests/cases/grade_1200/`` (design
+       description ``dmp_part_1200``) and ``make bench-part-1200``. In run record release_7 all pass: bench 16 of
+       16 items, coverage 100% of lines and 98.3% of branches, mutants 28 of
+       30 and 18 of 20, gate-level runs 24 of 24 items, and
+       ``dmp_part_1200`` SIGNOFF PASS, with ``--release`` too.

@@ -8,20 +8,14 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-The hand-off is release 2.0: revision 2 of the RTL (commit ade782f) on one
-new layout of each level, built for the 1.2 GHz grade. Each layout is
-signed off at 1.03125 GHz, with SIGNOFF PASS for ``dmp_part`` and
-``dmp_top``. At 1.2 GHz (``dmp_part_1200``, ``dmp_top_1200``) the same
-layouts pass every check but the partition testbench's case-timing check
-of the locked cases, so the partition's bench, coverage, mutants and
-gate-level runs stay open and the top is open through its partition run
-(README, open points). The figures in these notes are release 2.0's, built
-from its commit b675420. Later commits, the candidate for release 2.1,
-keep the partition's layout, the pins and the constraints as they are, but
-rebalance the top's spine clock chain, so ``make handoff`` on them writes a
-top layout and top views with less clock insertion (517.9 ps at SS,
-against 557.1 ps) and 1,244 hold cells (run records top_hold_cells_2 and
-candidate_1).
+The hand-off is release 2.1: revision 2 of the RTL (commit ade782f) on one
+layout of each level, built for the 1.2 GHz grade and signed off at both
+grades, with SIGNOFF PASS for ``dmp_part`` and ``dmp_top`` at 1.03125 GHz
+and for ``dmp_part_1200`` and ``dmp_top_1200`` at 1.2 GHz (run record
+release_7). The partition's layout is release 2.0's; the top's spine clock
+chain is balanced against the partitions' clock insertion, which leaves it
+1,244 hold cells against release 2.0's 2,987. The figures in these notes
+are release 2.1's, built from its commit 347c359.
 ``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
@@ -101,9 +95,9 @@ mode does not time, and carries a clock to output arc at ``scan_out``, which
 can only make the chip's timing tighter.
 
 ``make model-check`` compares each model with its level's own timing in its
-mode, at each grade's core period, on the layouts of release 2.0. At both
-grades every arc matches within 2.63 ps at SS, TT and FF (0.36 ps the
-partition's, 2.63 ps the block's, both in shift mode), but one. The
+mode, at each grade's core period, on the layouts of release 2.1. At both
+grades every arc matches within 2.68 ps at SS, TT and FF (0.36 ps the
+partition's, 2.68 ps the block's, both in shift mode), but one. The
 partition's functional model reads the setup of ``ring_rst_n`` 172 ps
 earlier than the level at SS (107 ps at FF), within the check's bound of
 5%, because that pin now reaches a ``clk`` synchronizer under a bound of
@@ -127,8 +121,8 @@ both levels also carry the drivers and loads of the sign-off configuration
 partition's outputs, 5 fF at the block's), which the chip replaces by its
 own. ``make handoff-sdc-check`` reads each file back with the final netlist
 and compares it with sign-off's worst setup and hold of the same grade, mode
-and corner, with a tolerance of 5 ps. Its results on release 2.0 are not
-given here.
+and corner, with a tolerance of 5 ps. On release 2.1 all 48 read-backs
+agree, the largest difference 1.5 ps (the top's setup at SS).
 
 The register file has a typical-only Liberty view, and every figure that
 rests on it is an estimate: the partition's timing to and from its register
@@ -146,7 +140,7 @@ Both levels carry groups of spare cells for metal-only changes
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
 all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
 cell of either level lies within 20 um (along x plus y, between centres) of
-a spare of each of the seven kinds. On the layouts of release 2.0 (``make
+a spare of each of the seven kinds. On the layouts of release 2.1 (``make
 spares-part spares-top``):
 
 ======== ====== ===== ======== ======== =============================================
@@ -156,7 +150,7 @@ dmp_part 37     333   38.8 um2 18.25 um front 8, buffer 1, merge 24, output 3, r
 dmp_top  70     630   73.5 um2 18.66 um spine0 to spine7 68, aligner 1, ring 1
 ======== ====== ===== ======== ======== =============================================
 
-The area is 0.80% (partition) and 1.66% (top) of each level's other
+The area is 0.80% (partition) and 1.70% (top) of each level's other
 standard cells. The block so has 8 x 37 + 70 = 366 groups.
 
 A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
@@ -186,8 +180,9 @@ alone, so that the chain lists stay true. Spares that no change takes stay
 tied.
 
 Release 1.3's metal-only change and the spares that it took are described
-in that release's integration notes at commit 5bf1d21, and the placement of
-release 2.0 places every spare afresh, so all of them are free and tied.
+in that release's integration notes at commit 5bf1d21. Each later layout
+placed its spares afresh, so in release 2.1 all of them
+are free and tied.
 
 Memory release
 --------------
@@ -214,7 +209,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 2.0
+pins are the M9 straps of the final layout of release 2.1
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -249,7 +244,7 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off runs of release 2.0 (ir
+drops add. The static drop of the whole sign-off runs of release 2.1 (ir
 check of each level and grade, on the workload power of that grade below)
 is an estimate, because that power rests on the register file's
 typical-only view:
@@ -271,7 +266,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off runs of release 2.0 (power
+The power below is that of the whole sign-off runs of release 2.1 (power
 check of each level and grade), on each level's workload test
 (``+test=workload``) in functional mode at the typical corner, with ``clk``
 at 969.697 ps (``dmp_part``, ``dmp_top``) or 833.333 ps (``dmp_part_1200``,
@@ -290,15 +285,15 @@ grade       part                        internal switching leakage added total
 1.03125 GHz partition, standard cells   6.49     3.47      0.07          10.03
 1.03125 GHz partition, 8 register files 8.24     0.02      1.03    9.60  18.89
 1.03125 GHz ``dmp_part``                14.73    3.49      1.10    9.60  28.92
-1.03125 GHz top, own standard cells     14.23    5.89      0.13          20.25
+1.03125 GHz top, own standard cells     14.14    5.83      0.13          20.09
 1.03125 GHz top, 8 partitions                                            231.37
-1.03125 GHz ``dmp_top``                                                  251.62
+1.03125 GHz ``dmp_top``                                                  251.46
 1.2 GHz     partition, standard cells   7.10     3.77      0.07          10.95
 1.2 GHz     partition, 8 register files 9.18     0.02      1.03    11.20 21.42
 1.2 GHz     ``dmp_part``                16.28    3.79      1.10    11.20 32.37
-1.2 GHz     top, own standard cells     15.85    6.56      0.13          22.54
+1.2 GHz     top, own standard cells     15.75    6.49      0.13          22.37
 1.2 GHz     top, 8 partitions                                            258.97
-1.2 GHz     ``dmp_top``                                                  281.52
+1.2 GHz     ``dmp_top``                                                  281.34
 =========== =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current,
@@ -307,14 +302,15 @@ at 0.7 V:
 =============== ================== ==================
 current         1.03125 GHz        1.2 GHz
 =============== ================== ==================
-block           359 mA (251.62 mW) 402 mA (281.52 mW)
+block           359 mA (251.46 mW) 402 mA (281.34 mW)
 each partition  41.3 mA (28.92 mW) 46.2 mA (32.37 mW)
-top's own cells 28.9 mA (20.25 mW) 32.2 mA (22.54 mW)
+top's own cells 28.7 mA (20.09 mW) 32.0 mA (22.37 mW)
 =============== ================== ==================
 
 The spare cells draw 0.47 mW of the block's power at 1.03125 GHz and
-0.54 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 1.3
-drew 251.85 mW at 1.03125 GHz (run record grade_1200_2).
+0.54 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 2.0
+drew 251.62 mW at 1.03125 GHz and 281.52 mW at 1.2 GHz; the top's fewer hold
+cells and shorter spine clock chain take 0.16 and 0.18 mW off.
 
 Clocks
 ------
@@ -327,7 +323,7 @@ asserted, because the registers take their resets synchronously.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 2.0, with every partition read through its own netlist
+layouts of release 2.1, with every partition read through its own netlist
 and parasitics. It does not depend on the grade, and functional and shift
 modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
 least and the most, in ps:
@@ -335,20 +331,21 @@ least and the most, in ps:
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,802 flip-flops         553.5 (510.4 to 575.6) 430.2 (396.8 to 448.6) 360.2 (330.5 to 376.9)
-``clk``      partitions, 54,808 flip-flops 480.9 (445.5 to 497.5) 379.7 (351.8 to 394.0) 322.2 (298.7 to 335.3)
-``clk``      partitions, 64 register files 512.8 (476.1 to 524.2) 404.8 (375.4 to 415.0) 343.4 (318.9 to 352.7)
-``ring_clk`` top, 126 flip-flops           397.9 (387.9 to 406.2) 302.6 (292.9 to 308.2) 247.8 (238.5 to 253.0)
-``ring_clk`` partitions, 1,304 flip-flops  390.4 (373.8 to 398.5) 297.2 (283.1 to 304.7) 244.1 (231.1 to 252.0)
+``clk``      top, 6,802 flip-flops         513.6 (480.2 to 525.1) 401.7 (375.5 to 413.2) 338.3 (314.6 to 350.2)
+``clk``      partitions, 54,808 flip-flops 484.2 (450.3 to 499.6) 382.4 (355.8 to 396.0) 324.5 (302.3 to 337.3)
+``clk``      partitions, 64 register files 516.1 (480.8 to 526.3) 407.5 (379.4 to 417.0) 345.7 (322.5 to 354.7)
+``ring_clk`` top, 126 flip-flops           396.4 (386.1 to 404.1) 300.6 (289.2 to 308.0) 246.0 (234.8 to 252.9)
+``ring_clk`` partitions, 1,304 flip-flops  389.9 (374.7 to 397.3) 296.3 (282.7 to 304.5) 243.2 (230.8 to 251.6)
 ============ ============================= ====================== ====================== ======================
 
-The partitions' flip-flops take the ``clk`` edge about 18 ps earlier at SS
-than in release 1.3 (480.9 against 498.9 ps), because the layout built for
-1.2 GHz has a shorter partition tree, while the top's own flip-flops take it
-about 9 ps later (553.5 against 544.9 ps). ``ring_clk`` budgets count from
+The top's own flip-flops take the ``clk`` edge about 40 ps earlier at SS
+than in release 2.0 (513.6 against 553.5 ps), because the spine's clock
+chain is now balanced against the partitions' insertion (run record
+top_hold_cells_2); they still take it about 29 ps after the partitions'
+flip-flops (484.2 ps, 3 ps later than in release 2.0). ``ring_clk`` budgets count from
 the mean arrival (see Port timing), 4.5 ns each way in a 10 ns period.
-Every register of the block takes the ``clk`` edge between 445.5 and
-575.6 ps after the pin at SS. The chip should balance against the mean of
+Every register of the block takes the ``clk`` edge between 450.3 and
+526.3 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -360,7 +357,7 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off runs of release 2.0
+register lies close to that mean. The whole sign-off runs of release 2.1
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) put the reference at
 the same place at both grades:
@@ -368,8 +365,8 @@ the same place at both grades:
 ============ ======== ======== ======== ============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ============================
-``clk``      557.1 ps 432.5 ps 361.3 ps 21.7 ps (2,336 registers)
-``ring_clk`` 418.5 ps 313.8 ps 254.7 ps 5.4 ps (66 registers)
+``clk``      517.9 ps 404.4 ps 339.9 ps 11.5 ps (2,336 registers)
+``ring_clk`` 418.9 ps 313.3 ps 253.7 ps 7.4 ps (66 registers)
 ============ ======== ======== ======== ============================
 
 The hand-off constraints name as reference the register whose arrival lies
@@ -402,17 +399,17 @@ constraints must apply the bound there (the hand-off constraints hold it).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 2.0 has 2,987 hold cells (release 1.3: 1,500), 1,343 of
-them on the ``cr_`` input paths and 178 on other port paths (``make
-hold-cells-top``; the specification's Layout hold margins give the margins
-that placed them). A larger minimum delay guaranteed by the chip would let
-a rebuilt top leave out part of the port path cells, which ``make
-hold-budget-top`` counts on a sign-off run. Another 1,460 lie on the paths
-from the partitions' outputs into the spine registers (release 1.3: 252),
-since the shorter partition tree brings those outputs earlier against the
-top's own tree (see Clocks), and 6 on other register paths. No chip minimum
-changes those. Each partition has 919 hold cells (``make hold-cells-part``),
-so the block has 10,339. The delivered layout keeps all of its hold cells.
+The top of release 2.1 has 1,244 hold cells (release 2.0: 2,987), 1,149 of
+them on the ``cr_`` input paths and 88 on the other port and scan paths
+(47 ``dec_``, 26 scan, 15 ring; ``make hold-cells-top``; the
+specification's Layout hold margins give the margins that placed them). A
+larger minimum delay guaranteed by the chip would let a rebuilt top leave
+out part of the port path cells, which ``make hold-budget-top`` counts on a
+sign-off run. One lies on a path from a partition's output into a spine
+register (release 2.0: 1,460, before the spine's clock chain was balanced
+against the partitions' insertion) and 6 on other register paths. Each
+partition has 919 hold cells (``make hold-cells-part``), so the block has
+8,596. The delivered layout keeps all of its hold cells.
 The minimum delays that the block assumes are unchanged from release 1.0.
 
 Resets
@@ -440,7 +437,20 @@ edge of ``ring_clk`` after ``ring_rst_n`` is asserted at the block's pins.
 The ring reset then reaches every partition's configuration receiver before
 the core reset ends, so a core never takes a configuration from ring-side
 registers that are not reset yet (specification, Reset behaviour). The rule
-holds at both grades, and for any core period up to 5.5 ns. Either reset may
+holds at both grades, and for any core period up to 5.5 ns. The block's
+four-state testbench applies the rule as follows: every register starts
+unknown, ``clk`` runs from the start, both resets fall together at 3.1 ns,
+``ring_clk``'s first rising edge follows, ``rst_n`` rises 0.05 ns or 9.95 ns
+after the third rising ``ring_clk`` edge after that fall (just after the
+earliest allowed edge, or just before the next), and ``ring_rst_n`` rises
+3 ns after the fourth. Its nine runs place the first ``ring_clk`` edge at
+7.70, 7.95, 8.20 and 8.45 ns against ``clk``'s 0.97 ns period and hold
+the ``cr_`` inputs idle or active (every lane valid, a block start in every
+cycle). Every run passes with no control output unknown, on RTL and on the
+final netlists of release 2.1 (``make reset-x reset-x-netlist``); a
+partition synthesized without the configuration receiver's hold fails
+when ``rst_n`` rises after the second ``ring_clk`` edge (``make
+reset-x-hold-selftest``). Either reset may
 later be applied alone. A core reset keeps the ring registers, and a ring
 reset does not interrupt core traffic.
 
@@ -480,7 +490,7 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it stitches the chains after global
 placement (``build/top/2_place.chains``, ``build/part/2_place.chains``), and
 count the spare flip-flops. The scan shift check (``make scan-shift-part
-scan-shift-top`` on the layouts of release 2.0) shifted a single one through
+scan-shift-top`` on the layouts of release 2.1) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
 
@@ -518,4 +528,4 @@ libraries without the condition, and so do the shift-mode timing models and
 the read-back of the hand-off constraints. Timed so, every end of either
 level meets hold in shift mode at SS, TT and FF at both grades, the worst by
 +9.2 ps (partition) and +3.9 ps (top) at FF (whole sign-off runs of release
-2.0).
+2.1).
