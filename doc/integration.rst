@@ -15,7 +15,8 @@ and for ``dmp_part_1200`` and ``dmp_top_1200`` at 1.2 GHz (run record
 release_7). The partition's layout is release 2.0's; the top's spine clock
 chain is balanced against the partitions' clock insertion, which leaves it
 1,244 hold cells against release 2.0's 2,987. The figures in these notes
-are release 2.1's, built from its commit 347c359.
+are release 2.1's, built from its commit 347c359, on which ``make handoff``
+wrote the 33 files below with that commit in its manifest.
 ``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
