@@ -87,4 +87,4 @@ top_hold_cells_2,7c39a71,top,signoff,89.6,0.0,3.9,,0,4384.8,26651,dmp_top +226.0
 candidate_1,e43d912,block,signoff,89.6,0.0,3.9,,0,4384.8,26651,clean checkout of the candidate tree (renewed testbenches in place): 29 passed at each of the four configurations; lock failed alone on tb/dmp_part_tb.sv and tb/reset_x_tb.sv; tops levels open; 1.2 GHz partition bench coverage mutants gatesim pass on grade_1200; every own check passed; hold cells 919 and 1244; DEFs byte-equal to the development build
 main_locked_1,e43d912,block,signoff,226.0,0.0,3.9,,0,4384.8,26651,development build with the locked testbenches: dmp_part SIGNOFF PASS (30 passed) and dmp_top SIGNOFF PASS (31 passed) at 1.03125 GHz on the balanced top
 release_7,347c359,both,release,65.1,0.0,3.9,,0,,254467,Release 2.1 from a clean checkout: make -j2 signoff exit 0 (3239 s); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (1209/1219/2991/2968 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to candidate_1
-ci_lanes_1,d386498,block,ci,,,,,,,,CI with the top's function items in a second lane beside the other steps: 30 passed 0 failed in 993 s at THREADS=6 beside two sign-off runs; 347c359 with every step in one lane: 30 passed in 1703 s at THREADS=3 beside make signoff
+ci_lanes_1,d386498,block,ci,,,,,,,,CI with the top's function items in a second lane beside the other steps: 30 passed 0 failed in 993 s at THREADS=6 beside two sign-off runs and in 1022 s at the default THREADS=8 alone (clean clone of 0235c94); 347c359 with every step in one lane: 30 passed in 1703 s at THREADS=3 beside make signoff

@@ -171,9 +171,9 @@ signoff` rebuild its layouts and sign-off runs.
 - Two bench checks run the core clock at 20 ns to reach crossing races that
   the nominal clock hides. The top's first block after a lock is not
   delivered, as the interface specifies.
-- CI takes about 17 minutes: 993 s from a clean clone of d386498 at six
-  threads, beside two sign-off runs, with the top's function items (its
-  mutant runs, 839 s) in a second lane. It runs the sign-off command's
+- CI takes about 17 minutes: 1,022 s from a clean clone of 0235c94 at the
+  default eight threads (four a lane), with the top's function items (its
+  mutant runs, 749 s) in a second lane. It runs the sign-off command's
   function items and early checks, not its whole runs, which `make signoff`
   does in about an hour.
 
