@@ -107,7 +107,8 @@ signoff` rebuild its layouts and sign-off runs.
 
 - The top's testbench (locked) has no power-up run from a random register
   start, so at the top the mutant that removes partition 7's configuration
-  receiver hold survives (top survivor 4 of 30, run record release_7); the
+  receiver hold survives (the top's mutant 4; 28 of 30 killed, run record
+  release_7); the
   partition's `power_up` run kills it at the partition, and the block's
   four-state power-up runs and `make reset-x-hold-selftest` cover the hold.
   A top run like the partition's needs a change to the locked testbench.
@@ -128,7 +129,7 @@ signoff` rebuild its layouts and sign-off runs.
   1.2 GHz within 0.2 ps on every register class of the top and within
   1.3 ps at the partition, except partition hold on internal register
   paths (4.6 ps pessimistic at one end). The port classes keep the
-  reference register difference below; at the top the layout now reads the
+  reference register difference below; at the top the layout reads the
   `dec_` and scan outputs up to 62.7 ps worse at setup and 33.5 ps worse at
   hold than sign-off (pessimistic; the cause was not traced, and the
   flow's port offsets below are fixed numbers from release 1.0), and the `cr_` inputs up to 3.1 ps better
