@@ -22,6 +22,11 @@ read_sdc -read_dir /opt/signoff $::env(PART_SDC)
 # the clock gate wrappers are instantiated, and stay even where held open
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# registers that share an enable of four bits or more get a clock gate of
+# their own, also behind the gates that the source places; the layout's scan
+# step ties the gates' test enables to scan_en
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+
 synthesize -effort medium -stages $out/stages
 write_netlist $out/dmp_part.v
 write_register_record $out/registers.tsv
