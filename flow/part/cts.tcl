@@ -54,6 +54,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
     -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
     -repair_clock_nets
 
 # a flop clock pin that no clock gate feeds
@@ -176,6 +177,8 @@ global_connect
 
 # port budgets now count from the tree's mean arrival
 set_propagated_clock [all_clocks]
+source flow/clock_sizes.tcl
+size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW)
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 

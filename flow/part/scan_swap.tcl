@@ -32,3 +32,30 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
     error "scan: $plain flops have no scan twin"
 }
+
+# clock gates that synthesis adds on shared enables come with SE tied low, so
+# in shift mode their flops would hold; they take scan_en like the source's
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+        error "scan: [$inst getName]/SE is neither scan_en nor tied low"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+}
+puts "scan: $opened synthesized clock gates opened by scan_en"

@@ -161,6 +161,8 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
     -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) {*}$::env(PNR_TREE_ARGS)
 set_propagated_clock [all_clocks]
+source flow/clock_sizes.tcl
+size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW)
 
 # balance each spine column against its partition at the fast corner, where
 # hold is decided: the column's flip-flops should take the edge when the
