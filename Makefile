@@ -33,6 +33,7 @@ include flow/stamp.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 -include tests/reset_cdc.mk
+-include tests/delay_line.mk
 -include flow/spares.mk
 
 # full sign-off from a clean checkout: both levels to GDS, the sign-off

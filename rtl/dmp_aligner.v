@@ -5,6 +5,7 @@ module dmp_aligner (
     input [7:0] tap_start,
     input [7:0] ready,
     output forward,
+    output locked,
     output reg [23:0] delay,
     input status_ack,
     output status_req,
@@ -54,7 +55,7 @@ module dmp_aligner (
     end
 
     // aligned block starts
-    wire locked = state == STATE_LOCKED;
+    assign locked = state == STATE_LOCKED;
     wire aligned_all = tap_start == 8'hFF;
     wire aligned_partial = (tap_start != 8'd0) && !aligned_all;
     wire all_ready = ready == 8'hFF;

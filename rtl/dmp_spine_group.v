@@ -7,6 +7,7 @@ module dmp_spine_group (
     input [63:0] cr_data,
     output in_start,
     input [2:0] delay,
+    input locked,
     output tap_start,
     input forward,
     output reg aligned_valid,
@@ -74,9 +75,12 @@ module dmp_spine_group (
             reg [63:0] line_data;
             wire entry_clk;
 
+            // while locked, entries at and beyond the tap are never read,
+            // so they stop; a lock's delay is at most its offset in the
+            // window, and the line runs throughout the window
             dmp_clock_gate u_gate (
                 .clk(clk),
-                .enable(stage[k][65] | ~rst_n),
+                .enable((stage[k][65] & (~locked | (k < delay))) | ~rst_n),
                 .scan_en(scan_en),
                 .gclk(entry_clk)
             );

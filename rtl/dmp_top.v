@@ -54,6 +54,7 @@ module dmp_top (
     wire [7:0] ready;
     wire [23:0] delay;
     wire forward;
+    wire locked;
     wire [7:0] aligned_valid;
     wire [7:0] aligned_block_start;
     wire [511:0] aligned_data;
@@ -75,6 +76,7 @@ module dmp_top (
                 .in_start(in_start[p]),
                 .delay(delay[3*p +: 3]),
                 .tap_start(tap_start[p]),
+                .locked(locked),
                 .forward(forward),
                 .aligned_valid(aligned_valid[p]),
                 .aligned_block_start(aligned_block_start[p]),
@@ -103,6 +105,7 @@ module dmp_top (
         .tap_start(tap_start),
         .ready(ready),
         .forward(forward),
+        .locked(locked),
         .delay(delay),
         .status_ack(status_ack),
         .status_req(status_req),
