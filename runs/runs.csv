@@ -88,3 +88,6 @@ candidate_1,e43d912,block,signoff,89.6,0.0,3.9,,0,4384.8,26651,clean checkout of
 main_locked_1,e43d912,block,signoff,226.0,0.0,3.9,,0,4384.8,26651,development build with the locked testbenches: dmp_part SIGNOFF PASS (30 passed) and dmp_top SIGNOFF PASS (31 passed) at 1.03125 GHz on the balanced top
 release_7,347c359,both,release,65.1,0.0,3.9,,0,,254467,Release 2.1 from a clean checkout: make -j2 signoff exit 0 (3239 s); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (1209/1219/2991/2968 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to candidate_1
 ci_lanes_1,d386498,block,ci,,,,,,,,CI with the top's function items in a second lane beside the other steps: 30 passed 0 failed in 993 s at THREADS=6 beside two sign-off runs and in 1022 s at the default THREADS=8 alone (clean clone of 0235c94); 347c359 with every step in one lane: 30 passed in 1703 s at THREADS=3 beside make signoff
+power_1,347c359,both,signoff,,,,,,,,Power by cause on release 2.1's sign-off runs (make power-split): partition 28.92 mW (register files 18.89 with 9.60 fixed; register clock pins 3.37; clock network 2.74); top's own 20.10 mW (clock network 7.78; register clock pins 5.03); largest avoidable shares: enabled registers on free clocks in the partition; oversized top clock leaves; 2816 unread delay-line registers at the top
+trial_p4,01b80e9,part,signoff,172.3,0.0,8.2,,,4662.1,26911,partition with synthesis clock gates (4 bits) + tree slew aim 60 ps + clock buffers sized to 40 ps: 27.24 mW against 28.92 (signoff --only power slack clocks); skew 27.8 ps; the layout's scan flush failed until the gates' test enables were tied to scan_en
+trial_c3,01b80e9,both,signoff,228.2,0.0,3.6,,,4280.3,26761,clock buffers sized to 40 ps at both levels on release 2.1's netlists: partition 28.49 mW; top's own cells 16.82 mW against 20.10; top clock network 4.43 mW against 7.78

@@ -138,3 +138,16 @@ size-units-selftest:
 	scripts/expect_fail.sh "missing" $(PYTHON) scripts/unit_cells.py --build tests/cases/checks/no_build
 
 CI_SELFTESTS += size-units-selftest
+
+# workload power of one sign-off run by group and by unit
+POWER_DIR     := $(BUILD)/power
+POWER_RUN     ?= $(BUILD)/signoff/dmp_part
+POWER_NAME     = $(notdir $(patsubst %/,%,$(POWER_RUN)))
+POWER_LEVEL   ?= $(if $(filter dmp_top%,$(POWER_NAME)),top,part)
+POWER_NETLIST ?= $(BUILD)/$(POWER_LEVEL)/final/dmp_$(POWER_LEVEL).v
+
+.PHONY: power-split
+power-split:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_split.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) --level $(POWER_LEVEL) \
+		--out $(POWER_DIR)/$(POWER_NAME).rst
