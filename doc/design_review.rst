@@ -214,6 +214,64 @@ transfer. Rows C1 to C6 are its findings.
      - The port table and the partition's port section give both.
      - Documentation.
 
+The delay-line change of revision 3 (entries at and beyond the tap stop
+while the aligner is locked, for power) was reviewed before its layout by a
+review that had only the specification, the interface and the change. It
+found no cycle in which the tap or the aligned register reads a stopped
+entry: at the lock edge the gates take the enable from the unlocked cycle
+before it, a relock's delay is at most its window offset, a mismatch keeps
+the delay, a failed attempt stays unlocked, and a group with delay 0 reads
+its input register. Rows R1 to R4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 3,584 delay-line registers take a new next state, so no
+       equivalence check of revision 3 against revision 2 can pass, and the
+       claim that the ports are unchanged cycle for cycle needs another
+       proof.
+     - medium
+     - A comparison of revision 3's spine groups and aligner with revision
+       2's at every output, cycle for cycle, on random inputs that lock at
+       the window's first cycle and at offset 7, fail, mismatch, relock at
+       longer delays and reset while locked (specification, Revision 3).
+     - ``make delay-line`` (four seeds of 100,000 cycles) and ``make
+       delay-line-selftest``, which fails on entries that also stop while
+       unlocked; the locked top testbench's twelve runs on revision 3.
+   * - R2
+     - ``locked`` and the delays now drive 56 clock-gate enables along the
+       spine, and the gates take the clock before the aligner's registers,
+       so the path loses that insertion. No budget of the specification
+       names it.
+     - low
+     - Timed as a register path at both grades; a registered stop mask,
+       one edge late and still safe, stays the fallback if the path fails.
+     - Sign-off slack at 833.333 ps (run record release_8).
+   * - R3
+     - A group's own reset (each group has a copy of the core reset, one
+       edge behind the aligner's) could leave entries stopped.
+     - low
+     - While a group is in reset ``~rst_n`` opens every gate, so all
+       entries clear as before; the rule that every clock gate's enable
+       includes its domain's reset still holds.
+     - ``make delay-line`` (reset pulses on both copies) and the top
+       testbench's reset runs.
+   * - R4
+     - The specification's clock-gate paragraph and the RTL comment did not
+       state why a longer delay after a relock reads valid data.
+     - low
+     - Clocks and resets names the stop, Revision 3 gives the window
+       argument, and the comment says that a lock's delay is at most its
+       window offset while the line runs throughout the window.
+     - Documentation.
+
 Cases found by runs
 -------------------
 
