@@ -1,9 +1,9 @@
 # the tree builder sizes clock buffers far above their loads: leaves that
 # drive eight flip-flops within ten microns came out as BUFx12f in SLVT.
-# Each clock buffer, leaves first, becomes the smallest of CLOCK_SIZES that
-# keeps the slew at its output under CLOCK_SIZE_SLEW at the slow corner, so
-# the tree spends its energy on the flip-flops' clock pins and wires rather
-# than on the buffers themselves
+# Each clock buffer up to max_level (0 for the leaves), leaves first,
+# becomes the smallest of CLOCK_SIZES that keeps the slew at its output
+# under CLOCK_SIZE_SLEW at the slow corner, so the tree spends its energy on
+# the flip-flops' clock pins and wires rather than on the buffers themselves
 proc clock_buffer_level {inst} {
     set net [[$inst findITerm Y] getNet]
     set level 0
@@ -16,13 +16,16 @@ proc clock_buffer_level {inst} {
     return $level
 }
 
-proc size_clock_buffers {pattern sizes max_slew} {
+proc size_clock_buffers {pattern sizes max_slew {max_level 99}} {
     set block [ord::get_db_block]
     set masters [lmap name $sizes {[ord::get_db] findMaster $name}]
     set buffers {}
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} {
-            lappend buffers [list [clock_buffer_level $inst] $inst]
+            set level [clock_buffer_level $inst]
+            if {$level <= $max_level} {
+                lappend buffers [list $level $inst]
+            }
         }
     }
     estimate_parasitics -placement

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-ANONYMOUS = re.compile(r"(^|\.)_\d+_$")
+ANONYMOUS = re.compile(r"((^|\.)_\d+_$|^clockgate\$_\d+$)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "supply0", "supply1"}
 PHYSICAL = ("SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL", "DECAP")

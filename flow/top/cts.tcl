@@ -162,7 +162,10 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -max_skew $::env(TOP_CTS_MAX_SKEW) -max_slew $::env(TOP_CTS_MAX_SLEW) {*}$::env(PNR_TREE_ARGS)
 set_propagated_clock [all_clocks]
 source flow/clock_sizes.tcl
-size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW)
+# only the leaves at the top: with the upper levels sized too, the gated
+# trees fell behind the free ones and the flip-flop skew reached 72.6 ps at
+# the slow corner, against 60
+size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW) 0
 
 # balance each spine column against its partition at the fast corner, where
 # hold is decided: the column's flip-flops should take the edge when the
