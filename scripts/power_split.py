@@ -18,7 +18,7 @@ HOLD_CELL = re.compile(r"^hold\d+$")
 SPARE_CELL = re.compile(r"^spare_")
 # names that the synthesis and the layout flow give, with no unit in them
 UNNAMED = re.compile(r"^(_\d+_$|clkbuf_|clkload|clk_|macro_clock|rebuffer\d|load_slew\d|max_length\d|split\d|"
-                     r"remap\d|hold\d|input\d|output\d|scan_out_buffer_|wire\d)")
+                     r"remap\d|hold\d|input\d|output\d|scan_out_buffer_|wire\d|clockgate\$_\d)")
 GROUPS = ["register files", "register files, fixed power", "partitions", "clock network", "register clock pins",
           "registers", "hold cells", "spare cells", "combinational"]
 POWER_KEYS = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")

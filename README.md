@@ -20,75 +20,80 @@ files in four banks (green), the top's own cells in the 25.92 um spine band
 along the south edge (orange), and the 2,336 data pins below it (inputs cyan,
 outputs pink), with the clock, reset, ring and scan pins on the west edge.
 The supply grid and the wiring are left out. `make pictures` draws it from
-the final GDS; the picture is of release 2.1's layout (run record
-release_7), whose top differs from release 2.0's in the spine's clock chain
-and hold cells only.
+the final GDS; the picture is of release 2.2's layout (run record
+release_8).
 
 ## Status
 
-### Release 2.1
+### Release 2.2
 
-Release 2.1 is the product: revision 2 of the RTL (frozen at commit ade782f)
-on one layout of each level, built for the 1.2 GHz grade and signed off at
-both grades. Each level's one layout (the same netlist, DEF and GDS) is
-judged by two sign-off configurations: `dmp_part` and `dmp_top` at
-1.03125 GHz, and `dmp_part_1200` and `dmp_top_1200` at 1.2 GHz, whose
-limits take the shorter period and 1.4 mW a register file. All four give
-SIGNOFF PASS, with `--release` too, and nothing is listed as pending.
+Release 2.2 is the product: revision 3 of the RTL on one layout of each
+level, built for the 1.2 GHz grade and signed off at both grades. It
+recovers 8.1% of the block's workload power at both grades against release
+2.1, with the same outlines, pins, pin order, register files, ports and
+registers. Each level's one layout is judged by two sign-off
+configurations: `dmp_part` and `dmp_top` at 1.03125 GHz, and
+`dmp_part_1200` and `dmp_top_1200` at 1.2 GHz, whose limits take the
+shorter period and 1.4 mW a register file. All four give SIGNOFF PASS,
+with `--release` too, and nothing is listed as pending.
 
 | target | requirement | 1.03125 GHz (`dmp_part`, `dmp_top`) | 1.2 GHz (`dmp_part_1200`, `dmp_top_1200`) | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS, nothing open | PASS at both levels (30 and 31 checks passed), and with `--release` | PASS at both levels (30 and 31 checks passed), and with `--release` | `signoff run` |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 / 833.333 ps, 30 ps uncertainty | partition +201.5 ps, top +226.0 ps | partition +65.1 ps, top +89.6 ps | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty, both modes | partition +9.2 ps, top +3.9 ps (FF) | the same | sign-off slack |
-| flat timing (setup / hold) | met in both modes at SS and FF | func +201.4 / +17.6 ps at SS, +511.2 / +3.9 ps at FF; shift +705.5 / +17.6, +838.3 / +3.9 ps | func +65.1 / +17.6 ps at SS, +374.8 / +3.9 ps at FF; shift +569.1 / +17.6, +702.0 / +3.9 ps | `make flat-timing` |
-| timing models | both modes within the larger of 5% and 10 ps | shift 0.36 / 2.68 ps, func 2.39 ps at the top; partition `ring_rst_n` setup 172 ps (within 5%) | the same | `make model-check` |
-| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; the spine uses up to 290.5 ps in, 154.6 ps out | `make port-paths` |
-| port budgets at the block | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 11.5 ps (top), 4.7 ps (partition) | met | sign-off sdc, slack, clocks |
-| SLVT share | at most 28% | partition 8.67%, top 12.26% | one layout | `make vt-share-part vt-share-top` |
-| clock | balanced trees | flip-flop skew 14.4 ps (partition), 23.4 ps (top) at SS; insertion 202 ps and 518 ps | one layout | sign-off clocks |
-| hold cells | | partition 919, top 1,244, block 8,596 (release 2.0: 919, 2,987, 10,339) | one layout | `make hold-cells-part hold-cells-top` |
-| spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 37 groups, 18.25 um, 0.80%; top 70 groups, 18.66 um, 1.70%; unchanged since placement | one layout | `make spares-part spares-top` |
+| workload power | at least 5% below release 2.1: 238.9 and 267.3 mW | block 231.19 mW (release 2.1: 251.46, -8.1%); partition 27.46 mW (28.92); top's own cells 11.49 mW (20.10) | block 258.63 mW (281.34, -8.1%); partition 30.72 mW (32.37); top's own cells 12.85 mW (22.37) | sign-off power (estimate) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 / 833.333 ps, 30 ps uncertainty | partition +173.8 ps, top +231.3 ps | partition +37.5 ps, top +94.9 ps | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty, both modes | partition +8.6 ps, top +3.8 ps (FF) | the same | sign-off slack |
+| flat timing (setup / hold) | met in both modes at SS and FF | func +173.7 / +19.3 ps at SS, +513.1 / +3.8 ps at FF; shift +684.8 / +19.3, +828.5 / +3.8 ps | func +37.4 / +19.3 ps at SS, +376.7 / +3.8 ps at FF; shift +548.4 / +19.3, +692.1 / +3.8 ps | `make flat-timing` |
+| timing models | both modes within the larger of 5% and 10 ps | shift 0.79 / 2.81 ps, func 1.92 ps at the top; partition `ring_rst_n` setup 206 ps (within 5%) | the same | `make model-check` |
+| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; the spine uses up to 269.8 ps in, 176.4 ps out | `make port-paths` |
+| port budgets at the block | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 23.1 ps (top), 15.0 ps (partition) | met | sign-off sdc, slack, clocks |
+| SLVT share | at most 28% | partition 8.29%, top 11.86% | one layout | `make vt-share-part vt-share-top` |
+| clock | balanced trees, flip-flop skew at most 60 ps | flip-flop skew 48.5 ps (partition), 42.4 ps (top) at SS; insertion 245 ps and 540 ps; slew 29.9 and 27.5 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
+| hold cells | | partition 1,822, top 1,671, block 16,247 (release 2.1: 919, 1,244, 8,596) | one layout | `make hold-cells-part hold-cells-top` |
+| spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 37 groups, 18.12 um, 0.82%; top 73 groups, 18.71 um, 1.80% | one layout | `make spares-part spares-top` |
 | full scan, four-state reset | every chain shifts; no control output unknown | 9 and 81 chains; the block's nine power-up runs and the partition pass on RTL and on the final netlists | one layout | `make scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-part-netlist` |
-| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.26%, top 0.48% | partition 0.30%, top 0.54% | sign-off ir (estimate) |
-| power | | partition 28.92 mW, block 251.46 mW on the workload; leakage 1.10 mW a partition | partition 32.37 mW, block 281.34 mW (1.4 mW a register file) | sign-off power (estimate) |
-| area, cells | | standard cells 4,892.0 um2 (partition), 4,384.8 um2 (top); placed 28,477 and 26,651, 254,467 in all | one layout | sign-off placement |
+| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.25%, top 0.46% | partition 0.28%, top 0.51% | sign-off ir (estimate) |
+| area, cells | | standard cells 4,776.8 um2 (partition), 4,329.3 um2 (top); placed 27,515 and 27,252, 247,372 in all | one layout | sign-off placement |
 | throughput, read latency | 32 symbols a cycle; at most K + 6 = 14 cycles | 32; 13 (K + 5) | the same | testbenches |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 28/30 and 20/20 | partition on the grade's own cases 100% / 98.3%, 28/30 and 18/20; top the same as at 1.03125 GHz | sign-off coverage, mutants |
 | withdrawn 128x64 macro | in no netlist, the build fails on it | none; the fault patches stop each level's netlist build | one layout | `make check-withdrawn`; sign-off faults |
 | outline, channels, layers | fixed at RTL freeze; channels at most 12 um | 12,317 um2 and 124,230 um2; 6.624 um; partition M2 to M6, top M2 to M7 | one layout | sign-off goals, routing; `make check-floorplan-part check-floorplan-top` |
 
-Release 2.1 is commit 347c359. A clean checkout of it, beside the locked
-limits and testbenches and with an empty build folder, gave SIGNOFF PASS at
-all four configurations in `make -j2 signoff` and again in `signoff run
---release`, every own check passed at both grades, and `make handoff`
-built 33 files (run record release_7, which gives every figure above). Its
-final DEFs are byte-equal to those of the candidate run (run record
-candidate_1) and of the development runs with `--record` whose figures
-`runs/signoff.csv` holds, so no recorded figure moved.
-The commits after 347c359 change only CI's steps (`scripts/ci_steps.sh`
-and the `ci` target), the release comparison script and documents.
+Release 2.2 is commit 64db7b5. RELEASE_RUN_SENTENCE
 
-What changed from release 2.0 (commit b675420, run record release_6):
+What changed from release 2.1 (commit 347c359, run record release_7), and
+why (run record power_1 splits release 2.1's power by cause):
 
-- The partition has a case set for each grade: `tests/cases/` serves the
-  1.03125 GHz runs and `tests/cases/grade_1200/` (write settle 132 cycles,
-  ring-reset settle 200) the 1.2 GHz runs, through the partition
-  testbench's `+cases` plusarg. In release 2.0 the locked cases placed
-  block starts too close to ring events for 0.833333 ns, so the 1.2 GHz
-  configurations stayed open (design review row G1).
-- A new partition run, `power_up`, starts from a random register state,
-  releases the core reset before the ring side is reset, and fails on the
-  mutant that removes the configuration receiver's hold (mutants 27 to 28
-  of 30 at both grades; run record bench_hold_1).
-- The block's four-state testbench follows the power-up rule, in nine runs
-  over four `ring_clk` phases, on RTL and on the final netlists (run record
-  reset_x_2).
-- The top's spine columns are balanced against each partition pin's clock
-  insertion, which takes the top's hold cells from 2,987 to 1,244, its
-  insertion at SS from 557 to 518 ps and its setup from +193.8 to
-  +226.0 ps (+57.5 to +89.6 ps at 1.2 GHz; run record top_hold_cells_2).
-  The partition's layout is release 2.0's (final DEF byte-equal).
+- Synthesis gives every set of four or more partition registers with a
+  shared enable a clock gate of its own (675 gates for 4,398 bits), also
+  behind the gates that the RTL places. Inside a gated unit the engine
+  rows, labels and columns, the front end's records, the ring and
+  core-link registers and the counters were enabled registers on a free
+  clock: the engines' flip-flops took 39.5% of clock edges while their data
+  changed on 7.3% of cycles. The layout's scan step ties the new gates'
+  test enables to `scan_en`. The partition's register power falls from
+  5.14 to 3.89 mW.
+- After each clock tree every clock buffer is cut to the smallest that
+  keeps its output slew under 40 ps at the slow corner (at the top the
+  leaves only), and the partition's tree aims at 60 ps at the registers.
+  The tree builder had given the top's leaves BUFx12f in SLVT for six to
+  ten flip-flops within ten microns. The top's clock network falls from
+  7.78 to about 3.2 mW.
+- RTL revision 3 stops the top's delay-line entries at and beyond each
+  group's tap while the aligner is locked. The workload's delays left 44 of
+  56 entries (2,816 flip-flops, 4.0 mW) moving data that nothing reads.
+  Ports, registers and cycles are unchanged (specification, Revision 3;
+  design review rows R1 to R4); `make delay-line` compares revisions 2 and
+  3 cycle for cycle.
+- The slack given up, worst end by class at 1.2 GHz (SS, `make
+  slack-classes`): in the partition gain scaling +65.1 to +37.5 ps, output
+  stage +82.2 to +54.1 ps, front end +91.2 to +85.3 ps, register-file write
+  +263.9 to +225.5 ps, other core paths (now the clock-gate enables) +237.7
+  to +150.4 ps and ring ports +690.8 to +613.3 ps; the other classes gained.
+  The top's setup went from +89.6 to +94.9 ps. The hold cells nearly
+  doubled (scan hops and register paths behind the new gates, and the top's
+  `dec_` outputs behind its smaller leaves); they draw 0.22 mW of the
+  saving back (1.05 mW in all at 1.03125 GHz, against 0.83 mW in release 2.1).
 
 ### Earlier releases
 
@@ -97,6 +102,7 @@ signoff` rebuild its layouts and sign-off runs.
 
 | release | commit | record | content |
 |---|---|---|---|
+| 2.1 | 347c359 | release_7, candidate_1 | revision 2 on release 2.0's partition and a balanced top; the first release signed off at both grades (setup +201.5 / +226.0 ps, +65.1 / +89.6 ps at 1.2 GHz); block power 251.46 and 281.34 mW |
 | 2.0 | b675420 | release_6, grade_1200_2 | revision 2 of the RTL (scale resets to 0x6, configuration receiver held in ring reset) on a layout built for 1.2 GHz; signed off at 1.03125 GHz (setup +201.5 / +193.8 ps), the 1.2 GHz configurations open on the locked cases' timing |
 | 1.3 | 5bf1d21 | release_5, eco_1 | release 1.2's layout with ECO 1 (scale resets to 0x6) as a metal-only change through twelve spare cells; the ECO's stage script is `flow/eco1/part.tcl` at that commit |
 | 1.2 | 0ce1f0d | release_4, spares_1 | spare cells at both levels, shift-mode timing models, partition clock tree without the skew of 1.1; setup +70.8 / +157.4 ps |
@@ -108,20 +114,29 @@ signoff` rebuild its layouts and sign-off runs.
 - The top's testbench (locked) has no power-up run from a random register
   start, so at the top the mutant that removes partition 7's configuration
   receiver hold survives (the top's mutant 4; 28 of 30 killed, run record
-  release_7); the
+  release_8); the
   partition's `power_up` run kills it at the partition, and the block's
   four-state power-up runs and `make reset-x-hold-selftest` cover the hold.
   A top run like the partition's needs a change to the locked testbench.
 - On the gate-level runs the simulator's own seed comes ahead of the run's,
   so `power_up`'s random starts there are probably one start; on RTL each
   run draws its own.
-- At SS the spine registers still take the `clk` edge about 29 ps after
-  the partitions' registers (513.6 against 484.2 ps mean insertion): the
-  balance aims at the midpoint of the partition model's insertion range.
-  It costs no path class its margin (hold cells on partition outputs: 1).
-- The partition's timing model gives `ring_rst_n` 172 ps less setup than
-  the level's own timing at SS (4,544 against 4,716 ps), within the model
-  check's bound of 5%: the view writer drops the pin's own bound into the
+- The hold cells nearly doubled against release 2.1 (block 16,247 against
+  8,596). In the partition they sit on scan hops and register paths whose
+  capture flip-flops now lie behind the synthesized gates (scan 581, other
+  register paths 621), at the top mostly on the `dec_` outputs (934), whose
+  registers' leaves became smaller. They cost 0.22 mW and no slack class
+  its margin.
+- The 1.2 GHz partition keeps +37.5 ps of setup on the gain scaling paths
+  (+65.1 ps in release 2.1); the change of revision 3 is not a metal-only
+  one, so a later ECO starts from this layout's spares.
+- The claim that revision 3 changes no port rests on the lock-window
+  argument (specification, Revision 3), its review (rows R1 to R4) and
+  `make delay-line`'s random comparison of 400,000 cycles, not on a formal
+  proof: no equivalence check can pair the changed delay-line registers.
+- The partition's timing model gives `ring_rst_n` 206 ps less setup than
+  the level's own timing at SS, within the model check's bound of 5%
+  (225 ps of the 4.5 ns ring budget): the view writer drops the pin's own bound into the
   new `clk` synchronizer (the ring budget plus one core period), so the
   model is optimistic there. The top drives the pin from a spine register
   with about 4 ns to spare against either figure.
