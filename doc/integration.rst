@@ -8,15 +8,21 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-The hand-off is release 2.1: revision 2 of the RTL (commit ade782f) on one
+The hand-off is release 2.2: revision 3 of the RTL (commit 64034f6) on one
 layout of each level, built for the 1.2 GHz grade and signed off at both
 grades, with SIGNOFF PASS for ``dmp_part`` and ``dmp_top`` at 1.03125 GHz
 and for ``dmp_part_1200`` and ``dmp_top_1200`` at 1.2 GHz (run record
-release_7). The partition's layout is release 2.0's; the top's spine clock
-chain is balanced against the partitions' clock insertion, which leaves it
-1,244 hold cells against release 2.0's 2,987. The figures in these notes
-are release 2.1's, built from its commit 347c359, on which ``make handoff``
-wrote the 33 files below with that commit in its manifest.
+release_8). It keeps release 2.1's ports, pins, outlines and register files
+and draws 8% less power. Synthesis gives the partition 675 clock gates on
+enables that four or more of its registers share, and the layout's scan
+step ties their test enables to ``scan_en``. The partition's clock tree aims
+at 60 ps of slew, and after each tree every clock buffer of the partition
+and every leaf buffer of the top is sized down to the smallest that keeps
+its output slew under 40 ps at SS. Revision 3 stops the top's delay-line
+entries at and beyond each group's tap while the aligner is locked
+(specification, sections Clocks and resets and Revision 3). The figures in
+these notes are release 2.2's, built from its commit 64db7b5, on which ``make handoff`` wrote the 33 files below with
+that commit in its manifest.
 ``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
@@ -96,11 +102,11 @@ mode does not time, and carries a clock to output arc at ``scan_out``, which
 can only make the chip's timing tighter.
 
 ``make model-check`` compares each model with its level's own timing in its
-mode, at each grade's core period, on the layouts of release 2.1. At both
-grades every arc matches within 2.68 ps at SS, TT and FF (0.36 ps the
-partition's, 2.68 ps the block's, both in shift mode), but one. The
-partition's functional model reads the setup of ``ring_rst_n`` 172 ps
-earlier than the level at SS (107 ps at FF), within the check's bound of
+mode, at each grade's core period, on the layouts of release 2.2. At both
+grades every arc matches within 2.81 ps at SS, TT and FF (0.79 ps the
+partition's, 2.81 ps the block's, both in shift mode), but one. The
+partition's functional model reads the setup of ``ring_rst_n`` 206 ps
+earlier than the level at SS (118.5 ps at FF), within the check's bound of
 5%, because that pin now reaches a ``clk`` synchronizer under a bound of
 its own as well as the ring registers. The block's models carry no check at
 its reset pins (see Port timing).
@@ -122,8 +128,9 @@ both levels also carry the drivers and loads of the sign-off configuration
 partition's outputs, 5 fF at the block's), which the chip replaces by its
 own. ``make handoff-sdc-check`` reads each file back with the final netlist
 and compares it with sign-off's worst setup and hold of the same grade, mode
-and corner, with a tolerance of 5 ps. On release 2.1 all 48 read-backs
-agree, the largest difference 1.5 ps (the top's setup at SS).
+and corner, with a tolerance of 5 ps. On release 2.2 all 48 read-backs
+agree, the largest difference 1.9 ps (the partition's setup in shift mode
+at TT, at both grades).
 
 The register file has a typical-only Liberty view, and every figure that
 rests on it is an estimate: the partition's timing to and from its register
@@ -141,18 +148,18 @@ Both levels carry groups of spare cells for metal-only changes
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
 all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
 cell of either level lies within 20 um (along x plus y, between centres) of
-a spare of each of the seven kinds. On the layouts of release 2.1 (``make
+a spare of each of the seven kinds. On the layouts of release 2.2 (``make
 spares-part spares-top``):
 
 ======== ====== ===== ======== ======== =============================================
 level    groups cells area     farthest groups by region
 ======== ====== ===== ======== ======== =============================================
-dmp_part 37     333   38.8 um2 18.25 um front 8, buffer 1, merge 24, output 3, ring 1
-dmp_top  70     630   73.5 um2 18.66 um spine0 to spine7 68, aligner 1, ring 1
+dmp_part 37     333   38.8 um2 18.12 um front 9, buffer 1, merge 21, output 5, ring 1
+dmp_top  73     657   76.6 um2 18.71 um spine0 to spine7 71, aligner 1, ring 1
 ======== ====== ===== ======== ======== =============================================
 
-The area is 0.80% (partition) and 1.70% (top) of each level's other
-standard cells. The block so has 8 x 37 + 70 = 366 groups.
+The area is 0.82% (partition) and 1.80% (top) of each level's other
+standard cells. The block so has 8 x 37 + 73 = 369 groups.
 
 A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``aoi``, ``xor``, ``tielo``, ``tiehi``), and
@@ -182,7 +189,7 @@ tied.
 
 Release 1.3's metal-only change and the spares that it took are described
 in that release's integration notes at commit 5bf1d21. Each later layout
-placed its spares afresh, so in release 2.1 all of them
+placed its spares afresh, so in release 2.2 all of them
 are free and tied.
 
 Memory release
@@ -210,7 +217,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 2.1
+pins are the M9 straps of the final layout of release 2.2
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -245,7 +252,7 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off runs of release 2.1 (ir
+drops add. The static drop of the whole sign-off runs of release 2.2 (ir
 check of each level and grade, on the workload power of that grade below)
 is an estimate, because that power rests on the register file's
 typical-only view:
@@ -253,12 +260,12 @@ typical-only view:
 ============ =========== ===== =============== =============== =================================
 level        grade       limit VDD             VSS             worst place
 ============ =========== ===== =============== =============== =================================
-``dmp_part`` 1.03125 GHz 0.8%  0.26% (1.84 mV) 0.22% (1.57 mV) a leaf buffer of the ``clk`` tree
-``dmp_part`` 1.2 GHz     0.8%  0.30% (2.11 mV) 0.26% (1.80 mV) the same buffer
-``dmp_top``  1.03125 GHz 1.7%  0.48% (3.39 mV) 0.47% (3.30 mV) middle of a partition's M6 pins
-``dmp_top``  1.2 GHz     1.7%  0.54% (3.80 mV) 0.53% (3.69 mV) the same place
-block        1.03125 GHz 2.5%  0.75% (5.23 mV) 0.69% (4.86 mV) sum of both levels
-block        1.2 GHz     2.5%  0.84% (5.91 mV) 0.78% (5.49 mV) sum of both levels
+``dmp_part`` 1.03125 GHz 0.8%  0.25% (1.72 mV) 0.21% (1.47 mV) a register file's clock buffer
+``dmp_part`` 1.2 GHz     0.8%  0.28% (1.98 mV) 0.24% (1.70 mV) the same buffer
+``dmp_top``  1.03125 GHz 1.7%  0.46% (3.21 mV) 0.45% (3.12 mV) middle of a partition's M6 pins
+``dmp_top``  1.2 GHz     1.7%  0.51% (3.59 mV) 0.50% (3.48 mV) the same place
+block        1.03125 GHz 2.5%  0.70% (4.93 mV) 0.66% (4.59 mV) sum of both levels
+block        1.2 GHz     2.5%  0.80% (5.57 mV) 0.74% (5.19 mV) sum of both levels
 ============ =========== ===== =============== =============== =================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
@@ -267,7 +274,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off runs of release 2.1 (power
+The power below is that of the whole sign-off runs of release 2.2 (power
 check of each level and grade), on each level's workload test
 (``+test=workload``) in functional mode at the typical corner, with ``clk``
 at 969.697 ps (``dmp_part``, ``dmp_top``) or 833.333 ps (``dmp_part_1200``,
@@ -283,18 +290,18 @@ and given in ``report.json`` of each run:
 =========== =========================== ======== ========= ======= ===== ======
 grade       part                        internal switching leakage added total
 =========== =========================== ======== ========= ======= ===== ======
-1.03125 GHz partition, standard cells   6.49     3.47      0.07          10.03
+1.03125 GHz partition, standard cells   5.17     3.32      0.08          8.57
 1.03125 GHz partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-1.03125 GHz ``dmp_part``                14.73    3.49      1.10    9.60  28.92
-1.03125 GHz top, own standard cells     14.14    5.83      0.13          20.09
-1.03125 GHz top, 8 partitions                                            231.37
-1.03125 GHz ``dmp_top``                                                  251.46
-1.2 GHz     partition, standard cells   7.10     3.77      0.07          10.95
+1.03125 GHz ``dmp_part``                13.41    3.33      1.11    9.60  27.46
+1.03125 GHz top, own standard cells     7.64     3.74      0.11          11.49
+1.03125 GHz top, 8 partitions                                            219.70
+1.03125 GHz ``dmp_top``                                                  231.19
+1.2 GHz     partition, standard cells   5.61     3.60      0.08          9.30
 1.2 GHz     partition, 8 register files 9.18     0.02      1.03    11.20 21.42
-1.2 GHz     ``dmp_part``                16.28    3.79      1.10    11.20 32.37
-1.2 GHz     top, own standard cells     15.75    6.49      0.13          22.37
-1.2 GHz     top, 8 partitions                                            258.97
-1.2 GHz     ``dmp_top``                                                  281.34
+1.2 GHz     ``dmp_part``                14.79    3.62      1.11    11.20 30.72
+1.2 GHz     top, own standard cells     8.56     4.18      0.11          12.85
+1.2 GHz     top, 8 partitions                                            245.79
+1.2 GHz     ``dmp_top``                                                  258.63
 =========== =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current,
@@ -303,15 +310,17 @@ at 0.7 V:
 =============== ================== ==================
 current         1.03125 GHz        1.2 GHz
 =============== ================== ==================
-block           359 mA (251.46 mW) 402 mA (281.34 mW)
-each partition  41.3 mA (28.92 mW) 46.2 mA (32.37 mW)
-top's own cells 28.7 mA (20.09 mW) 32.0 mA (22.37 mW)
+block           330 mA (231.19 mW) 369 mA (258.63 mW)
+each partition  39.2 mA (27.46 mW) 43.9 mA (30.72 mW)
+top's own cells 16.4 mA (11.49 mW) 18.4 mA (12.85 mW)
 =============== ================== ==================
 
 The spare cells draw 0.47 mW of the block's power at 1.03125 GHz and
-0.54 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 2.0
-drew 251.62 mW at 1.03125 GHz and 281.52 mW at 1.2 GHz; the top's fewer hold
-cells and shorter spine clock chain take 0.16 and 0.18 mW off.
+0.55 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 2.1
+drew 251.46 mW at 1.03125 GHz and 281.34 mW at 1.2 GHz, so release 2.2
+saves 20.27 and 22.71 mW (8.1%). Each partition saves 1.46 and 1.65 mW with
+its clock gates and smaller clock buffers, and the top's own cells save 8.61
+and 9.52 mW with the stopped delay-line entries and smaller clock leaves.
 
 Clocks
 ------
@@ -324,7 +333,7 @@ asserted, because the registers take their resets synchronously.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 2.1, with every partition read through its own netlist
+layouts of release 2.2, with every partition read through its own netlist
 and parasitics. It does not depend on the grade, and functional and shift
 modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
 least and the most, in ps:
@@ -332,21 +341,23 @@ least and the most, in ps:
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,802 flip-flops         513.6 (480.2 to 525.1) 401.7 (375.5 to 413.2) 338.3 (314.6 to 350.2)
-``clk``      partitions, 54,808 flip-flops 484.2 (450.3 to 499.6) 382.4 (355.8 to 396.0) 324.5 (302.3 to 337.3)
-``clk``      partitions, 64 register files 516.1 (480.8 to 526.3) 407.5 (379.4 to 417.0) 345.7 (322.5 to 354.7)
-``ring_clk`` top, 126 flip-flops           396.4 (386.1 to 404.1) 300.6 (289.2 to 308.0) 246.0 (234.8 to 252.9)
-``ring_clk`` partitions, 1,304 flip-flops  389.9 (374.7 to 397.3) 296.3 (282.7 to 304.5) 243.2 (230.8 to 251.6)
+``clk``      top, 6,805 flip-flops         537.4 (491.4 to 555.1) 416.9 (381.8 to 430.8) 348.3 (319.3 to 360.5)
+``clk``      partitions, 54,808 flip-flops 529.2 (479.2 to 560.7) 410.0 (372.1 to 435.3) 342.3 (311.1 to 363.9)
+``clk``      partitions, 64 register files 555.3 (519.4 to 565.7) 430.1 (402.5 to 439.6) 358.9 (336.1 to 367.8)
+``ring_clk`` top, 126 flip-flops           417.7 (404.7 to 422.4) 318.0 (305.5 to 323.1) 260.3 (247.9 to 266.5)
+``ring_clk`` partitions, 1,304 flip-flops  408.7 (377.1 to 420.0) 310.1 (285.4 to 321.0) 252.6 (231.9 to 263.2)
 ============ ============================= ====================== ====================== ======================
 
-The top's own flip-flops take the ``clk`` edge about 40 ps earlier at SS
-than in release 2.0 (513.6 against 553.5 ps), because the spine's clock
-chain is now balanced against the partitions' insertion (run record
-top_hold_cells_2); they still take it about 29 ps after the partitions'
-flip-flops (484.2 ps, 3 ps later than in release 2.0). ``ring_clk`` budgets count from
+At SS the partitions' flip-flops take the ``clk`` edge 45 ps later than in
+release 2.1 (529.2 against 484.2 ps), because the partition's tree now
+passes the synthesized clock gates and its buffers are sized down. The
+spine's clock chain is balanced against the partitions' insertion (run
+record top_hold_cells_2), so the top's own flip-flops follow 24 ps later
+(537.4 against 513.6 ps) and take the edge about 8 ps after the partitions'
+flip-flops (29 ps in release 2.1). ``ring_clk`` budgets count from
 the mean arrival (see Port timing), 4.5 ns each way in a 10 ns period.
-Every register of the block takes the ``clk`` edge between 450.3 and
-526.3 ps after the pin at SS. The chip should balance against the mean of
+Every register of the block takes the ``clk`` edge between 479.2 and
+565.7 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -358,7 +369,7 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off runs of release 2.1
+register lies close to that mean. The whole sign-off runs of release 2.2
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) put the reference at
 the same place at both grades:
@@ -366,8 +377,8 @@ the same place at both grades:
 ============ ======== ======== ======== ============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ============================
-``clk``      517.9 ps 404.4 ps 339.9 ps 11.5 ps (2,336 registers)
-``ring_clk`` 418.9 ps 313.3 ps 253.7 ps 7.4 ps (66 registers)
+``clk``      540.2 ps 418.8 ps 349.3 ps 23.1 ps (2,336 registers)
+``ring_clk`` 437.6 ps 329.8 ps 267.7 ps 8.0 ps (66 registers)
 ============ ======== ======== ======== ============================
 
 The hand-off constraints name as reference the register whose arrival lies
@@ -400,17 +411,19 @@ constraints must apply the bound there (the hand-off constraints hold it).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 2.1 has 1,244 hold cells (release 2.0: 2,987), 1,149 of
-them on the ``cr_`` input paths and 88 on the other port and scan paths
-(47 ``dec_``, 26 scan, 15 ring; ``make hold-cells-top``; the
+The top of release 2.2 has 1,671 hold cells (release 2.1: 1,244), 1,223 of
+them on the ``cr_`` input paths and 345 on the other port and scan paths
+(246 ``dec_``, 82 scan, 17 ring; ``make hold-cells-top``; the
 specification's Layout hold margins give the margins that placed them). A
 larger minimum delay guaranteed by the chip would let a rebuilt top leave
 out part of the port path cells, which ``make hold-budget-top`` counts on a
-sign-off run. One lies on a path from a partition's output into a spine
-register (release 2.0: 1,460, before the spine's clock chain was balanced
-against the partitions' insertion) and 6 on other register paths. Each
-partition has 919 hold cells (``make hold-cells-part``), so the block has
-8,596. The delivered layout keeps all of its hold cells.
+sign-off run. Eleven lie on paths from a partition's output into a spine
+register (release 2.1: one) and 92 on other register paths (release 2.1:
+6). Each partition has 1,822 hold cells (release 2.1: 919), 181 on the
+``cr_`` input paths, 581 on scan paths, 8 on ring paths, 431 at the
+register files' pins, one behind ``rst_n`` and 620 on other register paths
+(``make hold-cells-part``), so the block has 16,247 (release 2.1: 8,596).
+The delivered layout keeps all of its hold cells.
 The minimum delays that the block assumes are unchanged from release 1.0.
 
 Resets
@@ -448,7 +461,7 @@ earliest allowed edge, or just before the next), and ``ring_rst_n`` rises
 7.70, 7.95, 8.20 and 8.45 ns against ``clk``'s 0.97 ns period and hold
 the ``cr_`` inputs idle or active (every lane valid, a block start in every
 cycle). Every run passes with no control output unknown, on RTL and on the
-final netlists of release 2.1 (``make reset-x reset-x-netlist``); a
+final netlists of release 2.2 (``make reset-x reset-x-netlist``); a
 partition synthesized without the configuration receiver's hold fails
 when ``rst_n`` rises after the second ``ring_clk`` edge (``make
 reset-x-hold-selftest``). Either reset may
@@ -491,7 +504,7 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it stitches the chains after global
 placement (``build/top/2_place.chains``, ``build/part/2_place.chains``), and
 count the spare flip-flops. The scan shift check (``make scan-shift-part
-scan-shift-top`` on the layouts of release 2.1) shifted a single one through
+scan-shift-top`` on the layouts of release 2.2) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
 
@@ -500,11 +513,11 @@ level       chain  block index       clock        length output   flip-flops
 =========== ====== ================= ============ ====== ======== ==============================
 top         0      0                 ``clk``      835    inverted spine of lane group 0
 top         1      1                 ``clk``      833    inverted spine of lane group 1
-top         2      2                 ``clk``      834    true     spine of lane group 2
-top         3      3                 ``clk``      876    true     spine of lane group 3, aligner
-top         4      4                 ``clk``      924    true     spine of lane group 4, aligner
+top         2      2                 ``clk``      835    inverted spine of lane group 2
+top         3      3                 ``clk``      878    true     spine of lane group 3, aligner
+top         4      4                 ``clk``      923    inverted spine of lane group 4, aligner
 top         5, 6   5, 6              ``clk``      834    true     spine of lane groups 5 and 6
-top         7      7                 ``clk``      830    true     spine of lane group 7
+top         7      7                 ``clk``      831    inverted spine of lane group 7
 top         8      8                 ``ring_clk`` 124    true     ring node, return register
 partition p 0 to 6 9 + 9p to 15 + 9p ``clk``      857    inverted core
 partition p 7      16 + 9p           ``clk``      852    true     core
@@ -515,11 +528,11 @@ Chain g of the top (0 to 7) also holds partition g's core reset register
 and the spare flip-flops nearest partition g's column, and chains 0 to 6
 hold a few of the aligner's flip-flops besides. Chain 8 holds the
 partitions' ring reset registers and the ring group's spare. The top's
-chains hold 6,924 of its 6,928 flip-flops, 70 of them spares. The other
+chains hold 6,927 of its 6,931 flip-flops, 73 of them spares. The other
 four are the stages of the two reset synchronizers, which have an
 asynchronous reset and no scan input. A partition's chains hold all of its
-7,014 flip-flops, 37 of them spares. The longest chain has 924 flip-flops,
-so a full load takes 924 shifts (9.24 us at 10 ns).
+7,014 flip-flops, 37 of them spares. The longest chain has 923 flip-flops,
+so a full load takes 923 shifts (9.23 us at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock
@@ -528,5 +541,5 @@ and every gated register loses its clock. Sign-off times with copies of those
 libraries without the condition, and so do the shift-mode timing models and
 the read-back of the hand-off constraints. Timed so, every end of either
 level meets hold in shift mode at SS, TT and FF at both grades, the worst by
-+9.2 ps (partition) and +3.9 ps (top) at FF (whole sign-off runs of release
-2.1).
++8.6 ps (partition) and +3.8 ps (top) at FF (whole sign-off runs of release
+2.2).

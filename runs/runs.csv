@@ -92,4 +92,4 @@ power_1,347c359,both,signoff,,,,,,,,Power by cause on release 2.1's sign-off run
 trial_p4,01b80e9,part,signoff,172.3,0.0,8.2,,,4662.1,26911,partition with synthesis clock gates (4 bits) + tree slew aim 60 ps + clock buffers sized to 40 ps: 27.24 mW against 28.92 (signoff --only power slack clocks); skew 27.8 ps; the layout's scan flush failed until the gates' test enables were tied to scan_en
 trial_c3,01b80e9,both,signoff,228.2,0.0,3.6,,,4280.3,26761,clock buffers sized to 40 ps at both levels on release 2.1's netlists: partition 28.49 mW; top's own cells 16.82 mW against 20.10; top clock network 4.43 mW against 7.78
 dev_record_8,64db7b5,both,signoff,37.5,0.0,3.8,,0,4776.8,27515,development sign-off of release 2.2 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 231.19 / 258.63 mW (release 2.1 251.46 / 281.34); an earlier top (all clock levels sized) failed the own clock check at 72.6 ps flip-flop skew and was rebuilt with the leaves sized only (42.4 ps)
-trial_p10,a9a8e1e,part,signoff,154.6,0.0,7.8,,,4741.1,27402,partition with the synthesized gates joined to scan_en after global placement instead of at the floorplan: 27.48 mW and 665 clock buffers as before; the tree builder's buffer count follows the gates' test enable being live not their placement; not taken
+trial_p10,1de4bb4,part,signoff,154.6,0.0,7.8,,,4741.1,27402,partition with the synthesized gates joined to scan_en after global placement instead of at the floorplan: 27.48 mW and 665 clock buffers as before; the tree builder's buffer count follows the gates' test enable being live not their placement; not taken
