@@ -93,3 +93,5 @@ trial_p4,01b80e9,part,signoff,172.3,0.0,8.2,,,4662.1,26911,partition with synthe
 trial_c3,01b80e9,both,signoff,228.2,0.0,3.6,,,4280.3,26761,clock buffers sized to 40 ps at both levels on release 2.1's netlists: partition 28.49 mW; top's own cells 16.82 mW against 20.10; top clock network 4.43 mW against 7.78
 dev_record_8,64db7b5,both,signoff,37.5,0.0,3.8,,0,4776.8,27515,development sign-off of release 2.2 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 231.19 / 258.63 mW (release 2.1 251.46 / 281.34); an earlier top (all clock levels sized) failed the own clock check at 72.6 ps flip-flop skew and was rebuilt with the leaves sized only (42.4 ps)
 trial_p10,1de4bb4,part,signoff,154.6,0.0,7.8,,,4741.1,27402,partition with the synthesized gates joined to scan_en after global placement instead of at the floorplan: 27.48 mW and 665 clock buffers as before; the tree builder's buffer count follows the gates' test enable being live not their placement; not taken
+release_8,64db7b5,both,release,37.5,0.0,3.8,,0,,247372,Release 2.2 from a clean checkout: make -j2 signoff exit 0 (3777 s beside CI); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (882/875/2855/2839 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to dev_record_8; block power 231.19 / 258.63 mW (-8.1% at both grades)
+ci_8,64db7b5,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 64db7b5 at THREADS=3 beside the release run: 32 passed 0 failed in 1726 s

@@ -50,6 +50,8 @@ with `--release` too, and nothing is listed as pending.
 | SLVT share | at most 28% | partition 8.29%, top 11.86% | one layout | `make vt-share-part vt-share-top` |
 | clock | balanced trees, flip-flop skew at most 60 ps | flip-flop skew 48.5 ps (partition), 42.4 ps (top) at SS; insertion 245 ps and 540 ps; slew 29.9 and 27.5 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
 | hold cells | | partition 1,822, top 1,671, block 16,247 (release 2.1: 919, 1,244, 8,596) | one layout | `make hold-cells-part hold-cells-top` |
+| `make power-split POWER_RUN=build/signoff/dmp_part` | the workload power of one sign-off run by group and by unit, with each unit's clocked and changing shares (`build/power/`) |
+| `make delay-line` | revision 3's spine groups and aligner against revision 2's, cycle for cycle on random inputs (`make delay-line-selftest` sees it fail on a broken enable) |
 | spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 37 groups, 18.12 um, 0.82%; top 73 groups, 18.71 um, 1.80% | one layout | `make spares-part spares-top` |
 | full scan, four-state reset | every chain shifts; no control output unknown | 9 and 81 chains; the block's nine power-up runs and the partition pass on RTL and on the final netlists | one layout | `make scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-part-netlist` |
 | static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.25%, top 0.46% | partition 0.28%, top 0.51% | sign-off ir (estimate) |
@@ -59,7 +61,16 @@ with `--release` too, and nothing is listed as pending.
 | withdrawn 128x64 macro | in no netlist, the build fails on it | none; the fault patches stop each level's netlist build | one layout | `make check-withdrawn`; sign-off faults |
 | outline, channels, layers | fixed at RTL freeze; channels at most 12 um | 12,317 um2 and 124,230 um2; 6.624 um; partition M2 to M6, top M2 to M7 | one layout | sign-off goals, routing; `make check-floorplan-part check-floorplan-top` |
 
-Release 2.2 is commit 64db7b5. RELEASE_RUN_SENTENCE
+Release 2.2 is commit 64db7b5. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS at
+all four configurations in `make -j2 signoff` and again in `signoff run
+--release`, every own check passed at both grades, and `make handoff`
+built 33 files (run record release_8, which gives every figure above).
+Its final DEFs are byte-equal to those of the development runs with
+`--record` whose figures `runs/signoff.csv` holds. CI from a clean clone of
+64db7b5 passed 32 steps, none failed (1,726 s at three threads beside the
+release run). The commits after 64db7b5 change documents, run records and
+the power split's handling of the synthesized gates' names.
 
 What changed from release 2.1 (commit 347c359, run record release_7), and
 why (run record power_1 splits release 2.1's power by cause):
@@ -91,8 +102,8 @@ why (run record power_1 splits release 2.1's power by cause):
   +263.9 to +225.5 ps, other core paths (now the clock-gate enables) +237.7
   to +150.4 ps and ring ports +690.8 to +613.3 ps; the other classes gained.
   The top's setup went from +89.6 to +94.9 ps. The hold cells nearly
-  doubled (scan hops and register paths behind the new gates, and the top's
-  `dec_` outputs behind its smaller leaves); they draw 0.22 mW of the
+  doubled (scan hops and register paths behind the new gates in the
+  partition); they draw 0.22 mW of the
   saving back (1.05 mW in all at 1.03125 GHz, against 0.83 mW in release 2.1).
 
 ### Earlier releases
@@ -124,9 +135,9 @@ signoff` rebuild its layouts and sign-off runs.
 - The hold cells nearly doubled against release 2.1 (block 16,247 against
   8,596). In the partition they sit on scan hops and register paths whose
   capture flip-flops now lie behind the synthesized gates (scan 581, other
-  register paths 621), at the top mostly on the `dec_` outputs (934), whose
-  registers' leaves became smaller. They cost 0.22 mW and no slack class
-  its margin.
+  register paths 620); at the top the `dec_` outputs, whose registers'
+  leaves became smaller, take 246 (47 in release 2.1) and the `cr_` inputs
+  1,223 (1,149). They cost 0.22 mW and no slack class its margin.
 - The 1.2 GHz partition keeps +37.5 ps of setup on the gain scaling paths
   (+65.1 ps in release 2.1); the change of revision 3 is not a metal-only
   one, so a later ECO starts from this layout's spares.
@@ -140,16 +151,19 @@ signoff` rebuild its layouts and sign-off runs.
   new `clk` synchronizer (the ring budget plus one core period), so the
   model is optimistic there. The top drives the pin from a spine register
   with about 4 ns to spare against either figure.
-- On release 2.1's layouts the layout's timer agrees with sign-off at
-  1.2 GHz within 0.2 ps on every register class of the top and within
-  1.3 ps at the partition, except partition hold on internal register
-  paths (4.6 ps pessimistic at one end). The port classes keep the
-  reference register difference below; at the top the layout reads the
-  `dec_` and scan outputs up to 62.7 ps worse at setup and 33.5 ps worse at
-  hold than sign-off (pessimistic; the cause was not traced, and the
-  flow's port offsets below are fixed numbers from release 1.0), and the `cr_` inputs up to 3.1 ps better
-  at setup and the ring ports up to 3.2 ps better at hold (`make
-  correlate-part correlate-top`, run record release_7).
+- On release 2.2's layouts the layout's timer agrees with sign-off at
+  1.2 GHz within 2.5 ps on the partition's register classes and within
+  0.3 ps on the top's, except the top's internal register paths at hold
+  (4.5 ps pessimistic at one end). At the top the layout reads the `dec_`
+  outputs up to 66.0 ps worse at setup and 40.6 ps worse at hold than
+  sign-off (release 2.1: 62.7 and 33.5 ps), so it pads them with hold cells
+  that sign-off does not need (246 cells, under 0.02 mW). The cause is
+  traced (run record power_1): for an output the layout's timer takes the
+  reference register's late clock arrival as the capture edge where
+  sign-off takes its early one, so the gap follows the 5% derates on the
+  top's insertion. The flow's offsets below were not re-derived from this
+  layout (`make correlate-part correlate-top`, development build of
+  64db7b5).
 - The two timers take a port budget's reference register differently (the
   layout's as a register outside the block, sign-off's on the data path's
   own side), so the layout reads output hold worse and input hold up to
@@ -187,9 +201,11 @@ signoff` rebuild its layouts and sign-off runs.
 - Two bench checks run the core clock at 20 ns to reach crossing races that
   the nominal clock hides. The top's first block after a lock is not
   delivered, as the interface specifies.
-- CI takes about 17 minutes: 1,022 s from a clean clone of 0235c94 at the
-  default eight threads (four a lane), with the top's function items (its
-  mutant runs, 749 s) in a second lane. It runs the sign-off command's
+- CI took 1,022 s from a clean clone of 0235c94 at the default eight
+  threads (four a lane), with the top's function items (its mutant runs,
+  749 s) in a second lane; on 64db7b5, at three threads beside the release
+  run, it took 1,726 s (32 passed, with the delay-line comparison and its
+  self-test added). It runs the sign-off command's
   function items and early checks, not its whole runs, which `make signoff`
   does in about an hour.
 
