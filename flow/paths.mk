@@ -95,3 +95,42 @@ slack-classes:
 	    echo "== $$run"; \
 	    $(PYTHON) scripts/slack_classes.py --timing $(PATHS_SIGNOFF)/$$run/timing --level $$level || exit 1; \
 	done
+
+# every clock sink of a final layout at the slow corner: arrival, the gate
+# and leaf buffer that drive it, depth and distance to its gate
+TREE_DIR ?= $(PATHS_DIR)/clock_tree
+TREE_PART_LAYOUT ?= $(BUILD)/part/final/dmp_part.def
+TREE_PART_SPEF   ?= $(BUILD)/part/final/dmp_part.spef
+TREE_TOP_LAYOUT  ?= $(BUILD)/top/final/dmp_top.def
+TREE_TOP_SPEF    ?= $(BUILD)/top/final/dmp_top.spef
+
+.PHONY: clock-tree-part clock-tree-top
+clock-tree-part:
+	@mkdir -p $(TREE_DIR)
+	@TREE_OUT=$(TREE_DIR)/part_sinks.tsv TREE_LAYOUT=$(TREE_PART_LAYOUT) TREE_SPEF=$(TREE_PART_SPEF) \
+		TREE_SDC=constraints/dmp_part.sdc TREE_MACRO_LEFS="$(MACRO_LEF)" TREE_LIBS="$(SLOW_LIBS)" \
+		timeout 1200 $(PNR_CMD) scripts/clock_tree.tcl > $(TREE_DIR)/part.log 2>&1; \
+	status=$$?; grep '^clock tree' $(TREE_DIR)/part.log || tail -20 $(TREE_DIR)/part.log; exit $$status
+
+clock-tree-top:
+	@mkdir -p $(TREE_DIR)
+	@TREE_OUT=$(TREE_DIR)/top_sinks.tsv TREE_LAYOUT=$(TREE_TOP_LAYOUT) TREE_SPEF=$(TREE_TOP_SPEF) \
+		TREE_SDC=constraints/dmp_top.sdc TREE_MACRO_LEFS="$(TOP_PART_LEF)" \
+		TREE_LIBS="$(call kit_libs,SS) $(BUILD)/part/views/dmp_part_SS.lib" \
+		timeout 1200 $(PNR_CMD) scripts/clock_tree.tcl > $(TREE_DIR)/top.log 2>&1; \
+	status=$$?; grep '^clock tree' $(TREE_DIR)/top.log || tail -20 $(TREE_DIR)/top.log; exit $$status
+
+# the record's tables of both trees and of the hold cells by clock relation
+.PHONY: clock-tree-record clock-tree-record-selftest
+CI_SELFTESTS += clock-tree-record-selftest
+clock-tree-record: clock-tree-part clock-tree-top hold-cells-part hold-cells-top
+	$(PYTHON) scripts/clock_tree_record.py $(TREE_DIR)/part_sinks.tsv --hold $(HOLD_PART_DIR)/hold_cells.tsv \
+		--level partition > $(TREE_DIR)/record_part.txt
+	$(PYTHON) scripts/clock_tree_record.py $(TREE_DIR)/top_sinks.tsv --hold $(HOLD_DIR)/hold_cells.tsv \
+		--level top > $(TREE_DIR)/record_top.txt
+	@cat $(TREE_DIR)/record_part.txt $(TREE_DIR)/record_top.txt
+
+# a sink list without arrivals
+clock-tree-record-selftest:
+	scripts/expect_fail.sh "lacks the columns" $(PYTHON) scripts/clock_tree_record.py \
+		tests/cases/checks/clock_sinks_no_arrival.tsv --level partition
