@@ -95,3 +95,6 @@ dev_record_8,64db7b5,both,signoff,37.5,0.0,3.8,,0,4776.8,27515,development sign-
 trial_p10,1de4bb4,part,signoff,154.6,0.0,7.8,,,4741.1,27402,partition with the synthesized gates joined to scan_en after global placement instead of at the floorplan: 27.48 mW and 665 clock buffers as before; the tree builder's buffer count follows the gates' test enable being live not their placement; not taken
 release_8,64db7b5,both,release,37.5,0.0,3.8,,0,,247372,Release 2.2 from a clean checkout: make -j2 signoff exit 0 (3777 s beside CI); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (882/875/2855/2839 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to dev_record_8; block power 231.19 / 258.63 mW (-8.1% at both grades)
 ci_8,64db7b5,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 64db7b5 at THREADS=3 beside the release run: 32 passed 0 failed in 1726 s
+clock_tree_1,64db7b5,both,record,,,,,,,,clock trees of release 2.2 read as built (make clock-tree-record): partition flip-flop skew 48.5 ps (tree builder's own 10.4 ps); 1152 of 1822 partition hold cells across two clock gates; top skew 42.4 ps from gated against free branches, per-column chain rounding and the routed trunk halves
+cts_nosize,64db7b5,part,cts,29.5,0.0,6.8,,,4722.4,26563,release 2.2's clock stage without the clock buffer sizing (CLOCK_SIZES empty): flip-flops 262.6 to 273.4 ps at the slow corner on estimated wires (10.8 ps) against 46.5 ps with the sizing; clock group 6.87 mW against 5.91 mW by the router's own power report at the slow corner
+cts_leaves,64db7b5,part,cts,27.8,0.0,5.6,,,4725.2,26573,release 2.2's clock stage with the leaves sized only: 30.5 ps of flip-flop skew on estimated wires; clock group 6.23 mW by the router's own power report
