@@ -112,6 +112,18 @@ if {$mode eq "flow"} {
     set_input_delay {*}$ring_edge -min -3 [get_ports {scan_in[8]}]
     set_input_delay {*}$ring_edge -min -1 [get_ports {ring_in_valid ring_in_data[*]}]
     set_output_delay {*}$core_edge -min 12 [get_ports {dec_data[*] dec_valid dec_block_start cfg_ready}]
+
+    # synthesis and layout take the two register classes with the least
+    # setup slack at the faster grade, the lanes' gain scaling and the
+    # output stage's select, to a bound 55 ps inside the period, so that
+    # sign-off keeps the 60 ps of the specification on them (specification,
+    # timing section); the layout's own repair stops 10 ps short of a bound
+    set class_bound [expr {$core_period - 55}]
+    set_max_delay $class_bound \
+        -from [get_cells {u_front_end.g_lane*.u_lane.distance4* u_front_end.g_lane*.u_lane.gain*}] \
+        -to [get_pins {u_front_end.g_lane*.u_lane.record_reg*/D}]
+    # the output stage's select, to the same bound
+    set_max_delay $class_bound -from [get_cells {u_output.output_next*}] -to [get_pins {u_output.select_data*/D}]
 }
 
 # clock crossings

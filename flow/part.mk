@@ -23,7 +23,7 @@ $(eval $(call stamp,part-floorplan,$(PART_FLOW) $(PART_DIR)/settings/floorplan \
 	flow/part/floorplan.tcl flow/part/pins.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl $(PART_PINS)))
 $(eval $(call stamp,part-place,$(PART_FLOW) $(PART_DIR)/settings/place \
 	flow/part/place.tcl flow/spares.tcl flow/part/scan_stitch.tcl))
-$(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl flow/clock_sizes.tcl))
+$(eval $(call stamp,part-cts,$(PART_FLOW) $(PART_DIR)/settings/cts flow/part/cts.tcl flow/clock_sizes.tcl flow/scan_order.tcl))
 $(eval $(call stamp,part-route,$(PART_FLOW) $(PART_DIR)/settings/route flow/part/route.tcl flow/extract.tcl))
 $(eval $(call stamp,part-cts-db,$(PART_DIR)/3_cts.odb))
 $(STAMPS)/part-cts-db.sha256: $(PART_DIR)/3_cts.odb

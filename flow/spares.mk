@@ -7,9 +7,9 @@ SPARES_LIMIT       ?= 20
 SPARES_LEFS        ?= $(CELL_LEFS) $(MACRO_LEF)
 SPARES_DIR         ?= $(BUILD)/checks/spares
 SPARES_PART_DEF    ?= $(BUILD)/part/final/dmp_part.def
-SPARES_PART_CHAINS ?= $(BUILD)/part/2_place.chains
+SPARES_PART_CHAINS ?= $(BUILD)/part/3_cts.chains
 SPARES_TOP_DEF     ?= $(BUILD)/top/final/dmp_top.def
-SPARES_TOP_CHAINS  ?= $(BUILD)/top/2_place.chains
+SPARES_TOP_CHAINS  ?= $(BUILD)/top/3_cts.chains
 SPARES_PART_LIST   ?= $(HANDOFF)/dmp_part/dmp_part_spares.tsv
 SPARES_TOP_LIST    ?= $(HANDOFF)/dmp_top/dmp_top_spares.tsv
 

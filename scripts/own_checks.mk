@@ -8,10 +8,10 @@ SCAN_TIMEOUT ?= 1800
 
 SCAN_PART_DIR     ?= $(CHECKS)/scan_part
 SCAN_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
-SCAN_PART_CHAINS  ?= $(BUILD)/part/2_place.chains
+SCAN_PART_CHAINS  ?= $(BUILD)/part/3_cts.chains
 SCAN_TOP_DIR      ?= $(CHECKS)/scan_top
 SCAN_TOP_NETLIST  ?= $(BUILD)/top/final/dmp_top.v
-SCAN_TOP_CHAINS   ?= $(BUILD)/top/2_place.chains
+SCAN_TOP_CHAINS   ?= $(BUILD)/top/3_cts.chains
 
 # the netlists use L and SL cells, and the kit models only the RVT ones, whose
 # function is the same; the second copy leaves out the shared primitives.

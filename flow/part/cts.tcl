@@ -104,10 +104,13 @@ proc nearest_leaf {inst flops} {
     return [list $best $x $y]
 }
 
-# each macro's two gates stand at the depth of the flops' leaf buffers,
-# under a buffer of their own one level above the leaf buffers. Hung on the
-# leaf buffer's input net directly, the gates and their wires slowed that
-# net to 136 ps of slew at the typical corner
+# each macro's two gates stand under a buffer of their own, hung two levels
+# above the flops' leaf buffers, so that the register files take the clock
+# about a buffer's delay before the flip-flops: their pins ask 50 ps of
+# hold, and the write paths that this takes setup from keep over 200 ps at
+# 1.2 GHz. One level above the leaves, the register-file pins took 510 hold
+# cells a partition. Hung on the leaf buffer's input net directly, the gates
+# and their wires slowed that net to 136 ps of slew at the typical corner
 proc driver_input {net} {
     foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
@@ -126,7 +129,7 @@ foreach {inst gate} $macro_gates {
     set name [$inst getName]
     if {![info exists macro_nets($name)]} {
         lassign [nearest_leaf $inst $leaf_flops] leaf x y
-        set sibling [driver_input [driver_input $leaf]]
+        set sibling [driver_input [driver_input [driver_input $leaf]]]
         set index [array size macro_nets]
         set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
         set net [odb::dbNet_create $block macro_clock_$index]
@@ -179,6 +182,10 @@ global_connect
 set_propagated_clock [all_clocks]
 source flow/clock_sizes.tcl
 size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW)
+balance_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_BALANCE_SLEW) $::env(CLOCK_BALANCE_QUANTILE) \
+    $::env(CLOCK_BALANCE_TOLERANCE)
+
+source flow/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 

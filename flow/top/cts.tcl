@@ -36,10 +36,14 @@ set clock_net [[$block findBTerm clk] getNet]
 set clock_net_name [$clock_net getName]
 set sinks [$clock_net getITerms]
 
-# root at the pin and two repeaters on the way to the middle
-set net [trunk_buffer clk_trunk_root 2.0 $clock_net]
-set net [trunk_buffer clk_trunk_run1 [expr {$middle / 3}] $net]
-set net [trunk_buffer clk_trunk_run2 [expr {2 * $middle / 3}] $net]
+# root at the pin and two repeaters on the way to the middle, on a row of
+# their own below the branches: on the branches' row the routed west half
+# ran beside the run and took the clock 20 ps after the east half, and 40
+# rows below it 8 ps after
+set run_rows $::env(TOP_TRUNK_RUN_ROWS)
+set net [trunk_buffer clk_trunk_root 2.0 $clock_net $run_rows]
+set net [trunk_buffer clk_trunk_run1 [expr {$middle / 3}] $net $run_rows]
+set net [trunk_buffer clk_trunk_run2 [expr {2 * $middle / 3}] $net $run_rows]
 set level [list [list $net $middle]]
 
 # halves, quarters, eighths: each branch point drives the two below it
@@ -166,6 +170,8 @@ source flow/clock_sizes.tcl
 # trees fell behind the free ones and the flip-flop skew reached 72.6 ps at
 # the slow corner, against 60
 size_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_SIZE_SLEW) 0
+balance_clock_buffers clkbuf* $::env(CLOCK_SIZES) $::env(CLOCK_BALANCE_SLEW) $::env(CLOCK_BALANCE_QUANTILE) \
+    $::env(CLOCK_BALANCE_TOLERANCE)
 
 # balance each spine column against its partition at the fast corner, where
 # hold is decided: the column's flip-flops should take the edge when the
@@ -229,17 +235,29 @@ proc spine_arrivals {} {
 
 set arrivals [spine_arrivals]
 set chain_stages [expr {$::env(TOP_SPINE_DELAY_STAGES) - 1}]
+
+# the partitions are identical and their clock pins within a picosecond of
+# each other, so every column loses the same number of stages: a choice
+# made column by column set whole columns a stage apart
+set lateness {}
+set stage_delays {}
 for {set p 0} {$p < 8} {incr p} {
     set part_pin [get_pins u_part$p/clk]
     set slew [get_property $part_pin slew_min_rise]
     set insertion [expr {([table_value [lindex $model_tables 0] $slew] + [table_value [lindex $model_tables 1] $slew]) / 2}]
     set target [expr {[get_property $part_pin arrival_min_rise] + $insertion}]
-    set stage_delay [expr {[get_property [get_pins clk_spine${p}_delay2/A] arrival_min_rise] \
+    lappend stage_delays [expr {[get_property [get_pins clk_spine${p}_delay2/A] arrival_min_rise] \
         - [get_property [get_pins clk_spine${p}_delay1/A] arrival_min_rise]}]
-    set late [expr {[dict get $arrivals $p] - $target}]
-    set remove [expr {max(0, min($chain_stages, round($late / $stage_delay)))}]
-    puts [format "clock: column %d partition pin %.1f + model insertion %.1f = %.1f ps, spine flip-flops %.1f ps, %d of %d chain stages taken off" \
-        $p [get_property $part_pin arrival_min_rise] $insertion $target [dict get $arrivals $p] $remove $chain_stages]
+    lappend lateness [expr {[dict get $arrivals $p] - $target}]
+    puts [format "clock: column %d partition pin %.1f + model insertion %.1f = %.1f ps, spine flip-flops %.1f ps" \
+        $p [get_property $part_pin arrival_min_rise] $insertion $target [dict get $arrivals $p]]
+}
+set late [expr {[tcl::mathop::+ {*}$lateness] / 8.0}]
+set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / 8.0}]
+set remove [expr {max(0, min($chain_stages, round($late / $stage_delay)))}]
+puts [format "clock: columns %.1f ps late on average, stages of %.1f ps, %d of %d chain stages taken off each" \
+    $late $stage_delay $remove $chain_stages]
+for {set p 0} {$p < 8} {incr p} {
     if {!$remove} {
         continue
     }
@@ -272,6 +290,9 @@ for {set p 0} {$p < 8} {incr p} {
     puts [format "clock: column %d spine flip-flops %.1f ps after balancing, partition pin %.1f ps" \
         $p [dict get $arrivals $p] [get_property [get_pins u_part$p/clk] arrival_min_rise]]
 }
+
+set ::env(SCAN_COLUMN_WIDTH) $::env(TOP_SCAN_COLUMN_WIDTH)
+source flow/scan_order.tcl
 
 # port budgets now count from the mean arrival of the tree that stands
 set ::clock_tree_built 1
