@@ -221,7 +221,7 @@ found no cycle in which the tap or the aligned register reads a stopped
 entry: at the lock edge the gates take the enable from the unlocked cycle
 before it, a relock's delay is at most its window offset, a mismatch keeps
 the delay, a failed attempt stays unlocked, and a group with delay 0 reads
-its input register. Rows R1 to R4 are its findings.
+its input register. Rows D1 to D4 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ its input register. Rows R1 to R4 are its findings.
      - severity
      - fix
      - covered by
-   * - R1
+   * - D1
      - The 3,584 delay-line registers take a new next state, so no
        equivalence check of revision 3 against revision 2 can pass, and the
        claim that the ports are unchanged cycle for cycle needs another
@@ -245,7 +245,7 @@ its input register. Rows R1 to R4 are its findings.
      - ``make delay-line`` (four seeds of 100,000 cycles) and ``make
        delay-line-selftest``, which fails on entries that also stop while
        unlocked; the locked top testbench's twelve runs on revision 3.
-   * - R2
+   * - D2
      - ``locked`` and the delays now drive 56 clock-gate enables along the
        spine, and the gates take the clock before the aligner's registers,
        so the path loses that insertion. No budget of the specification
@@ -254,7 +254,7 @@ its input register. Rows R1 to R4 are its findings.
      - Timed as a register path at both grades; a registered stop mask,
        one edge late and still safe, stays the fallback if the path fails.
      - Sign-off slack at 833.333 ps (run record release_8).
-   * - R3
+   * - D3
      - A group's own reset (each group has a copy of the core reset, one
        edge behind the aligner's) could leave entries stopped.
      - low
@@ -263,7 +263,7 @@ its input register. Rows R1 to R4 are its findings.
        includes its domain's reset still holds.
      - ``make delay-line`` (reset pulses on both copies) and the top
        testbench's reset runs.
-   * - R4
+   * - D4
      - The specification's clock-gate paragraph and the RTL comment did not
        state why a longer delay after a relock reads valid data.
      - low

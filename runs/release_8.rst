@@ -74,7 +74,7 @@ The project's own checks in ``make signoff`` (excerpts):
 The new clock-gate enables of the delay line (from the aligner's state and
 the groups' delays) meet setup at 1.2 GHz with +180.1 ps at SS (worst end
 ``g_group[1].u_group.g_entry[6].u_gate.u_icg/ENA``), so the registered
-stop mask that design review row R2 kept as a fallback was not needed.
+stop mask that design review row D2 kept as a fallback was not needed.
 
 Power by group and unit
 -----------------------
@@ -281,7 +281,7 @@ Failed or unchecked
   in ``make scan-shift-part``), which the layout's scan step now ties to
   ``scan_en``.
 - Revision 3's claim that no port changes rests on the lock-window
-  argument, the review (design review rows R1 to R4) and ``make
+  argument, the review (design review rows D1 to D4) and ``make
   delay-line``'s random comparison of 400,000 cycles; no equivalence check
   can pair the changed registers, and no formal proof was run.
 - The hold cells nearly doubled (block 16,247 against 8,596); they cost

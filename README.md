@@ -94,7 +94,7 @@ why (run record power_1 splits release 2.1's power by cause):
   group's tap while the aligner is locked. The workload's delays left 44 of
   56 entries (2,816 flip-flops, 4.0 mW) moving data that nothing reads.
   Ports, registers and cycles are unchanged (specification, Revision 3;
-  design review rows R1 to R4); `make delay-line` compares revisions 2 and
+  design review rows D1 to D4); `make delay-line` compares revisions 2 and
   3 cycle for cycle.
 - The slack given up, worst end by class at 1.2 GHz (SS, `make
   slack-classes`): in the partition gain scaling +65.1 to +37.5 ps, output
@@ -142,7 +142,7 @@ signoff` rebuild its layouts and sign-off runs.
   (+65.1 ps in release 2.1); the change of revision 3 is not a metal-only
   one, so a later ECO starts from this layout's spares.
 - The claim that revision 3 changes no port rests on the lock-window
-  argument (specification, Revision 3), its review (rows R1 to R4) and
+  argument (specification, Revision 3), its review (rows D1 to D4) and
   `make delay-line`'s random comparison of 400,000 cycles, not on a formal
   proof: no equivalence check can pair the changed delay-line registers.
 - The partition's timing model gives `ring_rst_n` 206 ps less setup than
