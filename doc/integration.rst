@@ -501,9 +501,9 @@ others are on ``clk``.
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length delivers its input inverted. The lengths are those of the chain
-lists that the layout flow writes when it stitches the chains after global
-placement (``build/top/2_place.chains``, ``build/part/2_place.chains``), and
-count the spare flip-flops. The scan shift check (``make scan-shift-part
+lists that the layout flow writes when it orders the chains along the clock
+tree (``build/top/3_cts.chains``, ``build/part/3_cts.chains``), and count
+the spare flip-flops. The scan shift check (``make scan-shift-part
 scan-shift-top`` on the layouts of release 2.2) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
