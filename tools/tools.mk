@@ -76,9 +76,16 @@ ci-equivalence: $(BUILD)/part/2_place.odb
 
 comma := ,
 
-# gate-level runs with the kit's cell models, cell timing off
-SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1
+# gate-level runs with the kit's cell models, cell timing off; every
+# register starts unknown
+SIM_NETLIST_BASE = poppy sim -nospecify --timescale 1ns/1ps --threads 4
+SIM_NETLIST = $(SIM_NETLIST_BASE) --seed 1
 sim_netlist = $(SIM_NETLIST) --top $(1) -f $(2)
+
+# gate-level runs from a random start of every register (the kit's
+# sequential cells), drawn from the run's own seed; without -initreg the
+# netlist starts unknown whatever the seed, so every seed gives one start
+sim_netlist_random = $(SIM_NETLIST_BASE) --seed $(3) -initreg random:$(3) --top $(1) -f $(2)
 
 # RTL runs from a random start of one module's registers, with its seed
 sim_random = $(SIM_CMD) --seed $(2) --two-state=random:$(2) --two-state-module $(1)
