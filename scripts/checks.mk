@@ -80,6 +80,44 @@ signoff-function-part signoff-function-top signoff-function-part_1200: signoff-f
 signoff-function-top_1200:
 	signoff run signoff/dmp_top_1200.toml --only lock,design,bench -j $(THREADS) --out $(INFRA)/ci/signoff/dmp_top_1200
 
+# the candidate: this tree with the proposed top testbench and its design
+# descriptions in the place of the locked copies (scripts/candidate_tree.sh),
+# run from the candidate's own root with each configuration in its own
+# folder. Its lock item would fail on the top testbench until the lock takes
+# the proposed copy, so only the function items are run, and each run must
+# end SIGNOFF PARTIAL with every item passed
+CANDIDATE_TREE  := $(INFRA)/ci/candidate/tree
+CANDIDATE_OUT   := $(abspath $(INFRA)/ci/candidate/signoff)
+CANDIDATE_ITEMS ?= design,bench,coverage,mutants,gatesim
+CANDIDATE_CI_TOP_ITEMS      := design,bench,coverage,mutants
+CANDIDATE_CI_TOP_1200_ITEMS := design,bench
+
+# candidate_run: configuration, items
+define candidate_run
+	@mkdir -p $(CANDIDATE_OUT)
+	cd $(CANDIDATE_TREE) && signoff run signoff/$(1).toml --only $(2) -j $(THREADS) \
+		--out $(CANDIDATE_OUT)/$(1) > $(CANDIDATE_OUT)/$(1).log 2>&1; status=$$?; \
+		tail -20 $(CANDIDATE_OUT)/$(1).log; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CANDIDATE_OUT)/$(1).log
+endef
+
+.PHONY: candidate-tree candidate-function candidate-function-top candidate-function-top_1200 candidate-function-ci
+candidate-tree:
+	scripts/candidate_tree.sh . $(CANDIDATE_TREE)
+
+candidate-function-top candidate-function-top_1200: candidate-function-%: candidate-tree
+	$(call candidate_run,dmp_$*,$(CANDIDATE_ITEMS))
+
+candidate-function: candidate-tree
+	$(MAKE) --no-print-directory candidate-function-top
+	$(MAKE) --no-print-directory candidate-function-top_1200
+
+# in CI, without layouts: the candidate's bench, coverage and mutants at
+# 1.03125 GHz and its bench at 1.2 GHz, as for the locked top
+candidate-function-ci: candidate-tree
+	$(call candidate_run,dmp_top,$(CANDIDATE_CI_TOP_ITEMS))
+	$(call candidate_run,dmp_top_1200,$(CANDIDATE_CI_TOP_1200_ITEMS))
+
 # continuous integration; other make includes may add their own self-tests
 CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-selftest \
 	check-floorplan-selftest vt-share-selftest
@@ -89,10 +127,10 @@ CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cd
 	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 ci-part-place ci-spares ci-equivalence \
 	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
 
-# the top's function items (its mutant runs are the longest step) run in a
-# second lane beside the rest, once the kit is set up; the threads are
-# shared out between the lanes
-CI_BESIDE         ?= signoff-function-top
+# the top's function items (its mutant runs are the longest step) and the
+# candidate's run in a second lane beside the rest, once the kit is set up;
+# the threads are shared out between the lanes
+CI_BESIDE         ?= signoff-function-top candidate-function-ci
 CI_BESIDE_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 CI_MAIN_THREADS   ?= $(shell echo $$(( $(THREADS) - ($(THREADS) + 1) / 2 > 0 ? $(THREADS) - ($(THREADS) + 1) / 2 : 1 )))
 
