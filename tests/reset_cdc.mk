@@ -77,3 +77,76 @@ reset-cdc: $(RESET_CDC_DIR)/files.f
 	    done; \
 	done; \
 	exit $$status
+
+# power-up runs on the final netlists, each from a random start of every
+# register drawn from its own seed: the partition's run on the partition and
+# the top's run on the top and its partitions, at both grades. The start
+# states that the testbenches print must hold no unknown bit and differ from
+# seed to seed. The self-test runs the same with the unknown start of
+# sim_netlist, which must fail
+POWER_UP_DIR          ?= $(CHECKS)/power_up
+POWER_UP_SEEDS        ?= 1 2 3 4
+POWER_UP_TOP_TB       ?= tb/proposed/dmp_top_tb.sv
+POWER_UP_PART_NETLIST ?= $(BUILD)/part/final/dmp_part.v
+POWER_UP_TOP_NETLIST  ?= $(BUILD)/top/final/dmp_top.v
+POWER_UP_GRADES       := 0.969697: 0.833333:+cases=tests/cases/grade_1200/
+
+power_up_sim = $(if $(POWER_UP_FIXED_START),$(call sim_netlist,$(1),$(2)),$(call sim_netlist_random,$(1),$(2),$(3)))
+
+# power_up_same: file of start lines; fails on an unknown bit, a missing
+# line or two equal lines
+define power_up_same
+	lines=$$(grep -c . $(1) || true); \
+	if [ "$$lines" -ne $(words $(POWER_UP_SEEDS)) ] || grep -qE 'folded [0-9a-f]*[xXzZ]' $(1) || [ -n "$$(cut -d' ' -f2- $(1) | sort | uniq -d)" ]; then \
+	    echo "power-up-netlist: FAIL start states unknown, missing or equal ($(1))"; status=1; \
+	else \
+	    echo "power-up-netlist: $$lines different start states ($(1))"; \
+	fi
+endef
+
+.PHONY: power-up-netlist power-up-netlist-selftest
+power-up-netlist: $(SCAN_CELLS)
+	@test -n '$(value sim_netlist_random)' || { echo "power-up-netlist: sim_netlist_random is not set"; exit 1; }
+	@for file in $(POWER_UP_PART_NETLIST) $(POWER_UP_TOP_NETLIST) $(POWER_UP_TOP_TB); do \
+	    test -s $$file || { echo "power-up-netlist: no file $$file"; exit 1; }; \
+	done
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(POWER_UP_PART_NETLIST) tb/dmp_part_tb.sv > $(POWER_UP_DIR)/part.f
+	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(POWER_UP_PART_NETLIST) tests/power_up/part_start_tb.sv > $(POWER_UP_DIR)/start.f
+	printf '%s\n' $(SCAN_CELLS) sim/fakeregfile_64x64.v $(POWER_UP_PART_NETLIST) $(POWER_UP_TOP_NETLIST) $(POWER_UP_TOP_TB) > $(POWER_UP_DIR)/top.f
+	@status=0; \
+	for seed in $(POWER_UP_SEEDS); do \
+	    log=$(POWER_UP_DIR)/part_start.$$seed.log; \
+	    timeout 300 $(call power_up_sim,part_start_tb,$(POWER_UP_DIR)/start.f,$$seed) > $$log 2>&1; \
+	    grep -m1 '^dmp_part start state' $$log | sed "s/^/$$seed /" >> $(POWER_UP_DIR)/part_starts.txt; \
+	    for grade in $(POWER_UP_GRADES); do \
+	        period=$${grade%%:*}; cases=$${grade#*:}; \
+	        for level in part top; do \
+	            log=$(POWER_UP_DIR)/$$level.$$period.$$seed.log; \
+	            if [ $$level = part ]; then \
+	                timeout 600 $(call power_up_sim,dmp_part_tb,$(POWER_UP_DIR)/part.f,$$seed) +test=power_up +period_ns=$$period $$cases > $$log 2>&1; \
+	                code=$$?; \
+	            else \
+	                timeout 600 $(call power_up_sim,dmp_top_tb,$(POWER_UP_DIR)/top.f,$$seed) +test=power_up +period_ns=$$period > $$log 2>&1; \
+	                code=$$?; \
+	                grep -m1 '^power_up start state' $$log | sed "s/^/$$seed /" >> $(POWER_UP_DIR)/top_starts.$$period.txt; \
+	            fi; \
+	            last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	            if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	                echo "seed $$seed $$level $$period pass"; \
+	            else \
+	                echo "seed $$seed $$level $$period FAIL ($$log)"; grep 'BENCH FAIL' $$log | head -3; status=1; \
+	            fi; \
+	        done; \
+	    done; \
+	done; \
+	touch $(POWER_UP_DIR)/part_starts.txt $(POWER_UP_DIR)/top_starts.0.969697.txt $(POWER_UP_DIR)/top_starts.0.833333.txt; \
+	$(call power_up_same,$(POWER_UP_DIR)/part_starts.txt); \
+	$(call power_up_same,$(POWER_UP_DIR)/top_starts.0.969697.txt); \
+	$(call power_up_same,$(POWER_UP_DIR)/top_starts.0.833333.txt); \
+	cat $(POWER_UP_DIR)/part_starts.txt $(POWER_UP_DIR)/top_starts.0.969697.txt; \
+	exit $$status
+
+power-up-netlist-selftest:
+	scripts/expect_fail.sh "FAIL start states" $(MAKE) --no-print-directory power-up-netlist \
+		POWER_UP_FIXED_START=1 POWER_UP_DIR=$(POWER_UP_DIR)_selftest POWER_UP_SEEDS="1 2"
