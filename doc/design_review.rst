@@ -276,7 +276,8 @@ Cases found by runs
 -------------------
 
 Row G1 was found by the sign-off run of release 2.0 at the 1.2 GHz grade
-(run record release_6), not by a review.
+(run record release_6), and row G2 by the top's mutant run of release 2.2
+(run record release_8), not by a review.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +309,24 @@ Row G1 was found by the sign-off run of release 2.0 at the 1.2 GHz grade
        16 items, coverage 100% of lines and 98.3% of branches, mutants 28 of
        30 and 18 of 20, gate-level runs 24 of 24 items, and
        ``dmp_part_1200`` SIGNOFF PASS, with ``--release`` too.
+   * - G2
+     - Partition 7's configuration receiver never in reset (the top's
+       mutant 4) passes every run of the locked top testbench. At power-up
+       under the rule the ring side's request is reset one ``clk`` edge
+       before the core leaves its reset, so the receiver takes nothing
+       that a held one would not. In a ring reset alone the receiver takes
+       the reset values when the request returns to zero at the reset's
+       third ``ring_clk`` edge, not after the release, but no locked run
+       starts a block during a ring reset with a configuration other than
+       the reset values.
+     - medium
+     - No design change: the hold is specified (Crossings) and present. The
+       proposed top testbench's run ``power_up`` starts every register at
+       random, releases ``rst_n`` at the earliest edge that the rule
+       allows, and holds three ring resets alone over blocks on the
+       alternate configuration of every partition, the sender's request
+       high at the reset in at least one of them (run record
+       top_power_up_1).
+     - The sign-off mutant runs of the candidate tree at both grades
+       (mutant 4 caught, 29 of 30), ``make candidate-function`` and
+       ``make power-up-netlist``.

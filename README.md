@@ -70,7 +70,9 @@ Its final DEFs are byte-equal to those of the development runs with
 `--record` whose figures `runs/signoff.csv` holds. CI from a clean clone of
 64db7b5 passed 32 steps, none failed (1,726 s at three threads beside the
 release run). The commits after 64db7b5 change documents, run records and
-the power split's handling of the synthesized gates' names.
+the power split's handling of the synthesized gates' names, and add the
+proposed top testbench with its checks (below). None changes the RTL, the
+constraints or the layout scripts.
 
 What changed from release 2.1 (commit 347c359, run record release_7), and
 why (run record power_1 splits release 2.1's power by cause):
@@ -106,6 +108,24 @@ why (run record power_1 splits release 2.1's power by cause):
   partition); they draw 0.22 mW of the
   saving back (1.05 mW in all at 1.03125 GHz, against 0.83 mW in release 2.1).
 
+### Proposed top testbench
+
+The top testbench in `tb/` is the locked copy, and main's `tb/` stays equal
+to the lock, since the sign-off command refuses a pending lock item. A
+renewed copy with the run `power_up` is proposed beside it as
+`tb/proposed/dmp_top_tb.sv`, with its design descriptions in
+`designs/proposed/`, and awaits the lock; commit e3ae6bf holds it. The run
+starts every register of the block at random, releases `rst_n` at the
+earliest edge that the power-up rule allows, and holds ring resets alone
+over blocks on a written configuration in every partition. In a copy of
+the tree with it in place (`make candidate-function`) it kills the top's
+mutant 4 at both grades: mutants 29 of 30 and 20 of 20, coverage 100% of
+lines and 98.9% of branches, 24 of 24 gate-level items, each configuration
+SIGNOFF PARTIAL with every item run passing (run record top_power_up_1).
+When the lock takes it, the copy and its two descriptions move into `tb/`
+and `designs/`, and `tb/proposed/`, `designs/proposed/`, the candidate
+tree script and its CI step go.
+
 ### Earlier releases
 
 Each release is built from its own commit: a checkout of it and `make
@@ -122,16 +142,23 @@ signoff` rebuild its layouts and sign-off runs.
 
 ### Open points and weaknesses
 
-- The top's testbench (locked) has no power-up run from a random register
-  start, so at the top the mutant that removes partition 7's configuration
-  receiver hold survives (the top's mutant 4; 28 of 30 killed, run record
-  release_8); the
-  partition's `power_up` run kills it at the partition, and the block's
-  four-state power-up runs and `make reset-x-hold-selftest` cover the hold.
-  A top run like the partition's needs a change to the locked testbench.
-- On the gate-level runs the simulator's own seed comes ahead of the run's,
-  so `power_up`'s random starts there are probably one start; on RTL each
-  run draws its own.
+- The locked top testbench has no run that catches the top's mutant 4
+  (partition 7's configuration receiver never in reset), so release 2.2's
+  sign-off keeps 28 of 30 at the top (run record release_8). The proposed
+  copy (commit e3ae6bf) catches it at both grades and awaits the lock (run
+  record top_power_up_1). No legal power-up order shows the missing hold
+  at the block's ports without cell delays: under the rule the ring side's
+  request is reset one `clk` edge before the core leaves its reset. The
+  copy's run catches it with ring resets alone over blocks on a written
+  configuration. The late synchronizer sample and the ring port budget
+  that the rule allows for are not simulated.
+- The sign-off command's gate-level runs put each random start's seed after
+  the run's own, and Verilator takes the last, so the three random starts
+  of each `power_up` run there differ (run record top_power_up_1).
+  The project's own gate-level command starts every register unknown with
+  a fixed seed; `make power-up-netlist` runs the partition's and the
+  proposed top's `power_up` on the final netlists from seeds 1 to 4, each
+  from its own random start.
 - The hold cells nearly doubled against release 2.1 (block 16,247 against
   8,596). In the partition they sit on scan hops and register paths whose
   capture flip-flops now lie behind the synthesized gates (scan 581, other
@@ -188,8 +215,8 @@ signoff` rebuild its layouts and sign-off runs.
   chip's constraints must apply the bound there, as the hand-off
   constraints do. The models have no arcs at `scan_en` and `test_mode`,
   which the chip holds static in each mode.
-- Besides top survivor 4 above, the mutant check leaves survivors that no
-  test at the ports can catch:
+- Besides top survivor 4 above, which the proposed copy catches, the
+  mutant check leaves survivors that no test at the ports can catch:
   a ring-side status copy that updates two ring cycles early, within the
   interface's bound; a stuck read select and a stuck test enable on a
   register file's clock gate, which change power and unused reads only;
@@ -205,7 +232,12 @@ signoff` rebuild its layouts and sign-off runs.
   threads (four a lane), with the top's function items (its mutant runs,
   749 s) in a second lane; on 64db7b5, at three threads beside the release
   run, it took 1,726 s (32 passed, with the delay-line comparison and its
-  self-test added). It runs the sign-off command's
+  self-test added). The proposed top testbench's function items follow
+  the locked top's in the second lane (597 s at four threads). From a clean
+  clone of 753eabb at four threads, two a lane, CI passed 33 steps in
+  2,296 s, the second lane being the longer. At eight threads it is
+  estimated at about 1,350 s, over the 20-minute aim, and not measured
+  (run record top_power_up_1). It runs the sign-off command's
   function items and early checks, not its whole runs, which `make signoff`
   does in about an hour.
 
@@ -214,9 +246,11 @@ signoff` rebuild its layouts and sign-off runs.
 | command | what it does |
 |---|---|
 | `make kit` | removes the withdrawn register file's views from the installed ASAP7 platform (run once) |
-| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, every partition run at 1.2 GHz on its own cases (`make bench-part-1200`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check; the top's function items run in a second lane beside the rest (about 17 minutes) |
+| `make ci` | the test command: self-tests of the project's checks, the case files, the four-state reset check, the function checks of the sign-off command at both levels and both grades, every partition run at 1.2 GHz on its own cases (`make bench-part-1200`), the partition's flow through global placement (at 1.2 GHz) with its equivalence proof, the early sign-off of both levels at both grades, the floorplan check and the withdrawn-macro check; the top's function items and then the proposed top testbench's (`make candidate-function-ci`) run in a second lane beside the rest (about 22 minutes at eight threads, estimated) |
 | `make bench` | both testbenches in Verilator |
 | `make bench-part-1200` | every partition run at 0.833333 ns on `tests/cases/grade_1200/` |
+| `make candidate-function` | a copy of the tree with the proposed top testbench and its design descriptions in place, and the sign-off command's design, bench, coverage, mutant and gate-level items there at `dmp_top` and `dmp_top_1200` (each must end SIGNOFF PARTIAL with every item passed) |
+| `make power-up-netlist` | the partition's and the proposed top's `power_up` runs on the final netlists at both grades from seeds 1 to 4, each from its own random start; the start states must differ (`make power-up-netlist-selftest` sees it fail on an unknown start) |
 | `make part-final part-views` | the partition to GDS and its abstract and timing views |
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
 | `make -k -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
