@@ -266,10 +266,16 @@ What failed or was not checked
 ------------------------------
 
 - The lock item was not run in the candidate's tree, which has no lock
-  beside it. The tree differs from main only in ``tb/dmp_top_tb.sv`` (the
-  one locked file that changes) and the two design descriptions, so the
-  lock item fails there on that file until the lock takes the proposed
-  copy. ``signoff lock`` passes on main, and ``signoff/pending`` is empty.
+  beside it. With the proposed copy and its two descriptions put in place
+  in the project's own tree for one check, ``signoff lock`` failed on that
+  file alone, and passed again once they were restored:
+
+  .. code-block:: text
+
+     fail files: 1 of 84 locked files are missing or changed: tb/dmp_top_tb.sv
+     LOCK FAIL
+
+  ``signoff lock`` passes on main, and ``signoff/pending`` is empty.
 - The first ``make candidate-function-top`` failed its design item
   (``13 runs (at most 12)``), since ``power_up`` had been added as a
   thirteenth run, and was stopped. ``gains`` now follows ``power_up`` in
