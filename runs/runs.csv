@@ -98,5 +98,5 @@ ci_8,64db7b5,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 64db7b5 at THREA
 clock_tree_1,64db7b5,both,record,,,,,,,,clock trees of release 2.2 read as built (make clock-tree-record): partition flip-flop skew 48.5 ps (tree builder's own 10.4 ps); 1152 of 1822 partition hold cells across two clock gates; top skew 42.4 ps from gated against free branches, per-column chain rounding and the routed trunk halves
 cts_nosize,64db7b5,part,cts,29.5,0.0,6.8,,,4722.4,26563,release 2.2's clock stage without the clock buffer sizing (CLOCK_SIZES empty): flip-flops 262.6 to 273.4 ps at the slow corner on estimated wires (10.8 ps) against 46.5 ps with the sizing; clock group 6.87 mW against 5.91 mW by the router's own power report at the slow corner
 cts_leaves,64db7b5,part,cts,27.8,0.0,5.6,,,4725.2,26573,release 2.2's clock stage with the leaves sized only: 30.5 ps of flip-flop skew on estimated wires; clock group 6.23 mW by the router's own power report
-top_power_up_1,e3ae6bf,top,signoff,,,,,,,,candidate tree with tb/proposed/dmp_top_tb.sv (run power_up with gains after it): dmp_top and dmp_top_1200 --only design bench coverage mutants gatesim SIGNOFF PARTIAL with every item passed; mutants 28/30 -> 29/30 at both grades (mutant 4 caught) and control 20/20; coverage 100% / 98.9%; gate-level 24/24; the three random starts of each gate-level run differ; make power-up-netlist 16 runs pass from seeds 1 to 4 with different starts
-ci_9,753eabb,block,ci,,,,,,,,CI (make ci THREADS=4 with two threads a lane) from a clean clone of 753eabb: 33 passed 0 failed in 2296 s; main lane 992 s; second lane 1148 s for the locked top function items and 1148 s for the proposed testbench (make candidate-function-ci; mutant 4 caught); lock not applicable (no lock beside the clone)
+top_power_up_1,f5f70c4,top,signoff,,,,,,,,candidate tree with tb/proposed/dmp_top_tb.sv (run power_up with gains after it): dmp_top and dmp_top_1200 --only design bench coverage mutants gatesim SIGNOFF PARTIAL with every item passed; mutants 28/30 -> 29/30 at both grades (mutant 4 caught) and control 20/20; coverage 100% / 98.9%; gate-level 24/24; the three random starts of each gate-level run differ; make power-up-netlist 16 runs pass from seeds 1 to 4 with different starts
+ci_9,,block,ci,,,,,,,,CI (make ci THREADS=4 with two threads a lane) from a clean clone of the proposed testbench's tree before it joined the main line: 33 passed 0 failed in 2296 s; main lane 992 s; second lane 1148 s for the locked top function items and 1148 s for the proposed testbench (make candidate-function-ci; mutant 4 caught); lock not applicable (no lock beside the clone)

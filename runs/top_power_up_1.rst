@@ -251,8 +251,8 @@ function items. The gate-level item needs the layouts, which CI does not
 build. In the development tree the step took 597 s at four threads, each
 configuration SIGNOFF PARTIAL with every item passed.
 
-A CI run of a clean clone of commit 753eabb (``make ci THREADS=4``, two
-threads a lane, since four is this work's limit) passed 33 steps, none
+A CI run of a clean clone of the proposal's tree before it joined the main
+line (``make ci THREADS=4``, two threads a lane) passed 33 steps, none
 failed, in 2,296 s. The main lane took 992 s. The second lane took 1,148 s
 for the locked top's function items and 1,148 s for the candidate's, whose
 mutant item caught mutant 4 there too. The clone had no lock beside it, so

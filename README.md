@@ -114,7 +114,7 @@ The top testbench in `tb/` is the locked copy, and main's `tb/` stays equal
 to the lock, since the sign-off command refuses a pending lock item. A
 renewed copy with the run `power_up` is proposed beside it as
 `tb/proposed/dmp_top_tb.sv`, with its design descriptions in
-`designs/proposed/`, and awaits the lock; commit e3ae6bf holds it. The run
+`designs/proposed/`, and awaits the lock; commit f5f70c4 holds it. The run
 starts every register of the block at random, releases `rst_n` at the
 earliest edge that the power-up rule allows, and holds ring resets alone
 over blocks on a written configuration in every partition. In a copy of
@@ -145,7 +145,7 @@ signoff` rebuild its layouts and sign-off runs.
 - The locked top testbench has no run that catches the top's mutant 4
   (partition 7's configuration receiver never in reset), so release 2.2's
   sign-off keeps 28 of 30 at the top (run record release_8). The proposed
-  copy (commit e3ae6bf) catches it at both grades and awaits the lock (run
+  copy (commit f5f70c4) catches it at both grades and awaits the lock (run
   record top_power_up_1). No legal power-up order shows the missing hold
   at the block's ports without cell delays: under the rule the ring side's
   request is reset one `clk` edge before the core leaves its reset. The
@@ -234,7 +234,7 @@ signoff` rebuild its layouts and sign-off runs.
   run, it took 1,726 s (32 passed, with the delay-line comparison and its
   self-test added). The proposed top testbench's function items follow
   the locked top's in the second lane (597 s at four threads). From a clean
-  clone of 753eabb at four threads, two a lane, CI passed 33 steps in
+  clone of the proposal's tree at four threads, two a lane, CI passed 33 steps in
   2,296 s, the second lane being the longer. At eight threads it is
   estimated at about 1,350 s, over the 20-minute aim, and not measured
   (run record top_power_up_1). It runs the sign-off command's
