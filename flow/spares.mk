@@ -89,6 +89,8 @@ spares-selftest:
 	scripts/expect_fail.sh "spares: FAIL coverage:" \
 		$(call spares_check,$(SPARES_SELFTEST_DIR)/without_group.def,part,$(SPARES_SELFTEST_CHAINS))
 
-# the flow of CI stops at the partition's placement
+# the flow of CI stops at the partition's placement, whose chains are the
+# stitch's, before the clock stage orders them along the tree
 ci-spares:
-	$(MAKE) --no-print-directory spares-selftest SPARES_SELFTEST_DEF=$(BUILD)/part/2_place.def
+	$(MAKE) --no-print-directory spares-selftest SPARES_SELFTEST_DEF=$(BUILD)/part/2_place.def \
+		SPARES_SELFTEST_CHAINS=$(BUILD)/part/2_place.chains

@@ -50,8 +50,6 @@ with `--release` too, and nothing is listed as pending.
 | SLVT share | at most 28% | partition 8.29%, top 11.86% | one layout | `make vt-share-part vt-share-top` |
 | clock | balanced trees, flip-flop skew at most 60 ps | flip-flop skew 48.5 ps (partition), 42.4 ps (top) at SS; insertion 245 ps and 540 ps; slew 29.9 and 27.5 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
 | hold cells | | partition 1,822, top 1,671, block 16,247 (release 2.1: 919, 1,244, 8,596) | one layout | `make hold-cells-part hold-cells-top` |
-| `make power-split POWER_RUN=build/signoff/dmp_part` | the workload power of one sign-off run by group and by unit, with each unit's clocked and changing shares (`build/power/`) |
-| `make delay-line` | revision 3's spine groups and aligner against revision 2's, cycle for cycle on random inputs (`make delay-line-selftest` sees it fail on a broken enable) |
 | spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 37 groups, 18.12 um, 0.82%; top 73 groups, 18.71 um, 1.80% | one layout | `make spares-part spares-top` |
 | full scan, four-state reset | every chain shifts; no control output unknown | 9 and 81 chains; the block's nine power-up runs and the partition pass on RTL and on the final netlists | one layout | `make scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-part-netlist` |
 | static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.25%, top 0.46% | partition 0.28%, top 0.51% | sign-off ir (estimate) |
@@ -261,6 +259,9 @@ signoff` rebuild its layouts and sign-off runs.
 | `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
 | `make correlate-part correlate-top` | the layout's slack against sign-off's, end by end and by path class, on the final layouts (after a whole sign-off run) |
 | `make hold-cells-part hold-cells-top` | the hold cells of each level's final layout, by the class of their path |
+| `make clock-tree-record` | every clock sink of both final layouts with its arrival, gate, leaf and depth, and tables of the trees and of the hold cells by the clock relation of their path (`build/paths/clock_tree/`) |
+| `make power-split POWER_RUN=build/signoff/dmp_part` | the workload power of one sign-off run by group and by unit, with each unit's clocked and changing shares (`build/power/`) |
+| `make delay-line` | revision 3's spine groups and aligner against revision 2's, cycle for cycle on random inputs (`make delay-line-selftest` sees it fail on a broken enable) |
 
 `build/` holds every result and is never committed. The tools are the
 sign-off command `signoff` (1.6d), the synthesis, layout, simulation and
