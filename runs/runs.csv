@@ -100,3 +100,4 @@ cts_nosize,64db7b5,part,cts,29.5,0.0,6.8,,,4722.4,26563,release 2.2's clock stag
 cts_leaves,64db7b5,part,cts,27.8,0.0,5.6,,,4725.2,26573,release 2.2's clock stage with the leaves sized only: 30.5 ps of flip-flop skew on estimated wires; clock group 6.23 mW by the router's own power report
 top_power_up_1,f5f70c4,top,signoff,,,,,,,,candidate tree with tb/proposed/dmp_top_tb.sv (run power_up with gains after it): dmp_top and dmp_top_1200 --only design bench coverage mutants gatesim SIGNOFF PARTIAL with every item passed; mutants 28/30 -> 29/30 at both grades (mutant 4 caught) and control 20/20; coverage 100% / 98.9%; gate-level 24/24; the three random starts of each gate-level run differ; make power-up-netlist 16 runs pass from seeds 1 to 4 with different starts
 ci_9,,block,ci,,,,,,,,CI (make ci THREADS=4 with two threads a lane) from a clean clone of the proposed testbench's tree before it joined the main line: 33 passed 0 failed in 2296 s; main lane 992 s; second lane 1148 s for the locked top function items and 1148 s for the proposed testbench (make candidate-function-ci; mutant 4 caught); lock not applicable (no lock beside the clone)
+dev_record_9,b8e839b,both,signoff,80.2,0.0,3.9,,0,4677.9,27217,development sign-off of release 2.3 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 230.14 / 257.52 mW (release 2.2 231.19 / 258.63); flip-flop skew 22.6 / 24.7 ps at SS; hold cells 945 / 1430; partition setup at 1.2 GHz +80.2 ps; partition SLVT 13.29%

@@ -3,65 +3,65 @@ dmp_part,bench_candidates_per_element,8
 dmp_part,bench_cycles,2127
 dmp_part,bench_read_latency_cycles,13
 dmp_part,bench_symbols_per_cycle,4
-dmp_part,cell_area_um2,4776.77
+dmp_part,cell_area_um2,4677.89
 dmp_part,core_area_um2,11787.6
 dmp_part,die_area_um2,12317.2
 dmp_part,excepted_endpoints,366
 dmp_part,exceptions,7
-dmp_part,hold_slack_ns,0.008577
+dmp_part,hold_slack_ns,0.008232
 dmp_part,max_delays_ns,6.43939
 dmp_part,period_ns,0.969697
-dmp_part,power_mw,27.463
+dmp_part,power_mw,27.3091
 dmp_part,read_latency_over_k,5
-dmp_part,setup_slack_ns,0.173821
-dmp_part,synth_cells,23076
-dmp_part,timed_endpoints,32042
-dmp_part,wire_length_um,180991
+dmp_part,setup_slack_ns,0.216585
+dmp_part,synth_cells,22957
+dmp_part,timed_endpoints,32018
+dmp_part,wire_length_um,182555
 dmp_part_1200,bench_candidates_per_element,8
 dmp_part_1200,bench_cycles,2318
 dmp_part_1200,bench_read_latency_cycles,13
 dmp_part_1200,bench_symbols_per_cycle,4
-dmp_part_1200,cell_area_um2,4776.77
+dmp_part_1200,cell_area_um2,4677.89
 dmp_part_1200,core_area_um2,11787.6
 dmp_part_1200,die_area_um2,12317.2
 dmp_part_1200,excepted_endpoints,366
 dmp_part_1200,exceptions,7
-dmp_part_1200,hold_slack_ns,0.008577
+dmp_part_1200,hold_slack_ns,0.008232
 dmp_part_1200,max_delays_ns,6.16667
 dmp_part_1200,period_ns,0.833333
-dmp_part_1200,power_mw,30.7232
+dmp_part_1200,power_mw,30.5599
 dmp_part_1200,read_latency_over_k,5
-dmp_part_1200,setup_slack_ns,0.037457
-dmp_part_1200,synth_cells,23076
-dmp_part_1200,timed_endpoints,32042
-dmp_part_1200,wire_length_um,180991
+dmp_part_1200,setup_slack_ns,0.080221
+dmp_part_1200,synth_cells,22957
+dmp_part_1200,timed_endpoints,32018
+dmp_part_1200,wire_length_um,182555
 dmp_top,bench_cycles,3395
 dmp_top,bench_symbols_per_cycle,32
-dmp_top,cell_area_um2,4329.31
+dmp_top,cell_area_um2,4333.72
 dmp_top,core_area_um2,14347
 dmp_top,die_area_um2,124230
 dmp_top,excepted_endpoints,398
 dmp_top,exceptions,12
-dmp_top,hold_slack_ns,0.003832
+dmp_top,hold_slack_ns,0.003912
 dmp_top,max_delays_ns,10.9697
 dmp_top,period_ns,0.969697
-dmp_top,power_mw,231.192
-dmp_top,setup_slack_ns,0.231313
+dmp_top,power_mw,230.138
+dmp_top,setup_slack_ns,0.229418
 dmp_top,synth_cells,18596
-dmp_top,timed_endpoints,33176
-dmp_top,wire_length_um,315723
+dmp_top,timed_endpoints,33172
+dmp_top,wire_length_um,310024
 dmp_top_1200,bench_cycles,3577
 dmp_top_1200,bench_symbols_per_cycle,32
-dmp_top_1200,cell_area_um2,4329.31
+dmp_top_1200,cell_area_um2,4333.72
 dmp_top_1200,core_area_um2,14347
 dmp_top_1200,die_area_um2,124230
 dmp_top_1200,excepted_endpoints,398
 dmp_top_1200,exceptions,12
-dmp_top_1200,hold_slack_ns,0.003832
+dmp_top_1200,hold_slack_ns,0.003912
 dmp_top_1200,max_delays_ns,10.8333
 dmp_top_1200,period_ns,0.833333
-dmp_top_1200,power_mw,258.631
-dmp_top_1200,setup_slack_ns,0.094949
+dmp_top_1200,power_mw,257.519
+dmp_top_1200,setup_slack_ns,0.093054
 dmp_top_1200,synth_cells,18596
-dmp_top_1200,timed_endpoints,33176
-dmp_top_1200,wire_length_um,315723
+dmp_top_1200,timed_endpoints,33172
+dmp_top_1200,wire_length_um,310024
