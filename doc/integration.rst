@@ -8,21 +8,18 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-The hand-off is release 2.2: revision 3 of the RTL (commit 64034f6) on one
+The hand-off is release 2.3: revision 3 of the RTL (commit 64034f6) on one
 layout of each level, built for the 1.2 GHz grade and signed off at both
 grades, with SIGNOFF PASS for ``dmp_part`` and ``dmp_top`` at 1.03125 GHz
 and for ``dmp_part_1200`` and ``dmp_top_1200`` at 1.2 GHz (run record
-release_8). It keeps release 2.1's ports, pins, outlines and register files
-and draws 8% less power. Synthesis gives the partition 675 clock gates on
-enables that four or more of its registers share, and the layout's scan
-step ties their test enables to ``scan_en``. The partition's clock tree aims
-at 60 ps of slew, and after each tree every clock buffer of the partition
-and every leaf buffer of the top is sized down to the smallest that keeps
-its output slew under 40 ps at SS. Revision 3 stops the top's delay-line
-entries at and beyond each group's tap while the aligner is locked
-(specification, sections Clocks and resets and Revision 3). The figures in
-these notes are release 2.2's, built from its commit 64db7b5, on which ``make handoff`` wrote the 33 files below with
-that commit in its manifest.
+release_9). It keeps release 2.2's ports, pins, outlines, register files and
+power. Its clock trees are balanced after the sizing that saves their power,
+its scan chains follow the trees, and the partition's register files take
+the clock a buffer before its flip-flops (specification, Clock trees). The
+flip-flop skew at SS is 22.6 ps in the partition and 24.7 ps at the top, and
+the block has 8,990 hold cells (release 2.2: 16,247). The figures in these
+notes are release 2.3's, built from its commit 7736612, on which ``make
+handoff`` wrote the 33 files below with that commit in its manifest.
 ``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
@@ -102,11 +99,11 @@ mode does not time, and carries a clock to output arc at ``scan_out``, which
 can only make the chip's timing tighter.
 
 ``make model-check`` compares each model with its level's own timing in its
-mode, at each grade's core period, on the layouts of release 2.2. At both
-grades every arc matches within 2.81 ps at SS, TT and FF (0.79 ps the
-partition's, 2.81 ps the block's, both in shift mode), but one. The
-partition's functional model reads the setup of ``ring_rst_n`` 206 ps
-earlier than the level at SS (118.5 ps at FF), within the check's bound of
+mode, at each grade's core period, on the layouts of release 2.3. At both
+grades every arc matches within 2.77 ps at SS, TT and FF (0.81 ps the
+partition's, 2.77 ps the block's, both in shift mode), but one. The
+partition's functional model reads the setup of ``ring_rst_n`` 192.2 ps
+earlier than the level at SS (117.0 ps at FF), within the check's bound of
 5%, because that pin now reaches a ``clk`` synchronizer under a bound of
 its own as well as the ring registers. The block's models carry no check at
 its reset pins (see Port timing).
@@ -128,9 +125,9 @@ both levels also carry the drivers and loads of the sign-off configuration
 partition's outputs, 5 fF at the block's), which the chip replaces by its
 own. ``make handoff-sdc-check`` reads each file back with the final netlist
 and compares it with sign-off's worst setup and hold of the same grade, mode
-and corner, with a tolerance of 5 ps. On release 2.2 all 48 read-backs
-agree, the largest difference 1.9 ps (the partition's setup in shift mode
-at TT, at both grades).
+and corner, with a tolerance of 5 ps. On release 2.3 all 48 read-backs
+agree, the largest difference 1.8 ps (the partition's functional setup at
+TT).
 
 The register file has a typical-only Liberty view, and every figure that
 rests on it is an estimate: the partition's timing to and from its register
@@ -148,18 +145,18 @@ Both levels carry groups of spare cells for metal-only changes
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
 all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
 cell of either level lies within 20 um (along x plus y, between centres) of
-a spare of each of the seven kinds. On the layouts of release 2.2 (``make
+a spare of each of the seven kinds. On the layouts of release 2.3 (``make
 spares-part spares-top``):
 
 ======== ====== ===== ======== ======== =============================================
 level    groups cells area     farthest groups by region
 ======== ====== ===== ======== ======== =============================================
-dmp_part 37     333   38.8 um2 18.12 um front 9, buffer 1, merge 21, output 5, ring 1
-dmp_top  73     657   76.6 um2 18.71 um spine0 to spine7 71, aligner 1, ring 1
+dmp_part 35     315   36.7 um2 18.09 um front 8, buffer 1, merge 22, output 3, ring 1
+dmp_top  71     639   74.5 um2 18.63 um spine0 to spine7 69, aligner 1, ring 1
 ======== ====== ===== ======== ======== =============================================
 
-The area is 0.82% (partition) and 1.80% (top) of each level's other
-standard cells. The block so has 8 x 37 + 73 = 369 groups.
+The area is 0.79% (partition) and 1.75% (top) of each level's other
+standard cells. The block so has 8 x 35 + 71 = 351 groups.
 
 A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``aoi``, ``xor``, ``tielo``, ``tiehi``), and
@@ -189,7 +186,7 @@ tied.
 
 Release 1.3's metal-only change and the spares that it took are described
 in that release's integration notes at commit 5bf1d21. Each later layout
-placed its spares afresh, so in release 2.2 all of them
+placed its spares afresh, so in release 2.3 all of them
 are free and tied.
 
 Memory release
@@ -217,7 +214,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 2.2
+pins are the M9 straps of the final layout of release 2.3
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -252,7 +249,7 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off runs of release 2.2 (ir
+drops add. The static drop of the whole sign-off runs of release 2.3 (ir
 check of each level and grade, on the workload power of that grade below)
 is an estimate, because that power rests on the register file's
 typical-only view:
@@ -260,12 +257,12 @@ typical-only view:
 ============ =========== ===== =============== =============== =================================
 level        grade       limit VDD             VSS             worst place
 ============ =========== ===== =============== =============== =================================
-``dmp_part`` 1.03125 GHz 0.8%  0.25% (1.72 mV) 0.21% (1.47 mV) a register file's clock buffer
-``dmp_part`` 1.2 GHz     0.8%  0.28% (1.98 mV) 0.24% (1.70 mV) the same buffer
-``dmp_top``  1.03125 GHz 1.7%  0.46% (3.21 mV) 0.45% (3.12 mV) middle of a partition's M6 pins
-``dmp_top``  1.2 GHz     1.7%  0.51% (3.59 mV) 0.50% (3.48 mV) the same place
-block        1.03125 GHz 2.5%  0.70% (4.93 mV) 0.66% (4.59 mV) sum of both levels
-block        1.2 GHz     2.5%  0.80% (5.57 mV) 0.74% (5.19 mV) sum of both levels
+``dmp_part`` 1.03125 GHz 0.8%  0.34% (2.35 mV) 0.21% (1.44 mV) clock buffers beside the register files
+``dmp_part`` 1.2 GHz     0.8%  0.39% (2.73 mV) 0.24% (1.67 mV) the same buffers
+``dmp_top``  1.03125 GHz 1.7%  0.46% (3.19 mV) 0.44% (3.10 mV) middle of a partition's M6 pins
+``dmp_top``  1.2 GHz     1.7%  0.51% (3.58 mV) 0.50% (3.47 mV) the same place
+block        1.03125 GHz 2.5%  0.79% (5.54 mV) 0.65% (4.54 mV) sum of both levels
+block        1.2 GHz     2.5%  0.90% (6.31 mV) 0.73% (5.14 mV) sum of both levels
 ============ =========== ===== =============== =============== =================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
@@ -274,7 +271,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off runs of release 2.2 (power
+The power below is that of the whole sign-off runs of release 2.3 (power
 check of each level and grade), on each level's workload test
 (``+test=workload``) in functional mode at the typical corner, with ``clk``
 at 969.697 ps (``dmp_part``, ``dmp_top``) or 833.333 ps (``dmp_part_1200``,
@@ -290,18 +287,18 @@ and given in ``report.json`` of each run:
 =========== =========================== ======== ========= ======= ===== ======
 grade       part                        internal switching leakage added total
 =========== =========================== ======== ========= ======= ===== ======
-1.03125 GHz partition, standard cells   5.17     3.32      0.08          8.57
+1.03125 GHz partition, standard cells   5.12     3.22      0.09          8.42
 1.03125 GHz partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-1.03125 GHz ``dmp_part``                13.41    3.33      1.11    9.60  27.46
-1.03125 GHz top, own standard cells     7.64     3.74      0.11          11.49
-1.03125 GHz top, 8 partitions                                            219.70
-1.03125 GHz ``dmp_top``                                                  231.19
-1.2 GHz     partition, standard cells   5.61     3.60      0.08          9.30
+1.03125 GHz ``dmp_part``                13.36    3.23      1.12    9.60  27.31
+1.03125 GHz top, own standard cells     7.78     3.79      0.10          11.67
+1.03125 GHz top, 8 partitions                                            218.47
+1.03125 GHz ``dmp_top``                                                  230.14
+1.2 GHz     partition, standard cells   5.56     3.49      0.09          9.14
 1.2 GHz     partition, 8 register files 9.18     0.02      1.03    11.20 21.42
-1.2 GHz     ``dmp_part``                14.79    3.62      1.11    11.20 30.72
-1.2 GHz     top, own standard cells     8.56     4.18      0.11          12.85
-1.2 GHz     top, 8 partitions                                            245.79
-1.2 GHz     ``dmp_top``                                                  258.63
+1.2 GHz     ``dmp_part``                14.73    3.51      1.12    11.20 30.56
+1.2 GHz     top, own standard cells     8.70     4.23      0.10          13.04
+1.2 GHz     top, 8 partitions                                            244.48
+1.2 GHz     ``dmp_top``                                                  257.52
 =========== =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current,
@@ -310,17 +307,17 @@ at 0.7 V:
 =============== ================== ==================
 current         1.03125 GHz        1.2 GHz
 =============== ================== ==================
-block           330 mA (231.19 mW) 369 mA (258.63 mW)
-each partition  39.2 mA (27.46 mW) 43.9 mA (30.72 mW)
-top's own cells 16.4 mA (11.49 mW) 18.4 mA (12.85 mW)
+block           329 mA (230.14 mW) 368 mA (257.52 mW)
+each partition  39.0 mA (27.31 mW) 43.7 mA (30.56 mW)
+top's own cells 16.7 mA (11.67 mW) 18.6 mA (13.04 mW)
 =============== ================== ==================
 
-The spare cells draw 0.47 mW of the block's power at 1.03125 GHz and
-0.55 mW at 1.2 GHz, mostly at their flip-flops' clock pins. Release 2.1
-drew 251.46 mW at 1.03125 GHz and 281.34 mW at 1.2 GHz, so release 2.2
-saves 20.27 and 22.71 mW (8.1%). Each partition saves 1.46 and 1.65 mW with
-its clock gates and smaller clock buffers, and the top's own cells save 8.61
-and 9.52 mW with the stopped delay-line entries and smaller clock leaves.
+Release 2.2 drew 231.19 mW at 1.03125 GHz and 258.63 mW at 1.2 GHz, so
+release 2.3 draws 1.05 and 1.11 mW less (0.5% and 0.4%). Each partition
+draws 0.15 and 0.16 mW less, its clock network 0.18 mW less at 1.03125 GHz
+(2.57 against 2.75 mW) with the balanced sizes and fewer hold cells, and
+the top's own cells 0.18 and 0.19 mW more, for the larger sizes that the
+balance gives its leaves.
 
 Clocks
 ------
@@ -333,7 +330,7 @@ asserted, because the registers take their resets synchronously.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 2.2, with every partition read through its own netlist
+layouts of release 2.3, with every partition read through its own netlist
 and parasitics. It does not depend on the grade, and functional and shift
 modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
 least and the most, in ps:
@@ -341,23 +338,25 @@ least and the most, in ps:
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,805 flip-flops         537.4 (491.4 to 555.1) 416.9 (381.8 to 430.8) 348.3 (319.3 to 360.5)
-``clk``      partitions, 54,808 flip-flops 529.2 (479.2 to 560.7) 410.0 (372.1 to 435.3) 342.3 (311.1 to 363.9)
-``clk``      partitions, 64 register files 555.3 (519.4 to 565.7) 430.1 (402.5 to 439.6) 358.9 (336.1 to 367.8)
-``ring_clk`` top, 126 flip-flops           417.7 (404.7 to 422.4) 318.0 (305.5 to 323.1) 260.3 (247.9 to 266.5)
-``ring_clk`` partitions, 1,304 flip-flops  408.7 (377.1 to 420.0) 310.1 (285.4 to 321.0) 252.6 (231.9 to 263.2)
+``clk``      top, 6,803 flip-flops         520.8 (483.7 to 532.7) 404.4 (374.0 to 415.1) 338.7 (311.4 to 350.2)
+``clk``      partitions, 54,792 flip-flops 509.0 (467.8 to 521.5) 401.7 (371.8 to 411.8) 340.6 (315.8 to 349.9)
+``clk``      partitions, 64 register files 498.1 (469.9 to 505.8) 394.6 (371.0 to 402.1) 335.6 (315.5 to 342.9)
+``ring_clk`` top, 126 flip-flops           379.4 (365.4 to 384.8) 290.0 (279.1 to 296.8) 238.2 (228.8 to 245.6)
+``ring_clk`` partitions, 1,304 flip-flops  393.2 (374.0 to 404.4) 298.4 (284.5 to 307.5) 243.7 (231.6 to 252.0)
 ============ ============================= ====================== ====================== ======================
 
-At SS the partitions' flip-flops take the ``clk`` edge 45 ps later than in
-release 2.1 (529.2 against 484.2 ps), because the partition's tree now
-passes the synthesized clock gates and its buffers are sized down. The
-spine's clock chain is balanced against the partitions' insertion (run
-record top_hold_cells_2), so the top's own flip-flops follow 24 ps later
-(537.4 against 513.6 ps) and take the edge about 8 ps after the partitions'
-flip-flops (29 ps in release 2.1). ``ring_clk`` budgets count from
-the mean arrival (see Port timing), 4.5 ns each way in a 10 ns period.
-Every register of the block takes the ``clk`` edge between 479.2 and
-565.7 ps after the pin at SS. The chip should balance against the mean of
+At SS the partitions' flip-flops take the ``clk`` edge 20 ps earlier than
+in release 2.2 (509.0 against 529.2 ps), since their tree keeps its balance
+after the sizing, and the register files about 11 ps before them (498.1
+against 509.0 ps; 26 ps after them in release 2.2). The spine's clock chain
+is balanced against the partitions' insertion (run record
+top_hold_cells_2), with the same number of stages in every column, so the
+top's own flip-flops follow 17 ps earlier than in release 2.2 (520.8
+against 537.4 ps) and take the edge about 12 ps after the partitions'
+flip-flops. ``ring_clk`` budgets count from the mean arrival (see Port
+timing), 4.5 ns each way in a 10 ns period.
+Every register of the block takes the ``clk`` edge between 467.8 and
+532.7 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -369,7 +368,7 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off runs of release 2.2
+register lies close to that mean. The whole sign-off runs of release 2.3
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) put the reference at
 the same place at both grades:
@@ -377,8 +376,8 @@ the same place at both grades:
 ============ ======== ======== ======== ============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ============================
-``clk``      540.2 ps 418.8 ps 349.3 ps 23.1 ps (2,336 registers)
-``ring_clk`` 437.6 ps 329.8 ps 267.7 ps 8.0 ps (66 registers)
+``clk``      522.1 ps 405.5 ps 339.2 ps 12.2 ps (2,336 registers)
+``ring_clk`` 396.7 ps 299.9 ps 244.1 ps 7.2 ps (66 registers)
 ============ ======== ======== ======== ============================
 
 The hand-off constraints name as reference the register whose arrival lies
@@ -411,18 +410,18 @@ constraints must apply the bound there (the hand-off constraints hold it).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 2.2 has 1,671 hold cells (release 2.1: 1,244), 1,223 of
-them on the ``cr_`` input paths and 345 on the other port and scan paths
-(246 ``dec_``, 82 scan, 17 ring; ``make hold-cells-top``; the
+The top of release 2.3 has 1,430 hold cells (release 2.2: 1,671), 1,167 of
+them on the ``cr_`` input paths and 256 on the other port and scan paths
+(205 ``dec_``, 15 scan, 36 ring; ``make hold-cells-top``; the
 specification's Layout hold margins give the margins that placed them). A
 larger minimum delay guaranteed by the chip would let a rebuilt top leave
 out part of the port path cells, which ``make hold-budget-top`` counts on a
-sign-off run. Eleven lie on paths from a partition's output into a spine
-register (release 2.1: one) and 92 on other register paths (release 2.1:
-6). Each partition has 1,822 hold cells (release 2.1: 919), 181 on the
-``cr_`` input paths, 581 on scan paths, 8 on ring paths, 431 at the
-register files' pins, one behind ``rst_n`` and 620 on other register paths
-(``make hold-cells-part``), so the block has 16,247 (release 2.1: 8,596).
+sign-off run. None lies on a path from a partition's output into a spine
+register (release 2.2: 11) and 7 on other register paths (release 2.2: 92).
+Each partition has 945 hold cells (release 2.2: 1,822), 132 on the ``cr_``
+input paths, 94 on scan paths, one on a ring path, 165 at the register
+files' pins, two behind ``rst_n`` and 551 on other register paths (``make
+hold-cells-part``), so the block has 8,990 (release 2.2: 16,247).
 The delivered layout keeps all of its hold cells.
 The minimum delays that the block assumes are unchanged from release 1.0.
 
@@ -461,7 +460,7 @@ earliest allowed edge, or just before the next), and ``ring_rst_n`` rises
 7.70, 7.95, 8.20 and 8.45 ns against ``clk``'s 0.97 ns period and hold
 the ``cr_`` inputs idle or active (every lane valid, a block start in every
 cycle). Every run passes with no control output unknown, on RTL and on the
-final netlists of release 2.2 (``make reset-x reset-x-netlist``); a
+final netlists of release 2.3 (``make reset-x reset-x-netlist``); a
 partition synthesized without the configuration receiver's hold fails
 when ``rst_n`` rises after the second ``ring_clk`` edge (``make
 reset-x-hold-selftest``). Either reset may
@@ -504,7 +503,7 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it orders the chains along the clock
 tree (``build/top/3_cts.chains``, ``build/part/3_cts.chains``), and count
 the spare flip-flops. The scan shift check (``make scan-shift-part
-scan-shift-top`` on the layouts of release 2.2) shifted a single one through
+scan-shift-top`` on the layouts of release 2.3) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
 
@@ -513,14 +512,15 @@ level       chain  block index       clock        length output   flip-flops
 =========== ====== ================= ============ ====== ======== ==============================
 top         0      0                 ``clk``      835    inverted spine of lane group 0
 top         1      1                 ``clk``      833    inverted spine of lane group 1
-top         2      2                 ``clk``      835    inverted spine of lane group 2
-top         3      3                 ``clk``      878    true     spine of lane group 3, aligner
-top         4      4                 ``clk``      923    inverted spine of lane group 4, aligner
-top         5, 6   5, 6              ``clk``      834    true     spine of lane groups 5 and 6
+top         2      2                 ``clk``      834    true     spine of lane group 2
+top         3      3                 ``clk``      881    inverted spine of lane group 3, aligner
+top         4      4                 ``clk``      918    true     spine of lane group 4, aligner
+top         5      5                 ``clk``      833    inverted spine of lane group 5
+top         6      6                 ``clk``      836    true     spine of lane group 6
 top         7      7                 ``clk``      831    inverted spine of lane group 7
 top         8      8                 ``ring_clk`` 124    true     ring node, return register
 partition p 0 to 6 9 + 9p to 15 + 9p ``clk``      857    inverted core
-partition p 7      16 + 9p           ``clk``      852    true     core
+partition p 7      16 + 9p           ``clk``      850    true     core
 partition p 8      17 + 9p           ``ring_clk`` 163    inverted ring node
 =========== ====== ================= ============ ====== ======== ==============================
 
@@ -528,11 +528,11 @@ Chain g of the top (0 to 7) also holds partition g's core reset register
 and the spare flip-flops nearest partition g's column, and chains 0 to 6
 hold a few of the aligner's flip-flops besides. Chain 8 holds the
 partitions' ring reset registers and the ring group's spare. The top's
-chains hold 6,927 of its 6,931 flip-flops, 73 of them spares. The other
+chains hold 6,925 of its 6,929 flip-flops, 71 of them spares. The other
 four are the stages of the two reset synchronizers, which have an
 asynchronous reset and no scan input. A partition's chains hold all of its
-7,014 flip-flops, 37 of them spares. The longest chain has 923 flip-flops,
-so a full load takes 923 shifts (9.23 us at 10 ns).
+7,012 flip-flops, 35 of them spares. The longest chain has 918 flip-flops,
+so a full load takes 918 shifts (9.18 us at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock
@@ -541,5 +541,5 @@ and every gated register loses its clock. Sign-off times with copies of those
 libraries without the condition, and so do the shift-mode timing models and
 the read-back of the hand-off constraints. Timed so, every end of either
 level meets hold in shift mode at SS, TT and FF at both grades, the worst by
-+8.6 ps (partition) and +3.8 ps (top) at FF (whole sign-off runs of release
-2.2).
++8.2 ps (partition) and +3.9 ps (top) at FF (whole sign-off runs of release
+2.3).

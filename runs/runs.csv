@@ -101,3 +101,5 @@ cts_leaves,64db7b5,part,cts,27.8,0.0,5.6,,,4725.2,26573,release 2.2's clock stag
 top_power_up_1,f5f70c4,top,signoff,,,,,,,,candidate tree with tb/proposed/dmp_top_tb.sv (run power_up with gains after it): dmp_top and dmp_top_1200 --only design bench coverage mutants gatesim SIGNOFF PARTIAL with every item passed; mutants 28/30 -> 29/30 at both grades (mutant 4 caught) and control 20/20; coverage 100% / 98.9%; gate-level 24/24; the three random starts of each gate-level run differ; make power-up-netlist 16 runs pass from seeds 1 to 4 with different starts
 ci_9,,block,ci,,,,,,,,CI (make ci THREADS=4 with two threads a lane) from a clean clone of the proposed testbench's tree before it joined the main line: 33 passed 0 failed in 2296 s; main lane 992 s; second lane 1148 s for the locked top function items and 1148 s for the proposed testbench (make candidate-function-ci; mutant 4 caught); lock not applicable (no lock beside the clone)
 dev_record_9,b8e839b,both,signoff,80.2,0.0,3.9,,0,4677.9,27217,development sign-off of release 2.3 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 230.14 / 257.52 mW (release 2.2 231.19 / 258.63); flip-flop skew 22.6 / 24.7 ps at SS; hold cells 945 / 1430; partition setup at 1.2 GHz +80.2 ps; partition SLVT 13.29%
+release_9,7736612,both,release,80.2,0.0,3.9,,0,,244614,Release 2.3 from a clean checkout: make -j2 signoff exit 0 (3633 s beside CI); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (624/637/2190/2191 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to dev_record_9; flip-flop skew 22.6 / 24.7 ps; hold cells 945 / 1430 / block 8990; block power 230.14 / 257.52 mW
+ci_10,7736612,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 7736612 at THREADS=3 beside the release run: 34 passed 0 failed in 2416 s; second lane 1231 s (top function items) and 1182 s (proposed top testbench); an earlier run on fba026d failed ci-spares (no 3_cts.chains in CI's placement-only flow), fixed in b8e839b

@@ -20,18 +20,19 @@ files in four banks (green), the top's own cells in the 25.92 um spine band
 along the south edge (orange), and the 2,336 data pins below it (inputs cyan,
 outputs pink), with the clock, reset, ring and scan pins on the west edge.
 The supply grid and the wiring are left out. `make pictures` draws it from
-the final GDS; the picture is of release 2.2's layout (run record
-release_8).
+the final GDS; the picture is of release 2.3's layout (run record
+release_9).
 
 ## Status
 
-### Release 2.2
+### Release 2.3
 
-Release 2.2 is the product: revision 3 of the RTL on one layout of each
-level, built for the 1.2 GHz grade and signed off at both grades. It
-recovers 8.1% of the block's workload power at both grades against release
-2.1, with the same outlines, pins, pin order, register files, ports and
-registers. Each level's one layout is judged by two sign-off
+Release 2.3 is the product: revision 3 of the RTL on one layout of each
+level, built for the 1.2 GHz grade and signed off at both grades. Its clock
+trees are balanced again after the sizing that saved release 2.2's clock
+power, its scan chains follow the trees, and it has 45% fewer hold cells,
+with the same outlines, pins, pin order, register files, ports, registers
+and power. Each level's one layout is judged by two sign-off
 configurations: `dmp_part` and `dmp_top` at 1.03125 GHz, and
 `dmp_part_1200` and `dmp_top_1200` at 1.2 GHz, whose limits take the
 shorter period and 1.4 mW a register file. All four give SIGNOFF PASS,
@@ -40,71 +41,68 @@ with `--release` too, and nothing is listed as pending.
 | target | requirement | 1.03125 GHz (`dmp_part`, `dmp_top`) | 1.2 GHz (`dmp_part_1200`, `dmp_top_1200`) | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS, nothing open | PASS at both levels (30 and 31 checks passed), and with `--release` | PASS at both levels (30 and 31 checks passed), and with `--release` | `signoff run` |
-| workload power | at least 5% below release 2.1: 238.9 and 267.3 mW | block 231.19 mW (release 2.1: 251.46, -8.1%); partition 27.46 mW (28.92); top's own cells 11.49 mW (20.10) | block 258.63 mW (281.34, -8.1%); partition 30.72 mW (32.37); top's own cells 12.85 mW (22.37) | sign-off power (estimate) |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 / 833.333 ps, 30 ps uncertainty | partition +173.8 ps, top +231.3 ps | partition +37.5 ps, top +94.9 ps | sign-off slack |
-| hold at SS and FF | 8 ps uncertainty, both modes | partition +8.6 ps, top +3.8 ps (FF) | the same | sign-off slack |
-| flat timing (setup / hold) | met in both modes at SS and FF | func +173.7 / +19.3 ps at SS, +513.1 / +3.8 ps at FF; shift +684.8 / +19.3, +828.5 / +3.8 ps | func +37.4 / +19.3 ps at SS, +376.7 / +3.8 ps at FF; shift +548.4 / +19.3, +692.1 / +3.8 ps | `make flat-timing` |
-| timing models | both modes within the larger of 5% and 10 ps | shift 0.79 / 2.81 ps, func 1.92 ps at the top; partition `ring_rst_n` setup 206 ps (within 5%) | the same | `make model-check` |
-| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; the spine uses up to 269.8 ps in, 176.4 ps out | `make port-paths` |
-| port budgets at the block | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 23.1 ps (top), 15.0 ps (partition) | met | sign-off sdc, slack, clocks |
-| SLVT share | at most 28% | partition 8.29%, top 11.86% | one layout | `make vt-share-part vt-share-top` |
-| clock | balanced trees, flip-flop skew at most 60 ps | flip-flop skew 48.5 ps (partition), 42.4 ps (top) at SS; insertion 245 ps and 540 ps; slew 29.9 and 27.5 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
-| hold cells | | partition 1,822, top 1,671, block 16,247 (release 2.1: 919, 1,244, 8,596) | one layout | `make hold-cells-part hold-cells-top` |
-| spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 37 groups, 18.12 um, 0.82%; top 73 groups, 18.71 um, 1.80% | one layout | `make spares-part spares-top` |
+| workload power | at most 1% above release 2.2: 233.5 and 261.2 mW | block 230.14 mW (release 2.2: 231.19); partition 27.31 mW (27.46); top's own cells 11.67 mW (11.49) | block 257.52 mW (258.63); partition 30.56 mW (30.72); top's own cells 13.04 mW (12.85) | sign-off power (estimate) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 / 833.333 ps, 30 ps uncertainty; partition at least +60 ps at 1.2 GHz | partition +216.6 ps, top +229.4 ps | partition +80.2 ps (release 2.2: +37.5), top +93.1 ps | sign-off slack |
+| hold at SS and FF | 8 ps uncertainty, both modes | partition +8.2 ps, top +3.9 ps (FF) | the same | sign-off slack |
+| flat timing (setup / hold) | met in both modes at SS and FF | func +216.6 / +17.9 ps at SS, +532.7 / +4.0 ps at FF; shift +625.4 / +17.9, +801.5 / +4.0 ps | func +80.2 / +17.9 ps at SS, +396.3 / +4.0 ps at FF; shift +489.1 / +17.9, +665.2 / +4.0 ps | `make flat-timing` |
+| timing models | both modes within the larger of 5% and 10 ps | shift 0.81 / 2.77 ps, func 1.68 ps at the top; partition `ring_rst_n` setup 192.2 ps (within 5%) | the same | `make model-check` |
+| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; the spine uses up to 292.7 ps in, 187.3 ps out | `make port-paths` |
+| port budgets at the block | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 12.9 ps (top), 4.1 ps (partition) | met | sign-off sdc, slack, clocks |
+| SLVT share | at most 28% | partition 13.29% (release 2.2: 8.29%), top 11.09% (11.86%) | one layout | `make vt-share-part vt-share-top` |
+| clock | flip-flop skew at SS at most 25 ps (partition) and 30 ps (top) | 22.6 ps (partition), 24.7 ps (top) at SS; 14.6 and 25.2 ps at FF (release 2.2: 48.5 and 42.4 ps at SS); insertion 229 ps and 522 ps; slew 34.0 and 30.2 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
+| hold cells | block at most 10,000, each level below release 2.2 | partition 945, top 1,430, block 8,990 (release 2.2: 1,822, 1,671, 16,247) | one layout | `make hold-cells-part hold-cells-top` |
+| spare cells | every cell within 20 um of a spare of each kind, at most 2% of the cell area | partition 35 groups, 18.09 um, 0.79%; top 71 groups, 18.63 um, 1.75% | one layout | `make spares-part spares-top` |
 | full scan, four-state reset | every chain shifts; no control output unknown | 9 and 81 chains; the block's nine power-up runs and the partition pass on RTL and on the final netlists | one layout | `make scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-part-netlist` |
-| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.25%, top 0.46% | partition 0.28%, top 0.51% | sign-off ir (estimate) |
-| area, cells | | standard cells 4,776.8 um2 (partition), 4,329.3 um2 (top); placed 27,515 and 27,252, 247,372 in all | one layout | sign-off placement |
+| static drop | 2.5% a rail: 0.8% partition, 1.7% top | partition 0.34%, top 0.46% | partition 0.39%, top 0.51% | sign-off ir (estimate) |
+| area, cells | | standard cells 4,677.9 um2 (partition), 4,333.7 um2 (top); placed 27,217 and 26,878, 244,614 in all | one layout | sign-off placement |
 | throughput, read latency | 32 symbols a cycle; at most K + 6 = 14 cycles | 32; 13 (K + 5) | the same | testbenches |
 | testbench quality | 90% lines and branches, 26 of 30 and 14 of 20 mutants | partition 100% / 98.3%, 28/30 and 18/20; top 100% / 98.9%, 28/30 and 20/20 | partition on the grade's own cases 100% / 98.3%, 28/30 and 18/20; top the same as at 1.03125 GHz | sign-off coverage, mutants |
 | withdrawn 128x64 macro | in no netlist, the build fails on it | none; the fault patches stop each level's netlist build | one layout | `make check-withdrawn`; sign-off faults |
 | outline, channels, layers | fixed at RTL freeze; channels at most 12 um | 12,317 um2 and 124,230 um2; 6.624 um; partition M2 to M6, top M2 to M7 | one layout | sign-off goals, routing; `make check-floorplan-part check-floorplan-top` |
 
-Release 2.2 is commit 64db7b5. A clean checkout of it, beside the locked
+Release 2.3 is commit 7736612. A clean checkout of it, beside the locked
 limits and testbenches and with an empty build folder, gave SIGNOFF PASS at
 all four configurations in `make -j2 signoff` and again in `signoff run
 --release`, every own check passed at both grades, and `make handoff`
-built 33 files (run record release_8, which gives every figure above).
+built 33 files (run record release_9, which gives every figure above).
 Its final DEFs are byte-equal to those of the development runs with
 `--record` whose figures `runs/signoff.csv` holds. CI from a clean clone of
-64db7b5 passed 32 steps, none failed (1,726 s at three threads beside the
-release run). The commits after 64db7b5 change documents, run records and
-the power split's handling of the synthesized gates' names, and add the
-proposed top testbench with its checks (below). None changes the RTL, the
-constraints or the layout scripts.
+7736612 passed 34 steps, none failed (2,416 s at three threads beside the
+release run). The commits after 7736612 change documents and run records
+only.
 
-What changed from release 2.1 (commit 347c359, run record release_7), and
-why (run record power_1 splits release 2.1's power by cause):
+What changed from release 2.2 (commit 64db7b5, run record release_8), and
+why (run record clock_tree_1 reads release 2.2's trees as built; run
+record clock_tree_2 gives the fixes and the trials that chose them):
 
-- Synthesis gives every set of four or more partition registers with a
-  shared enable a clock gate of its own (675 gates for 4,398 bits), also
-  behind the gates that the RTL places. Inside a gated unit the engine
-  rows, labels and columns, the front end's records, the ring and
-  core-link registers and the counters were enabled registers on a free
-  clock: the engines' flip-flops took 39.5% of clock edges while their data
-  changed on 7.3% of cycles. The layout's scan step ties the new gates'
-  test enables to `scan_en`. The partition's register power falls from
-  5.14 to 3.89 mW.
-- After each clock tree every clock buffer is cut to the smallest that
-  keeps its output slew under 40 ps at the slow corner (at the top the
-  leaves only), and the partition's tree aims at 60 ps at the registers.
-  The tree builder had given the top's leaves BUFx12f in SLVT for six to
-  ten flip-flops within ten microns. The top's clock network falls from
-  7.78 to about 3.2 mW.
-- RTL revision 3 stops the top's delay-line entries at and beyond each
-  group's tap while the aligner is locked. The workload's delays left 44 of
-  56 entries (2,816 flip-flops, 4.0 mW) moving data that nothing reads.
-  Ports, registers and cycles are unchanged (specification, Revision 3;
-  design review rows D1 to D4); `make delay-line` compares revisions 2 and
-  3 cycle for cycle.
-- The slack given up, worst end by class at 1.2 GHz (SS, `make
-  slack-classes`): in the partition gain scaling +65.1 to +37.5 ps, output
-  stage +82.2 to +54.1 ps, front end +91.2 to +85.3 ps, register-file write
-  +263.9 to +225.5 ps, other core paths (now the clock-gate enables) +237.7
-  to +150.4 ps and ring ports +690.8 to +613.3 ps; the other classes gained.
-  The top's setup went from +89.6 to +94.9 ps. The hold cells nearly
-  doubled (scan hops and register paths behind the new gates in the
-  partition); they draw 0.22 mW of the
-  saving back (1.05 mW in all at 1.03125 GHz, against 0.83 mW in release 2.1).
+- Release 2.2 cut every clock buffer to the smallest size that holds 40 ps
+  of slew at its output. That lost the balance that the tree builder had
+  reached (10.4 ps in the partition), since each branch's delay then
+  depended on how far its buffers shrank, and the partition's flip-flop
+  skew rose to 48.5 ps. A second pass now follows the sizing: from the
+  root down, each clock buffer takes the smallest size that brings the
+  middle of its registers' arrivals within 2 ps of the clock's median. The
+  sizing's power saving stays.
+- The chains were ordered at placement, before the tree, so nearly every
+  scan hop joined two clock gates and needed hold cells. Each chain now
+  keeps its flip-flops and ports and takes them in the tree's order after
+  the tree: the partition's scan hold cells fell from 581 to 94.
+- The partition's register files take the clock about a buffer before its
+  flip-flops, since their pins ask 50 ps of hold and the write paths that
+  give up that time keep over 200 ps at 1.2 GHz: 165 hold cells at their
+  pins instead of 431.
+- With the tree balanced, the lanes' gain scaling and the output stage's
+  select kept about 40 ps at 1.2 GHz. The constraints' flow mode, which
+  only synthesis and layout read, bounds both 55 ps inside the period, so
+  that synthesis builds them faster; sign-off times them against the
+  period.
+- At the top every spine chain loses the same number of stages, since
+  column-by-column rounding had set whole columns a stage apart, and the
+  trunk's feed runs 40 rows below its branches, where its west half no
+  longer comes 20 ps after its east half once routed.
+- No RTL changed. The partition's netlist is new (the flow mode's bounds);
+  sign-off's equiv and rtl checks prove both netlists, and CI's equivalence
+  proof passes.
 
 ### Proposed top testbench
 
@@ -131,6 +129,7 @@ signoff` rebuild its layouts and sign-off runs.
 
 | release | commit | record | content |
 |---|---|---|---|
+| 2.2 | 64db7b5 | release_8, power_1 | revision 3 (the delay line stops beyond its tap while locked) with synthesized clock gates and clock buffers sized for slew; block power 231.19 and 258.63 mW (8.1% below 2.1); flip-flop skew 48.5 / 42.4 ps, 16,247 hold cells, partition setup +37.5 ps at 1.2 GHz |
 | 2.1 | 347c359 | release_7, candidate_1 | revision 2 on release 2.0's partition and a balanced top; the first release signed off at both grades (setup +201.5 / +226.0 ps, +65.1 / +89.6 ps at 1.2 GHz); block power 251.46 and 281.34 mW |
 | 2.0 | b675420 | release_6, grade_1200_2 | revision 2 of the RTL (scale resets to 0x6, configuration receiver held in ring reset) on a layout built for 1.2 GHz; signed off at 1.03125 GHz (setup +201.5 / +193.8 ps), the 1.2 GHz configurations open on the locked cases' timing |
 | 1.3 | 5bf1d21 | release_5, eco_1 | release 1.2's layout with ECO 1 (scale resets to 0x6) as a metal-only change through twelve spare cells; the ECO's stage script is `flow/eco1/part.tcl` at that commit |
@@ -141,8 +140,8 @@ signoff` rebuild its layouts and sign-off runs.
 ### Open points and weaknesses
 
 - The locked top testbench has no run that catches the top's mutant 4
-  (partition 7's configuration receiver never in reset), so release 2.2's
-  sign-off keeps 28 of 30 at the top (run record release_8). The proposed
+  (partition 7's configuration receiver never in reset), so release 2.3's
+  sign-off keeps 28 of 30 at the top (run record release_9). The proposed
   copy (commit f5f70c4) catches it at both grades and awaits the lock (run
   record top_power_up_1). No legal power-up order shows the missing hold
   at the block's ports without cell delays: under the rule the ring side's
@@ -157,38 +156,43 @@ signoff` rebuild its layouts and sign-off runs.
   a fixed seed; `make power-up-netlist` runs the partition's and the
   proposed top's `power_up` on the final netlists from seeds 1 to 4, each
   from its own random start.
-- The hold cells nearly doubled against release 2.1 (block 16,247 against
-  8,596). In the partition they sit on scan hops and register paths whose
-  capture flip-flops now lie behind the synthesized gates (scan 581, other
-  register paths 620); at the top the `dec_` outputs, whose registers'
-  leaves became smaller, take 246 (47 in release 2.1) and the `cr_` inputs
-  1,223 (1,149). They cost 0.22 mW and no slack class its margin.
-- The 1.2 GHz partition keeps +37.5 ps of setup on the gain scaling paths
-  (+65.1 ps in release 2.1); the change of revision 3 is not a metal-only
-  one, so a later ECO starts from this layout's spares.
+- The partition's SLVT share rose from 8.29% to 13.29% (within the 28%
+  limit), and leakage with it by under 0.01 mW. The cause is in the flow
+  mode's timing of `scan_en`: timed against the core clock, its crossing
+  into the ring node's flip-flops draws the layout's repair into the
+  `scan_en` tree, which holds 1,674 SLVT buffers (release 2.2: 627).
+  Leaving `scan_en` untimed there took the share to 2.0%, but the tree of
+  that layout had shallow free branches that the balance pass cannot slow
+  by sizing (36.0 ps of skew; 26.1 ps with delay buffers on early leaves),
+  so it was not taken (run record clock_tree_2).
+- 551 of each partition's 945 hold cells lie on register paths between two
+  clock gates' branches, where the capture clock comes 3.6 ps after the
+  launch on average and the 5% derate acts below the common point.
+- The top's routed trunk still reaches its west half's quarter buffers
+  about 7 ps after the east half's, though both halves have the same length
+  on the same layer; a double-width rule did not close it. The top's skew
+  follows the partition's insertion through the spine chains, so it moved
+  between 24.8 and 34.4 ps over the trials' partitions.
+- The two register classes with the least setup slack at 1.2 GHz hold
+  their 60 ps through the flow mode's bounds, not through slack of their
+  own; a change to either path must keep its bound in the constraints.
 - The claim that revision 3 changes no port rests on the lock-window
   argument (specification, Revision 3), its review (rows D1 to D4) and
   `make delay-line`'s random comparison of 400,000 cycles, not on a formal
   proof: no equivalence check can pair the changed delay-line registers.
-- The partition's timing model gives `ring_rst_n` 206 ps less setup than
+- The partition's timing model gives `ring_rst_n` 192.2 ps less setup than
   the level's own timing at SS, within the model check's bound of 5%
   (225 ps of the 4.5 ns ring budget): the view writer drops the pin's own bound into the
   new `clk` synchronizer (the ring budget plus one core period), so the
   model is optimistic there. The top drives the pin from a spine register
   with about 4 ns to spare against either figure.
-- On release 2.2's layouts the layout's timer agrees with sign-off at
-  1.2 GHz within 2.5 ps on the partition's register classes and within
-  0.3 ps on the top's, except the top's internal register paths at hold
-  (4.5 ps pessimistic at one end). At the top the layout reads the `dec_`
-  outputs up to 66.0 ps worse at setup and 40.6 ps worse at hold than
-  sign-off (release 2.1: 62.7 and 33.5 ps), so it pads them with hold cells
-  that sign-off does not need (246 cells, under 0.02 mW). The cause is
-  traced (run record power_1): for an output the layout's timer takes the
-  reference register's late clock arrival as the capture edge where
-  sign-off takes its early one, so the gap follows the 5% derates on the
-  top's insertion. The flow's offsets below were not re-derived from this
-  layout (`make correlate-part correlate-top`, development build of
-  64db7b5).
+- The layout's output offsets were not re-derived from release 2.3's
+  layout, and the correlation record was not rerun on it. On release 2.2's
+  layouts the layout read the top's `dec_` outputs up to 40.6 ps worse at
+  hold than sign-off, because for an output its timer takes the reference
+  register's late clock arrival as the capture edge where sign-off takes
+  its early one, so the top pads them with hold cells that sign-off does
+  not need (205 in release 2.3, 246 in release 2.2, under 0.02 mW).
 - The two timers take a port budget's reference register differently (the
   layout's as a register outside the block, sign-off's on the data path's
   own side), so the layout reads output hold worse and input hold up to
@@ -226,18 +230,16 @@ signoff` rebuild its layouts and sign-off runs.
 - Two bench checks run the core clock at 20 ns to reach crossing races that
   the nominal clock hides. The top's first block after a lock is not
   delivered, as the interface specifies.
-- CI took 1,022 s from a clean clone of 0235c94 at the default eight
-  threads (four a lane), with the top's function items (its mutant runs,
-  749 s) in a second lane; on 64db7b5, at three threads beside the release
-  run, it took 1,726 s (32 passed, with the delay-line comparison and its
-  self-test added). The proposed top testbench's function items follow
-  the locked top's in the second lane (597 s at four threads). From a clean
-  clone of the proposal's tree at four threads, two a lane, CI passed 33 steps in
-  2,296 s, the second lane being the longer. At eight threads it is
-  estimated at about 1,350 s, over the 20-minute aim, and not measured
-  (run record top_power_up_1). It runs the sign-off command's
-  function items and early checks, not its whole runs, which `make signoff`
-  does in about an hour.
+- CI runs the top's function items and then the proposed top testbench's
+  in a second lane beside the rest. From a clean clone of 7736612 at three
+  threads beside the release run (two in the second lane) it passed 34
+  steps in 2,416 s, the second lane being the longer (1,231 s for the
+  locked top's items, 1,182 s for the proposed copy's). At the default
+  eight threads, four a lane, it took 1,022 s before the proposed copy's
+  step (on 0235c94), so it is expected near 1,300 s, over the 20-minute
+  aim; that was not measured. It runs the sign-off command's function items
+  and early checks, not its whole runs, which `make signoff` does in about
+  an hour.
 
 ## Building and testing
 
