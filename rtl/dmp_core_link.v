@@ -56,12 +56,17 @@ module dmp_core_link (
 
     // status sender, a new snapshot whenever the last one is acknowledged;
     // cfg_ready low in a snapshot asks the ring side for the configuration,
-    // and the sender's own idle test is all the load needs
+    // and the sender's own idle test is all the load needs. The synchronized
+    // ring reset flushes its request: it falls within four clk cycles of the
+    // pin, before the ring node's registered reset, and rises before that
+    // reset releases, so the ring node is held for the whole flush apart from
+    // one edge at its start, at which the held data has not changed
     dmp_toggle_tx #(
         .WIDTH(49)
     ) u_status_tx (
         .clk(clk),
         .rst_n(rst_n),
+        .flush(~ring_rst_sync_n),
         .load(1'b1),
         .data_in({cfg_ready, blocks_completed, dropped_records, short_blocks}),
         .ack_async(status_ack),

@@ -132,6 +132,8 @@ module dmp_ring_node (
     ) u_config_tx (
         .clk(ring_clk),
         .rst_n(ring_rst_n),
+        // the core's receiver is held from before this reset acts
+        .flush(~ring_rst_n),
         .load(send_pending),
         .data_in({scale, gain[3], gain[2], gain[1], gain[0]}),
         .ack_async(config_ack),

@@ -101,6 +101,7 @@ module dmp_top (
     dmp_aligner u_aligner (
         .clk(clk),
         .rst_n(core_rst_sync_n),
+        .ring_rst_n(ring_rst_sync_n),
         .in_start(in_start),
         .tap_start(tap_start),
         .ready(ready),
