@@ -65,5 +65,5 @@ signoff-top_1200: kit top-gds $(call signoff_after_part,_1200)
 own-checks: check-withdrawn size-spec vt-share-part vt-share-top check-floorplan-part \
 	check-floorplan-top clock-part clock-top scan-shift-part scan-shift-top reset-x \
 	$(addprefix flat-timing-,$(GRADES)) $(addprefix model-check-,$(GRADES)) clock-insertion size-units \
-	handoff-sdc-check spares-part spares-top reset-x-part-netlist reset-x-netlist reset-x-hold-selftest reset-cdc bench-part-1200 delay-line \
+	handoff-sdc-check spares-part spares-top reset-x-part-netlist reset-x-netlist reset-x-hold-selftest reset-cdc reset-cdc-top reset-cdc-selftest bench-part-1200 delay-line \
 	power-up-netlist

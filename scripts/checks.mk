@@ -123,7 +123,7 @@ CI_SELFTESTS += kit-selftest check-withdrawn-selftest check-pins check-pins-self
 	check-floorplan-selftest vt-share-selftest
 
 # the withdrawn-macro check runs last, once the netlists of the flow exist
-CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc signoff-function-part \
+CI_STEPS = kit $(CI_SELFTESTS) cases cases-top reset-x reset-x-selftest reset-cdc reset-cdc-top reset-cdc-selftest signoff-function-part \
 	signoff-function-part_1200 signoff-function-top_1200 bench-part-1200 ci-part-place ci-spares ci-equivalence \
 	early-part early-top early-part_1200 early-top_1200 check-floorplan-part check-withdrawn
 

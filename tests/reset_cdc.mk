@@ -53,7 +53,7 @@ reset-x-hold-selftest: $(SCAN_CELLS)
 # of a configuration transfer, each run from a random start of the partition
 RESET_CDC_DIR   ?= $(BUILD)/reset_cdc
 RESET_CDC_RTL   ?= $(sort $(wildcard rtl/*.v))
-RESET_CDC_TESTS := power_up core_alone ring_alone both ring_transfer core_transfer
+RESET_CDC_TESTS := power_up core_alone ring_alone both ring_transfer core_transfer core_status
 RESET_CDC_SEEDS ?= 1 2 3 4
 
 $(RESET_CDC_DIR)/files.f: $(RESET_CDC_RTL) sim/fakeregfile_64x64.v $(BENCH_TOP_ICG) tests/reset_x/reset_cdc_tb.sv
@@ -77,6 +77,49 @@ reset-cdc: $(RESET_CDC_DIR)/files.f
 	    done; \
 	done; \
 	exit $$status
+
+# the top's status crossing under core and ring resets in each clk cycle of
+# a status transfer, from random starts of the block
+RESET_CDC_TOP_DIR   ?= $(BUILD)/reset_cdc_top
+RESET_CDC_TOP_TESTS := core_status ring_status
+RESET_CDC_TOP_SEEDS ?= 1 2
+
+$(RESET_CDC_TOP_DIR)/files.f: $(RESET_CDC_RTL) sim/fakeregfile_64x64.v $(BENCH_TOP_ICG) tests/reset_x/reset_cdc_top_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+.PHONY: reset-cdc-top
+reset-cdc-top: $(RESET_CDC_TOP_DIR)/files.f
+	@test -n '$(value sim_random)' || { echo "reset-cdc-top: sim_random is not set"; exit 1; }
+	@status=0; \
+	for seed in $(RESET_CDC_TOP_SEEDS); do \
+	    for test in $(RESET_CDC_TOP_TESTS); do \
+	        log=$(RESET_CDC_TOP_DIR)/$$test.$$seed.log; \
+	        timeout 1200 $(call sim_random,dmp_top,$$seed) -f $< --top reset_cdc_top_tb +test=$$test > $$log 2>&1; \
+	        code=$$?; \
+	        if [ $$code -eq 0 ] && grep -q '^RESET-CDC PASS' $$log && ! grep -q 'RESET-CDC FAIL' $$log; then \
+	            echo "seed $$seed $$(grep '^RESET-CDC PASS' $$log)"; \
+	        else \
+	            echo "seed $$seed RESET-CDC FAIL top $$test, exit $$code ($$log)"; grep 'RESET-CDC FAIL' $$log | head -3; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# the crossing runs must fail on a sender whose reset acts while its
+# request is in flight, as the sender's reset did before the flush input
+RESET_CDC_BAD_DIR := $(BUILD)/checks/reset_cdc_bad
+RESET_CDC_BAD_RTL := $(filter-out rtl/dmp_toggle_tx.v,$(RESET_CDC_RTL)) $(RESET_CDC_BAD_DIR)/rtl/dmp_toggle_tx.v
+
+.PHONY: reset-cdc-selftest
+reset-cdc-selftest:
+	@mkdir -p $(RESET_CDC_BAD_DIR)/rtl
+	sed 's/^            if (idle) begin$$/            if (1'"'"'b1) begin/' rtl/dmp_toggle_tx.v > $(RESET_CDC_BAD_DIR)/rtl/dmp_toggle_tx.v
+	! cmp -s rtl/dmp_toggle_tx.v $(RESET_CDC_BAD_DIR)/rtl/dmp_toggle_tx.v
+	scripts/expect_fail.sh "with its request unacknowledged" $(MAKE) --no-print-directory reset-cdc \
+		RESET_CDC_RTL="$(RESET_CDC_BAD_RTL)" RESET_CDC_DIR=$(RESET_CDC_BAD_DIR)/part RESET_CDC_TESTS=core_status RESET_CDC_SEEDS=1
+	scripts/expect_fail.sh "aligner status held data changed" $(MAKE) --no-print-directory reset-cdc-top \
+		RESET_CDC_RTL="$(RESET_CDC_BAD_RTL)" RESET_CDC_TOP_DIR=$(RESET_CDC_BAD_DIR)/top RESET_CDC_TOP_TESTS=core_status RESET_CDC_TOP_SEEDS=1
 
 # power-up runs on the final netlists, each from a random start of every
 # register drawn from its own seed: the partition's run on the partition and

@@ -100,6 +100,68 @@ module reset_cdc_tb;
         last_ready = cfg_ready;
     end
 
+    // Each sender's held data may change only while the sender is idle, and
+    // a receiver takes it only when it has held still for at least one clk
+    // cycle, the constraints' bound on the crossing. The sender side is
+    // sampled at the falling edge of its clock: a change at a rising edge
+    // must follow a falling edge at which the request was acknowledged.
+    logic [48:0] status_last;
+    logic status_idle_last = 1'b1;
+    logic [35:0] config_last;
+    logic config_idle_last = 1'b1;
+    realtime status_changed = 0;
+    realtime config_changed = 0;
+    int status_changes = 0;
+    int status_takes = 0;
+
+    always @(dut.u_core_link.u_status_tx.data_hold)
+        status_changed = $realtime;
+
+    always @(dut.u_ring_node.u_config_tx.data_hold)
+        config_changed = $realtime;
+
+    always @(negedge clk) begin
+        if (armed && dut.u_core_link.u_status_tx.data_hold !== status_last) begin
+            status_changes++;
+            if (status_idle_last !== 1'b1)
+                fail($sformatf("status held data changed from %h to %h with its request unacknowledged",
+                    status_last, dut.u_core_link.u_status_tx.data_hold));
+        end
+        status_last = dut.u_core_link.u_status_tx.data_hold;
+        status_idle_last = dut.u_core_link.u_status_tx.idle;
+    end
+
+    always @(negedge ring_clk) begin
+        if (armed && dut.u_ring_node.u_config_tx.data_hold !== config_last && config_idle_last !== 1'b1)
+            fail($sformatf("configuration held data changed from %h to %h with its request unacknowledged",
+                config_last, dut.u_ring_node.u_config_tx.data_hold));
+        config_last = dut.u_ring_node.u_config_tx.data_hold;
+        config_idle_last = dut.u_ring_node.u_config_tx.idle;
+    end
+
+    // each receiver's take, sampled between its clock's edges
+    logic status_take_next = 1'b0;
+    logic config_take_next = 1'b0;
+
+    always @(negedge ring_clk)
+        status_take_next = dut.u_ring_node.status_take;
+
+    always @(negedge clk)
+        config_take_next = dut.u_core_link.config_take;
+
+    always @(posedge ring_clk)
+        if (armed && status_take_next === 1'b1) begin
+            status_takes++;
+            if ($realtime - status_changed < period_ns)
+                fail($sformatf("ring node took status held data %0.3f ns after it changed",
+                    $realtime - status_changed));
+        end
+
+    always @(posedge clk)
+        if (armed && config_take_next === 1'b1 && $realtime - config_changed < period_ns)
+            fail($sformatf("core took configuration held data %0.3f ns after it changed",
+                $realtime - config_changed));
+
     // ring writes, each served at the rising edge between two falling ones
     task automatic ring_write(input [7:0] address, input [15:0] data);
         @(negedge ring_clk);
@@ -295,6 +357,24 @@ module reset_cdc_tb;
         end
     endtask
 
+    // a core reset of minimum length asserted in each clk cycle of a status
+    // transfer, counted from the request's toggle; the snapshot carries
+    // cfg_ready high, so the sender's reset values differ from it
+    task automatic run_core_status;
+        realtime released;
+        int offset;
+        for (offset = 0; offset < 48; offset++) begin
+            settle(FIRST_CONFIG);
+            @(dut.u_core_link.u_status_tx.req);
+            repeat (offset) @(posedge clk);
+            core_reset_low();
+            core_reset_release(4, released);
+            expect_config(FIRST_CONFIG, released, CORE_RESET_BOUND, $sformatf("core reset %0d clk cycles into a status transfer", offset));
+        end
+        if (status_takes == 0 || status_changes == 0)
+            fail($sformatf("status sender not exercised: %0d takes, %0d changes", status_takes, status_changes));
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test))
             test = "power_up";
@@ -309,6 +389,7 @@ module reset_cdc_tb;
             "both": run_both();
             "ring_transfer": run_ring_transfer();
             "core_transfer": run_core_transfer();
+            "core_status": run_core_status();
             default: fail("unknown test");
         endcase
 
