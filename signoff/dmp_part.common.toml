@@ -23,17 +23,17 @@ reason = "request and acknowledge toggles, each into a two-flop synchronizer"
 scheme = "synchroniser"
 from = ["ring_rst_n"]
 to = ["u_core_link.u_ring_rst_sync.stage1"]
-reason = "the ring reset pin into a two-flop synchronizer in the core, whose output holds the configuration receiver in reset while the ring side is in reset"
+reason = "the ring reset pin into a two-flop synchronizer in the core, whose output holds the configuration receiver in reset and flushes the status sender's request while the ring side is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_link.u_status_tx.data_hold"]
-reason = "status snapshot held until acknowledged; the ring side takes it when the synchronized request toggles"
+reason = "status snapshot changed only while the sender is idle (its reset waits for the acknowledge, and the ring reset's flush leaves it as it is); the ring side takes it when the synchronized request toggles"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_config_tx.data_hold"]
-reason = "configuration held until acknowledged; the core takes it when the synchronized request toggles"
+reason = "configuration changed only while the sender is idle (the ring reset flushes the request and leaves the data as it is); the core takes it when the synchronized request toggles"
 
 [[allow]]
 what = "unread_input"

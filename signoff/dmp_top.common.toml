@@ -50,7 +50,15 @@ reason = "request and acknowledge toggles, each into a two-flop synchronizer"
 scheme = "qualified"
 from = ["u_aligner.u_status_tx.data_hold"]
 to = ["u_node.status_copy"]
-reason = "aligner status held until acknowledged; the ring node takes it when the synchronized request toggles"
+reason = "aligner status changed only while the sender is idle (its reset waits for the acknowledge, and the ring reset's flush leaves it as it is); the ring node takes it when the synchronized request toggles"
+
+# the top's synchronized ring reset into the core, where it flushes the
+# aligner's status request (specification, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage2"]
+to = ["u_aligner.u_ring_rst_sync.stage1"]
+reason = "the ring reset synchronizer's output into a two-flop synchronizer on clk, whose output flushes the aligner's status request while the ring side is in reset"
 
 [[crossing]]
 scheme = "other"
