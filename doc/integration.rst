@@ -325,7 +325,9 @@ Clocks
 ``clk`` is 969.697 ps (1.03125 GHz) or 833.333 ps (1.2 GHz) in functional
 mode and 10 ns in shift mode. ``ring_clk`` is 10 ns and asynchronous to
 ``clk``. Both enter at the west edge and must run whenever a reset is
-asserted, because the registers take their resets synchronously.
+asserted, because the registers take their resets synchronously. Either
+clock may stop while no reset is asserted; transfers wait until it runs
+again.
 
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
@@ -471,11 +473,10 @@ The top's input registers first sample ``cr_`` at the fourth ``clk`` edge
 after ``rst_n`` rises, and ``ring_in_*`` is first taken at the fourth
 ``ring_clk`` edge after ``ring_rst_n`` rises. A ring reset returns the gains
 and scales of every partition to their reset values, which reach the cores
-within 14 ``ring_clk`` cycles of its release, so the ring master must write
-them again. After a core reset every partition asks the ring side for a copy
-of its configuration, which arrives within 24 ``ring_clk`` cycles if the ring
-side is out of reset, and otherwise within 14 ``ring_clk`` cycles of the
-ring reset's release. The aligner locks on the first block start seen on
+within the bound of the specification (Reset behaviour), so the ring master
+must write them again. After a core reset every partition asks the ring side
+for a copy of its configuration, which arrives within the bounds given
+there. The aligner locks on the first block start seen on
 all lane groups within its window, and does not deliver that block. Blocks
 are delivered from the next block start on all groups at which every
 partition holds its configuration.

@@ -99,7 +99,9 @@ and record B's in bits 3:0. ``dec_data`` is zero from reset to the first
 valid cycle and holds its last valid value while ``dec_valid`` is low.
 
 At the top, group p's outputs are partition p's, one cycle later. Once the
-aligner forwards, all eight groups show ``dec_block_start`` in the same cycle.
+aligner forwards, all eight groups show ``dec_block_start`` in the same cycle
+when their valid cycles within the block are aligned too; otherwise each
+group's output follows its own valid cycles.
 
 Register ring
 -------------
@@ -127,7 +129,8 @@ is the hop sent minus 9, modulo 64, since each of the nine nodes decrements it
 and the return register does not. A served word returns with the hop it had
 at its node. One word can be sent every
 ``ring_clk`` cycle. Writes to read-only registers set done and change
-nothing. Read data above a register's width is zero. Words in flight are lost
+nothing. Read data above a register's width is zero. Write data above it is
+ignored. Words in flight are lost
 at a ring reset, and ``ring_in_*`` is ignored while the ring is in reset.
 
 Partition registers
@@ -180,30 +183,43 @@ Timing of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A configuration write reaches the core at most 8 ``ring_clk`` cycles after the
-partition's node serves it, when no other transfer is in flight. A status
-snapshot reaches the ring side within 8 ``ring_clk`` cycles of being taken,
-and snapshots follow each other without a gap, so a status read returns
-counters at most 32 ``ring_clk`` cycles old. A status read during an update
-returns either the old or the new snapshot, never a mix, because the ring side
-takes a snapshot in one edge.
+partition's node serves it, also while another transfer is in flight. A write
+served while the core is in reset arrives with the copy (specification, Reset
+behaviour). A status snapshot reaches the ring side within 8 ``ring_clk``
+cycles of being taken, and snapshots follow each other without a gap, so a
+status read returns counters at most 32 ``ring_clk`` cycles old. Each counter
+changes at t0 + 1 of the cycle that it counts (specification, Pipeline and
+latency). A status read during an update returns either the old or the new
+snapshot, never a mix, because the ring side takes a snapshot in one edge and
+the core changes it only once the ring side has acknowledged the last one.
 
-========================================= =================================================
-case                                      outcome
-========================================= =================================================
-ring write while a transfer is in flight  the transfer completes with the older values; one
-                                          more transfer follows with the newest
-two writes before a block start           the block uses the values of the last completed
-                                          transfer
-block start while a transfer lands        the transfer counts if it completed before the
-                                          edge that accepts the block start
-status read during an update              old or new snapshot, whole
-core reset during a transfer              the request is acknowledged without being taken;
-                                          the core asks for a copy afterwards
-ring reset during a transfer              the core takes the transfer only if it lands
-                                          before the ring reset reaches the core, and
-                                          nothing more until the reset ends; a transfer
-                                          of the reset values always follows
-========================================= =================================================
+While the core is in reset, or a clock is stopped, no snapshot is taken: a
+read returns the last snapshot before it or the cleared values, and the bound
+holds again 32 ``ring_clk`` cycles after the release or the restart. A core
+reset lets a snapshot in flight land whole first, and the cleared values then
+arrive at once or with the first snapshot after the release. During a ring
+reset the core sends nothing, and reads return the cleared values from the
+ring reset until the first snapshot after it.
+
+============================================ =================================================
+case                                         outcome
+============================================ =================================================
+ring write while a transfer is in flight     the transfer completes with the older values; one
+                                             more transfer follows with the newest
+two writes before a block start              the block uses the values of the last completed
+                                             transfer
+block start while a transfer lands           the transfer counts if it completed before the
+                                             edge that accepts the block start
+status read during an update                 old or new snapshot, whole
+core reset during a status transfer          the snapshot in flight lands whole, then the
+                                             cleared values, at once or after the release
+core reset during a configuration transfer   the request is acknowledged without being taken;
+                                             the core asks for a copy afterwards
+ring reset during a configuration transfer   the core takes the transfer only if it lands
+                                             before the ring reset reaches the core, and
+                                             nothing more until the reset ends; a transfer
+                                             of the reset values always follows
+============================================ =================================================
 
 Block-start alignment (top)
 ---------------------------
@@ -215,8 +231,8 @@ registers.
 1. A lock attempt opens at the first block start seen while unlocked. Its
    window is that cycle and the 7 after it.
 2. The aligner locks in the cycle in which the last of the eight groups
-   shows its block start inside the window. The skew of group p is its
-   start's offset in the window, and its delay is the largest skew minus its
+   shows its block start inside the window. The skew of group p is the
+   offset of its first start in the window, and its delay is the largest skew minus its
    own, so all groups leave the delay lines together. The locking block
    itself is not forwarded.
 3. If not, the attempt fails. The aligner watches 8 more cycles: if every
@@ -224,11 +240,12 @@ registers.
    missing, decided at the end of those cycles. Block starts during them open
    no attempt. The next attempt opens at the next block start after them.
 4. The first attempt after a reset or after a mismatch sets no error bit,
-   because it can begin inside one block's skew window.
+   because it can begin inside one block's skew window. Its 8 watch cycles
+   still run.
 5. While locked, an aligned cycle in which some groups but not all show a
    block start sets mismatch and unlocks. That cycle is not forwarded,
-   forwarding stops at once, and the next attempt opens at the next block
-   start seen.
+   forwarding stops at once, and the next attempt opens at the first block
+   start that the input registers show in that cycle or later.
 6. Forwarding begins at the first aligned cycle in which all eight groups show
    a block start while locked and every partition's ``cfg_ready`` is high.
    Each ``cfg_ready`` is registered in the spine, so the aligner sees it one
