@@ -63,7 +63,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call stamp,part-route-db,$(PART_DIR)/5_route.odb))
 $(STAMPS)/part-route-db.sha256: $(PART_DIR)/5_route.odb
-$(eval $(call stamp,part-eco,$(PART_FLOW) $(PART_DIR)/settings/eco flow/part/eco.tcl flow/extract.tcl))
+$(eval $(call stamp,part-eco,$(PART_FLOW) $(PART_DIR)/settings/eco flow/part/eco.tcl flow/clock_trim.tcl flow/extract.tcl))
 $(eval $(call stamp,part-eco-db,$(PART_DIR)/6_eco.odb))
 $(STAMPS)/part-eco-db.sha256: $(PART_DIR)/6_eco.odb
 $(eval $(call stamp,part-final,$(PART_FLOW) flow/part/final.tcl flow/extract.tcl))

@@ -131,7 +131,7 @@ $(TOP_DIR)/2_place.odb: $(STAMPS)/top-floorplan-db.sha256 $(STAMPS)/top-place.sh
 
 $(eval $(call stamp,top-cts,$(TOP_FLOW) $(TOP_DIR)/settings/cts flow/top/cts.tcl flow/clock_sizes.tcl flow/scan_order.tcl))
 $(eval $(call stamp,top-route,$(TOP_FLOW) $(TOP_DIR)/settings/route flow/top/route.tcl flow/extract.tcl))
-$(eval $(call stamp,top-eco,$(TOP_FLOW) $(TOP_DIR)/settings/eco flow/top/eco.tcl flow/extract.tcl))
+$(eval $(call stamp,top-eco,$(TOP_FLOW) $(TOP_DIR)/settings/eco flow/top/eco.tcl flow/clock_trim.tcl flow/extract.tcl))
 $(eval $(call stamp,top-final,$(TOP_FLOW) flow/top/final.tcl flow/extract.tcl))
 $(eval $(call stamp,top-place-db,$(TOP_DIR)/2_place.odb))
 $(STAMPS)/top-place-db.sha256: $(TOP_DIR)/2_place.odb

@@ -12,6 +12,8 @@ source flow/part/report.tcl
 # and its hold cells went in after its slew repair
 remove_fillers
 global_route -start_incremental
+source flow/clock_trim.tcl
+trim_clock_leaves $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_BALANCE_SLEW) $::env(CLOCK_TRIM_QUANTILE)
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

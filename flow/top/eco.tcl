@@ -15,6 +15,8 @@ source flow/top/report.tcl
 # estimates, so the last ends under the margin get their cells here
 remove_fillers
 global_route -start_incremental
+source flow/clock_trim.tcl
+trim_clock_leaves $::env(CLOCK_TRIM_WINDOW) $::env(CLOCK_BALANCE_SLEW) $::env(CLOCK_TRIM_QUANTILE)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
     {*}$::env(PNR_HOLD_ARGS)
