@@ -100,11 +100,9 @@ module reset_cdc_tb;
         last_ready = cfg_ready;
     end
 
-    // Each sender's held data may change only while the sender is idle, and
-    // a receiver takes it only when it has held still for at least one clk
-    // cycle, the constraints' bound on the crossing. The sender side is
-    // sampled at the falling edge of its clock: a change at a rising edge
-    // must follow a falling edge at which the request was acknowledged.
+    // held data change only while the sender is idle, and a receiver takes
+    // them only after one clk period of rest, the crossing's bound; a change
+    // at a rising edge must follow a falling edge with the sender idle
     logic [48:0] status_last;
     logic status_idle_last = 1'b1;
     logic [35:0] config_last;

@@ -1,12 +1,5 @@
 `timescale 1ns/1ps
 
-// The top's status crossing, from the aligner to the top's ring node, under
-// core and ring resets asserted in each clk cycle of a status transfer. The
-// aligner's held data may change only while its sender is idle, and the ring
-// node takes it only when it has held still for at least one clk cycle, the
-// constraints' bound on the crossing. Every group carries the same traffic,
-// so the aligner locks and forwards and its snapshot differs from the reset
-// values.
 module reset_cdc_top_tb;
 
     localparam real RING_PERIOD = 10.0;
@@ -70,8 +63,8 @@ module reset_cdc_top_tb;
         errors++;
     endtask
 
-    // traffic: every group valid in every cycle, a block start on all groups
-    // every BLOCK cycles, driven after the rising edge
+    // the same traffic on every group, so that the aligner locks and its
+    // snapshot differs from the reset values
     int cycle = 0;
 
     always @(posedge clk) begin
@@ -81,7 +74,8 @@ module reset_cdc_top_tb;
         cycle++;
     end
 
-    // monitors
+    // held data change only while the sender is idle, and the node takes
+    // them only after one clk period of rest, the crossing's bound
     bit armed = 1'b0;
     logic [44:0] hold_last;
     logic idle_last = 1'b1;
