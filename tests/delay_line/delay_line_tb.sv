@@ -10,6 +10,7 @@ module delay_line_tb;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
+    logic ring_rst_n = 1'b0;
     logic [7:0] group_rst_n = 8'd0;
     logic [7:0] cr_valid = 8'd0;
     logic [7:0] cr_block_start = 8'd0;
@@ -77,14 +78,14 @@ module delay_line_tb;
     endgenerate
 
     dmp_aligner u_current_aligner (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .ring_rst_n(ring_rst_n),
         .in_start(current_in_start), .tap_start(current_tap_start), .ready(current_ready),
         .forward(current_forward), .locked(current_locked), .delay(current_delay),
         .status_ack(status_ack), .status_req(current_status_req), .status_hold(current_status_hold)
     );
 
     dmp_aligner_rev2 u_previous_aligner (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .ring_rst_n(ring_rst_n),
         .in_start(previous_in_start), .tap_start(previous_tap_start), .ready(previous_ready),
         .forward(previous_forward), .delay(previous_delay),
         .status_ack(status_ack), .status_req(previous_status_req), .status_hold(previous_status_hold)
@@ -238,6 +239,7 @@ module delay_line_tb;
         if (reset_left > 0) begin
             reset_left--;
             rst_n = reset_left == 0;
+            ring_rst_n = ring_rst_n || rst_n;
         end else if ($urandom_range(4999) == 0) begin
             reset_left = $urandom_range(6, 1);
             rst_n = 1'b0;

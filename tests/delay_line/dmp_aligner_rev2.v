@@ -2,6 +2,7 @@
 module dmp_aligner_rev2 (
     input clk,
     input rst_n,
+    input ring_rst_n,
     input [7:0] in_start,
     input [7:0] tap_start,
     input [7:0] ready,
@@ -131,11 +132,20 @@ module dmp_aligner_rev2 (
     // status snapshot to the ring side
     wire [44:0] status = {aligned_blocks, skew, missing, skew_over, mismatch, forwarding, locked};
 
+    wire ring_rst_sync_n;
+
+    dmp_sync2 u_ring_rst_sync (
+        .clk(clk),
+        .d(ring_rst_n),
+        .q(ring_rst_sync_n)
+    );
+
     dmp_toggle_tx #(
         .WIDTH(45)
     ) u_status_tx (
         .clk(clk),
         .rst_n(rst_n),
+        .flush(~ring_rst_sync_n),
         .load(1'b1),
         .data_in(status),
         .ack_async(status_ack),
