@@ -1,15 +1,8 @@
-# Clock trim on the routed parasitics, at the start of each level's ECO
-# stage. The balance pass of the clock stage works on placement estimates,
-# and the routed tree kept groups of registers up to 20 ps from the rest. A
-# cell that drives register clock pins directly (a leaf buffer or a clock
-# gate), or the clock cell one level above such cells, whose registers lie
-# more than window ps from the clock's centre takes the size and threshold
-# flavour of its own function that leaves the least arrival outside the
-# window, summed over its registers and, for a leaf, its siblings', with the
-# slew at its output under max_slew. The centre is the middle of the
-# arrivals at the quantiles q and 1 - q, so that a few outlying groups do not
-# move it. The detailed placement and the incremental routing that follow
-# legalize and reconnect resized cells.
+# the clock stage balances on placement estimates, and routing moved single
+# leaves by up to 10 ps. Here, on the routed parasitics, each leaf clock cell
+# and each cell above the leaves whose registers lie outside the window takes
+# the size and Vt of its own function that leaves the least arrival outside
+# it, over its registers and its siblings'
 proc clock_cell_family {master} {
     if {![regexp {^(BUF|ICG)[^_]*_ASAP7_75t_(L|SL|R)$} $master -> kind]} {
         return {}

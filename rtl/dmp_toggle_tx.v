@@ -23,11 +23,11 @@ module dmp_toggle_tx #(
 
     assign idle = req == ack_sync;
 
-    // The held data changes only while the sender is idle, so the receiver
-    // never takes it while it changes. The reset acts once the request in
-    // flight is acknowledged. flush, asserted only while the receiver is held
-    // in reset or is entering it, returns the request to zero at once and
-    // leaves the held data as it is.
+    // held data change only while the sender is idle, so the receiver never
+    // samples them changing, and the reset waits for the acknowledge of a
+    // request in flight. flush comes only while the receiver is held in
+    // reset or entering it, and returns the request at once without
+    // touching the held data
     always @(posedge clk) begin
         if (flush) begin
             req <= 1'b0;

@@ -103,3 +103,7 @@ ci_9,,block,ci,,,,,,,,CI (make ci THREADS=4 with two threads a lane) from a clea
 dev_record_9,b8e839b,both,signoff,80.2,0.0,3.9,,0,4677.9,27217,development sign-off of release 2.3 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 230.14 / 257.52 mW (release 2.2 231.19 / 258.63); flip-flop skew 22.6 / 24.7 ps at SS; hold cells 945 / 1430; partition setup at 1.2 GHz +80.2 ps; partition SLVT 13.29%
 release_9,7736612,both,release,80.2,0.0,3.9,,0,,244614,Release 2.3 from a clean checkout: make -j2 signoff exit 0 (3633 s beside CI); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (624/637/2190/2191 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to dev_record_9; flip-flop skew 22.6 / 24.7 ps; hold cells 945 / 1430 / block 8990; block power 230.14 / 257.52 mW
 ci_10,7736612,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 7736612 at THREADS=3 beside the release run: 34 passed 0 failed in 2416 s; second lane 1231 s (top function items) and 1182 s (proposed top testbench); an earlier run on fba026d failed ci-spares (no 3_cts.chains in CI's placement-only flow), fixed in b8e839b
+status_crossing_1,22b0200,part,rtl,,,,,,,,reset crossing runs on revision 3 and 4 RTL: on revision 3 core_status both ring_transfer fail (held data changed unacknowledged; ring node took status held data 0.325 ns after it changed) and the top's core_status fails; on revision 4 28 partition runs and 4 top runs pass; four-state runs and both locked testbenches pass
+layout_r4_1,22b0200,both,final,,,,,,,,first layouts of revision 4 with release 2.3's flow: own clock check fails (partition 33.7 ps at SS against 25; top 34.4 SS and 32.2 FF against 30); sign-off's own checks pass
+clock_trim_1,5d6188b,both,eco,,,,,,,,clock trim on routed parasitics at the ECO stage (window 8 ps): partition 22.3 / 17.9 ps (SS / FF) with 93 cells trimmed; top 28.7 / 28.1 ps with 156; partition hold cells 1154 (no trim 1173; window 12: 1138 with 24.8 ps)
+dev_record_10,5d6188b,both,signoff,68.8,0.0,4.3,,0,4682.6,,development sign-off of revision 4 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 232.70 / 260.35 mW; partition setup at 1.2 GHz +68.8 ps; hold cells 1154 / 1715 (block 10947); partition SLVT 8.51%

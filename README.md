@@ -132,7 +132,7 @@ signoff` rebuild its layouts and sign-off runs.
 | 2.2 | 64db7b5 | release_8, power_1 | revision 3 (the delay line stops beyond its tap while locked) with synthesized clock gates and clock buffers sized for slew; block power 231.19 and 258.63 mW (8.1% below 2.1); flip-flop skew 48.5 / 42.4 ps, 16,247 hold cells, partition setup +37.5 ps at 1.2 GHz |
 | 2.1 | 347c359 | release_7, candidate_1 | revision 2 on release 2.0's partition and a balanced top; the first release signed off at both grades (setup +201.5 / +226.0 ps, +65.1 / +89.6 ps at 1.2 GHz); block power 251.46 and 281.34 mW |
 | 2.0 | b675420 | release_6, grade_1200_2 | revision 2 of the RTL (scale resets to 0x6, configuration receiver held in ring reset) on a layout built for 1.2 GHz; signed off at 1.03125 GHz (setup +201.5 / +193.8 ps), the 1.2 GHz configurations open on the locked cases' timing |
-| 1.3 | 5bf1d21 | release_5, eco_1 | release 1.2's layout with ECO 1 (scale resets to 0x6) as a metal-only change through twelve spare cells; the ECO's stage script is `flow/eco1/part.tcl` at that commit |
+| 1.3 | 5bf1d21 | release_5, eco_1 | release 1.2's layout with ECO 1 (scale resets to 0x6) as a metal-only change through twelve spare cells; the ECO's scripts, patch and sign-off configurations are kept in `eco/eco1/` (tool rules in `tools/eco1/`), outside the build and CI, and run from a checkout of that commit |
 | 1.2 | 0ce1f0d | release_4, spares_1 | spare cells at both levels, shift-mode timing models, partition clock tree without the skew of 1.1; setup +70.8 / +157.4 ps |
 | 1.1 | 2193249 | release_3, hold_1 | layout timing correlated to sign-off's, hold cells recovered (1,732 at the top); setup +61.9 / +157.1 ps |
 | 1.0 | 1447138 | release_2 | first signed-off layouts on the rebanked memories; setup +61.6 / +140.4 ps |
@@ -255,7 +255,7 @@ signoff` rebuild its layouts and sign-off runs.
 | `make top-gds top-views` | the top to GDS, merged with the partitions, and the block's views |
 | `make -k -j2 signoff THREADS=6` | every level from a clean checkout to GDS, the sign-off command at each level and grade (the two grades side by side), then the project's own checks at both grades |
 | `make handoff` | every view of the block and the partition, the hand-off constraints of each mode and grade, the pin order and the kit set-up script in `build/handoff/`, with a manifest |
-| `make reset-cdc reset-x-part-netlist reset-x-netlist` | the reset crossing runs from random starts, and the four-state testbenches on the final netlists |
+| `make reset-cdc reset-cdc-top reset-x-part-netlist reset-x-netlist` | the reset crossing runs of the partition and of the top's status crossing from random starts, each checking that a sender's held data change only while it is idle and that a receiver takes them only after a core period of rest (`make reset-cdc-selftest` sees both fail on a sender whose reset acts while a request is in flight), and the four-state testbenches on the final netlists |
 | `make port-paths slack-classes` | the partition port budgets as the flat layout uses them, and the worst slack by path class in each sign-off run |
 | `make pictures` | the floorplan pictures of both levels from the final GDS, and the spare groups of each level |
 | `make spares-part spares-top` | spare coverage by kind, area, ties, chains and placement of each level's final layout |
