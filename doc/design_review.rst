@@ -276,8 +276,10 @@ Cases found by runs
 -------------------
 
 Row G1 was found by the sign-off run of release 2.0 at the 1.2 GHz grade
-(run record release_6), and row G2 by the top's mutant run of release 2.2
-(run record release_8), not by a review.
+(run record release_6), row G2 by the top's mutant run of release 2.2
+(run record release_8), and row G3 by an event-driven run of release 2.3's
+partition RTL with core resets walked over the phases of a status transfer,
+not by a review.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +329,24 @@ Row G1 was found by the sign-off run of release 2.0 at the 1.2 GHz grade
        alternate configuration of every partition, the sender's request
        high at the reset in at least one of them (run record
        top_power_up_1).
-     - The sign-off mutant runs of the candidate tree at both grades
-       (mutant 4 caught, 29 of 30), ``make candidate-function`` and
-       ``make power-up-netlist``.
+     - The sign-off mutant runs of the candidate tree at both grades on
+       revision 3 (mutant 4 caught, 29 of 30), ``make candidate-function``
+       and ``make power-up-netlist``. On revision 4 a ring reset leaves
+       the configuration sender's held data as they are, the unheld
+       receiver takes the configuration it holds, and the mutant survives
+       (28 of 30); not covered.
+   * - G3
+     - A core reset whose first edge at a status sender falls less than one
+       core period before the ring side's capture edge changes the held
+       data inside the crossing's bound, because the sender's reset acted
+       while its request was unacknowledged. A ring read could return a
+       mix of two snapshots, and the ring side's copies could go
+       metastable. A zero-delay run takes one whole value and hides it.
+     - high
+     - Revision 4: a sender's reset waits for the acknowledge, and the
+       ring reset flushes its request without touching its held data
+       (specification, Crossings and Revision 4).
+     - ``make reset-cdc`` (run ``core_status`` and the held-data monitors
+       in every run), ``make reset-cdc-top`` and ``make
+       reset-cdc-selftest``, which fail on revision 3 (run record
+       status_crossing_1).
