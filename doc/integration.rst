@@ -8,18 +8,22 @@ ports are defined in the specification and the interface specification.
 Hand-off views
 --------------
 
-The hand-off is release 2.3: revision 3 of the RTL (commit 64034f6) on one
+The hand-off is release 2.4: revision 4 of the RTL (commit 22b0200) on one
 layout of each level, built for the 1.2 GHz grade and signed off at both
 grades, with SIGNOFF PASS for ``dmp_part`` and ``dmp_top`` at 1.03125 GHz
 and for ``dmp_part_1200`` and ``dmp_top_1200`` at 1.2 GHz (run record
-release_9). It keeps release 2.2's ports, pins, outlines, register files and
-power. Its clock trees are balanced after the sizing that saves their power,
-its scan chains follow the trees, and the partition's register files take
-the clock a buffer before its flip-flops (specification, Clock trees). The
-flip-flop skew at SS is 22.6 ps in the partition and 24.7 ps at the top, and
-the block has 8,990 hold cells (release 2.2: 16,247). The figures in these
-notes are release 2.3's, built from its commit 7736612, on which ``make
-handoff`` wrote the 33 files below with that commit in its manifest.
+release_10). Revision 4 makes the status senders' reset wait for the
+request in flight (specification, Revision 4). It keeps release 2.3's
+ports, pins, outlines and register files and draws 1.1% more power. Its
+clock trees are balanced after the sizing that saves their power and
+trimmed on the routed wires at the start of each level's ECO stage (run
+record clock_trim_1), its scan chains follow the trees, and the partition's
+register files take the clock a buffer before its flip-flops
+(specification, Clock trees). The flip-flop skew at SS is 22.3 ps in the
+partition and 28.7 ps at the top, and the block has 10,947 hold cells
+(release 2.3: 8,990). The figures in these notes are release 2.4's, built
+from its commit 9a36579, on which ``make handoff`` wrote the 33 files below
+with that commit in its manifest.
 ``make handoff`` builds both levels to GDS, builds
 the views and the hand-off constraints of each mode and grade, and copies
 every view that the chip receives into ``build/handoff/``. Nothing under
@@ -99,11 +103,11 @@ mode does not time, and carries a clock to output arc at ``scan_out``, which
 can only make the chip's timing tighter.
 
 ``make model-check`` compares each model with its level's own timing in its
-mode, at each grade's core period, on the layouts of release 2.3. At both
-grades every arc matches within 2.77 ps at SS, TT and FF (0.81 ps the
-partition's, 2.77 ps the block's, both in shift mode), but one. The
-partition's functional model reads the setup of ``ring_rst_n`` 192.2 ps
-earlier than the level at SS (117.0 ps at FF), within the check's bound of
+mode, at each grade's core period, on the layouts of release 2.4. At both
+grades every arc matches within 2.83 ps at SS, TT and FF (0.89 ps the
+partition's, 2.83 ps the block's, both in shift mode), but one. The
+partition's functional model reads the setup of ``ring_rst_n`` 217.0 ps
+earlier than the level at SS (129.3 ps at FF), within the check's bound of
 5%, because that pin now reaches a ``clk`` synchronizer under a bound of
 its own as well as the ring registers. The block's models carry no check at
 its reset pins (see Port timing).
@@ -125,9 +129,9 @@ both levels also carry the drivers and loads of the sign-off configuration
 partition's outputs, 5 fF at the block's), which the chip replaces by its
 own. ``make handoff-sdc-check`` reads each file back with the final netlist
 and compares it with sign-off's worst setup and hold of the same grade, mode
-and corner, with a tolerance of 5 ps. On release 2.3 all 48 read-backs
-agree, the largest difference 1.8 ps (the partition's functional setup at
-TT).
+and corner, with a tolerance of 5 ps. On release 2.4 all 48 read-backs
+agree, the largest difference 2.4 ps (the partition's functional setup at
+SS at 1.03125 GHz).
 
 The register file has a typical-only Liberty view, and every figure that
 rests on it is an estimate: the partition's timing to and from its register
@@ -145,18 +149,18 @@ Both levels carry groups of spare cells for metal-only changes
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``XOR2x2``,
 all LVT, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every standard
 cell of either level lies within 20 um (along x plus y, between centres) of
-a spare of each of the seven kinds. On the layouts of release 2.3 (``make
+a spare of each of the seven kinds. On the layouts of release 2.4 (``make
 spares-part spares-top``):
 
 ======== ====== ===== ======== ======== =============================================
 level    groups cells area     farthest groups by region
 ======== ====== ===== ======== ======== =============================================
-dmp_part 35     315   36.7 um2 18.09 um front 8, buffer 1, merge 22, output 3, ring 1
-dmp_top  71     639   74.5 um2 18.63 um spine0 to spine7 69, aligner 1, ring 1
+dmp_part 38     342   39.9 um2 18.06 um front 9, buffer 1, merge 23, output 4, ring 1
+dmp_top  73     657   76.6 um2 18.68 um spine0 to spine7 71, aligner 1, ring 1
 ======== ====== ===== ======== ======== =============================================
 
-The area is 0.79% (partition) and 1.75% (top) of each level's other
-standard cells. The block so has 8 x 35 + 71 = 351 groups.
+The area is 0.86% (partition) and 1.79% (top) of each level's other
+standard cells. The block so has 8 x 38 + 73 = 377 groups.
 
 A spare is named ``spare_<region>_<n>_<kind>`` (kinds ``flop``, ``inv``,
 ``buf``, ``nand2``, ``nor2``, ``aoi``, ``xor``, ``tielo``, ``tiehi``), and
@@ -186,7 +190,7 @@ tied.
 
 Release 1.3's metal-only change and the spares that it took are described
 in that release's integration notes at commit 5bf1d21. Each later layout
-placed its spares afresh, so in release 2.3 all of them
+placed its spares afresh, so in release 2.4 all of them
 are free and tied.
 
 Memory release
@@ -214,7 +218,7 @@ Supply and drop
 ---------------
 
 The block has one supply, VDD at 0.7 V (typical corner) and VSS. Its supply
-pins are the M9 straps of the final layout of release 2.3
+pins are the M9 straps of the final layout of release 2.4
 (``build/top/final/dmp_top.def``, ``make top-final``), which the block's
 abstract carries as its VDD and VSS pins:
 
@@ -249,7 +253,7 @@ width apart (940 points a net). The package must give at least these bumps,
 at these places, for the drop below to hold.
 
 The drop limit of 2.5% a rail is shared out between the levels, and their
-drops add. The static drop of the whole sign-off runs of release 2.3 (ir
+drops add. The static drop of the whole sign-off runs of release 2.4 (ir
 check of each level and grade, on the workload power of that grade below)
 is an estimate, because that power rests on the register file's
 typical-only view:
@@ -257,12 +261,12 @@ typical-only view:
 ============ =========== ===== =============== =============== =================================
 level        grade       limit VDD             VSS             worst place
 ============ =========== ===== =============== =============== =================================
-``dmp_part`` 1.03125 GHz 0.8%  0.34% (2.35 mV) 0.21% (1.44 mV) clock buffers beside the register files
-``dmp_part`` 1.2 GHz     0.8%  0.39% (2.73 mV) 0.24% (1.67 mV) the same buffers
-``dmp_top``  1.03125 GHz 1.7%  0.46% (3.19 mV) 0.44% (3.10 mV) middle of a partition's M6 pins
-``dmp_top``  1.2 GHz     1.7%  0.51% (3.58 mV) 0.50% (3.47 mV) the same place
-block        1.03125 GHz 2.5%  0.79% (5.54 mV) 0.65% (4.54 mV) sum of both levels
-block        1.2 GHz     2.5%  0.90% (6.31 mV) 0.73% (5.14 mV) sum of both levels
+``dmp_part`` 1.03125 GHz 0.8%  0.26% (1.82 mV) 0.36% (2.50 mV) clock buffers beside the register files
+``dmp_part`` 1.2 GHz     0.8%  0.30% (2.08 mV) 0.41% (2.88 mV) the same buffers
+``dmp_top``  1.03125 GHz 1.7%  0.46% (3.23 mV) 0.45% (3.13 mV) middle of a partition's M6 pins
+``dmp_top``  1.2 GHz     1.7%  0.52% (3.61 mV) 0.50% (3.50 mV) the same place
+block        1.03125 GHz 2.5%  0.72% (5.05 mV) 0.80% (5.63 mV) sum of both levels
+block        1.2 GHz     2.5%  0.81% (5.69 mV) 0.91% (6.38 mV) sum of both levels
 ============ =========== ===== =============== =============== =================================
 
 The partition is fed over its 33 M6 pin shapes a net, and the top takes each
@@ -271,7 +275,7 @@ partition's load at the middle of its M6 pins.
 Power
 -----
 
-The power below is that of the whole sign-off runs of release 2.3 (power
+The power below is that of the whole sign-off runs of release 2.4 (power
 check of each level and grade), on each level's workload test
 (``+test=workload``) in functional mode at the typical corner, with ``clk``
 at 969.697 ps (``dmp_part``, ``dmp_top``) or 833.333 ps (``dmp_part_1200``,
@@ -287,18 +291,18 @@ and given in ``report.json`` of each run:
 =========== =========================== ======== ========= ======= ===== ======
 grade       part                        internal switching leakage added total
 =========== =========================== ======== ========= ======= ===== ======
-1.03125 GHz partition, standard cells   5.12     3.22      0.09          8.42
+1.03125 GHz partition, standard cells   5.30     3.34      0.07          8.72
 1.03125 GHz partition, 8 register files 8.24     0.02      1.03    9.60  18.89
-1.03125 GHz ``dmp_part``                13.36    3.23      1.12    9.60  27.31
-1.03125 GHz top, own standard cells     7.78     3.79      0.10          11.67
-1.03125 GHz top, 8 partitions                                            218.47
-1.03125 GHz ``dmp_top``                                                  230.14
-1.2 GHz     partition, standard cells   5.56     3.49      0.09          9.14
+1.03125 GHz ``dmp_part``                13.54    3.36      1.10    9.60  27.60
+1.03125 GHz top, own standard cells     7.98     3.78      0.11          11.87
+1.03125 GHz top, 8 partitions                                            220.83
+1.03125 GHz ``dmp_top``                                                  232.70
+1.2 GHz     partition, standard cells   5.76     3.63      0.07          9.46
 1.2 GHz     partition, 8 register files 9.18     0.02      1.03    11.20 21.42
-1.2 GHz     ``dmp_part``                14.73    3.51      1.12    11.20 30.56
-1.2 GHz     top, own standard cells     8.70     4.23      0.10          13.04
-1.2 GHz     top, 8 partitions                                            244.48
-1.2 GHz     ``dmp_top``                                                  257.52
+1.2 GHz     ``dmp_part``                14.93    3.65      1.10    11.20 30.88
+1.2 GHz     top, own standard cells     8.94     4.23      0.11          13.28
+1.2 GHz     top, 8 partitions                                            247.07
+1.2 GHz     ``dmp_top``                                                  260.35
 =========== =========================== ======== ========= ======= ===== ======
 
 The block has one rail pair, so VDD and VSS each carry the whole current,
@@ -307,17 +311,17 @@ at 0.7 V:
 =============== ================== ==================
 current         1.03125 GHz        1.2 GHz
 =============== ================== ==================
-block           329 mA (230.14 mW) 368 mA (257.52 mW)
-each partition  39.0 mA (27.31 mW) 43.7 mA (30.56 mW)
-top's own cells 16.7 mA (11.67 mW) 18.6 mA (13.04 mW)
+block           332 mA (232.70 mW) 372 mA (260.35 mW)
+each partition  39.4 mA (27.60 mW) 44.1 mA (30.88 mW)
+top's own cells 17.0 mA (11.87 mW) 19.0 mA (13.28 mW)
 =============== ================== ==================
 
-Release 2.2 drew 231.19 mW at 1.03125 GHz and 258.63 mW at 1.2 GHz, so
-release 2.3 draws 1.05 and 1.11 mW less (0.5% and 0.4%). Each partition
-draws 0.15 and 0.16 mW less, its clock network 0.18 mW less at 1.03125 GHz
-(2.57 against 2.75 mW) with the balanced sizes and fewer hold cells, and
-the top's own cells 0.18 and 0.19 mW more, for the larger sizes that the
-balance gives its leaves.
+Release 2.3 drew 230.14 mW at 1.03125 GHz and 257.52 mW at 1.2 GHz, so
+release 2.4 draws 2.56 and 2.83 mW more (1.1% at each grade). Each
+partition draws 0.29 and 0.32 mW more, its clock network 0.31 mW more at
+1.03125 GHz (2.88 against 2.57 mW), and the top's own cells 0.20 and
+0.24 mW more, its hold cells 0.14 mW more at 1.03125 GHz (0.43 against
+0.29 mW).
 
 Clocks
 ------
@@ -332,7 +336,7 @@ again.
 The insertion delay below runs from the block's clock pin to the clock pins
 of its registers, on the rising edge, from an ideal edge at the pin and
 without the 5% derate. It was read by ``make clock-insertion`` on the final
-layouts of release 2.3, with every partition read through its own netlist
+layouts of release 2.4, with every partition read through its own netlist
 and parasitics. It does not depend on the grade, and functional and shift
 modes agree to 0.1 ps. Each entry gives the mean and, in parentheses, the
 least and the most, in ps:
@@ -340,25 +344,24 @@ least and the most, in ps:
 ============ ============================= ====================== ====================== ======================
 clock        registers                     SS                     TT                     FF
 ============ ============================= ====================== ====================== ======================
-``clk``      top, 6,803 flip-flops         520.8 (483.7 to 532.7) 404.4 (374.0 to 415.1) 338.7 (311.4 to 350.2)
-``clk``      partitions, 54,792 flip-flops 509.0 (467.8 to 521.5) 401.7 (371.8 to 411.8) 340.6 (315.8 to 349.9)
-``clk``      partitions, 64 register files 498.1 (469.9 to 505.8) 394.6 (371.0 to 402.1) 335.6 (315.5 to 342.9)
-``ring_clk`` top, 126 flip-flops           379.4 (365.4 to 384.8) 290.0 (279.1 to 296.8) 238.2 (228.8 to 245.6)
-``ring_clk`` partitions, 1,304 flip-flops  393.2 (374.0 to 404.4) 298.4 (284.5 to 307.5) 243.7 (231.6 to 252.0)
+``clk``      top, 6,807 flip-flops         545.0 (501.0 to 553.5) 419.3 (386.1 to 429.7) 348.0 (320.4 to 360.8)
+``clk``      partitions, 54,816 flip-flops 528.9 (478.2 to 546.7) 412.4 (373.7 to 429.0) 345.9 (312.4 to 362.2)
+``clk``      partitions, 64 register files 489.2 (452.9 to 505.1) 389.0 (358.2 to 403.6) 331.7 (304.6 to 345.5)
+``ring_clk`` top, 126 flip-flops           417.6 (404.8 to 426.4) 315.0 (304.5 to 323.1) 255.3 (246.3 to 263.1)
+``ring_clk`` partitions, 1,304 flip-flops  417.5 (384.2 to 428.9) 313.5 (286.2 to 324.1) 253.9 (230.5 to 263.0)
 ============ ============================= ====================== ====================== ======================
 
-At SS the partitions' flip-flops take the ``clk`` edge 20 ps earlier than
-in release 2.2 (509.0 against 529.2 ps), since their tree keeps its balance
-after the sizing, and the register files about 11 ps before them (498.1
-against 509.0 ps; 26 ps after them in release 2.2). The spine's clock chain
-is balanced against the partitions' insertion (run record
-top_hold_cells_2), with the same number of stages in every column, so the
-top's own flip-flops follow 17 ps earlier than in release 2.2 (520.8
-against 537.4 ps) and take the edge about 12 ps after the partitions'
+At SS the partitions' flip-flops take the ``clk`` edge 20 ps later than
+in release 2.3 (528.9 against 509.0 ps), and the register files about 40 ps
+before them (489.2 against 528.9 ps; 11 ps before them in release 2.3).
+The spine's clock chain is balanced against the partitions' insertion (run
+record top_hold_cells_2), with the same number of stages in every column,
+so the top's own flip-flops follow 24 ps later than in release 2.3 (545.0
+against 520.8 ps) and take the edge about 16 ps after the partitions'
 flip-flops. ``ring_clk`` budgets count from the mean arrival (see Port
 timing), 4.5 ns each way in a 10 ns period.
-Every register of the block takes the ``clk`` edge between 467.8 and
-532.7 ps after the pin at SS. The chip should balance against the mean of
+Every register of the block takes the ``clk`` edge between 452.9 and
+553.5 ps after the pin at SS. The chip should balance against the mean of
 the top's flip-flops, because the port budgets count from the mean arrival
 at the top's own registers (see Port timing). The register files' figures
 rest on their typical-only view and are estimates. The block's timing models
@@ -370,7 +373,7 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the level's own
 registers of the port's clock, not from the clock pin, and every port
-register lies close to that mean. The whole sign-off runs of release 2.3
+register lies close to that mean. The whole sign-off runs of release 2.4
 (clocks check, with the driving cell of the constraints at the clock pin
 and the derates taken midway between early and late) put the reference at
 the same place at both grades:
@@ -378,8 +381,8 @@ the same place at both grades:
 ============ ======== ======== ======== ============================
 clock        SS       TT       FF       port registers, farthest off
 ============ ======== ======== ======== ============================
-``clk``      522.1 ps 405.5 ps 339.2 ps 12.2 ps (2,336 registers)
-``ring_clk`` 396.7 ps 299.9 ps 244.1 ps 7.2 ps (66 registers)
+``clk``      545.6 ps 420.0 ps 348.2 ps 15.0 ps (2,336 registers)
+``ring_clk`` 441.0 ps 328.5 ps 263.3 ps 8.5 ps (66 registers)
 ============ ======== ======== ======== ============================
 
 The hand-off constraints name as reference the register whose arrival lies
@@ -412,18 +415,18 @@ constraints must apply the bound there (the hand-off constraints hold it).
 Because the minimum delay is 0 ps against the mean arrival, every port path
 must itself cover the spread of the port registers around that mean, the 5%
 derate on both clock paths, the 8 ps hold uncertainty and the hold time.
-The top of release 2.3 has 1,430 hold cells (release 2.2: 1,671), 1,167 of
-them on the ``cr_`` input paths and 256 on the other port and scan paths
-(205 ``dec_``, 15 scan, 36 ring; ``make hold-cells-top``; the
+The top of release 2.4 has 1,715 hold cells (release 2.3: 1,430), 1,329 of
+them on the ``cr_`` input paths and 383 on the other port and scan paths
+(349 ``dec_``, 17 scan, 17 ring; ``make hold-cells-top``; the
 specification's Layout hold margins give the margins that placed them). A
 larger minimum delay guaranteed by the chip would let a rebuilt top leave
 out part of the port path cells, which ``make hold-budget-top`` counts on a
 sign-off run. None lies on a path from a partition's output into a spine
-register (release 2.2: 11) and 7 on other register paths (release 2.2: 92).
-Each partition has 945 hold cells (release 2.2: 1,822), 132 on the ``cr_``
-input paths, 94 on scan paths, one on a ring path, 165 at the register
-files' pins, two behind ``rst_n`` and 551 on other register paths (``make
-hold-cells-part``), so the block has 8,990 (release 2.2: 16,247).
+register, as in release 2.3, and 3 on other register paths (release 2.3: 7).
+Each partition has 1,154 hold cells (release 2.3: 945), 152 on the ``cr_``
+input paths, 137 on scan paths, four on ring paths, 58 at the register
+files' pins, two behind ``rst_n`` and 801 on other register paths (``make
+hold-cells-part``), so the block has 10,947 (release 2.3: 8,990).
 The delivered layout keeps all of its hold cells.
 The minimum delays that the block assumes are unchanged from release 1.0.
 
@@ -462,7 +465,7 @@ earliest allowed edge, or just before the next), and ``ring_rst_n`` rises
 7.70, 7.95, 8.20 and 8.45 ns against ``clk``'s 0.97 ns period and hold
 the ``cr_`` inputs idle or active (every lane valid, a block start in every
 cycle). Every run passes with no control output unknown, on RTL and on the
-final netlists of release 2.3 (``make reset-x reset-x-netlist``); a
+final netlists of release 2.4 (``make reset-x reset-x-netlist``); a
 partition synthesized without the configuration receiver's hold fails
 when ``rst_n`` rises after the second ``ring_clk`` edge (``make
 reset-x-hold-selftest``). Either reset may
@@ -504,24 +507,24 @@ of odd length delivers its input inverted. The lengths are those of the chain
 lists that the layout flow writes when it orders the chains along the clock
 tree (``build/top/3_cts.chains``, ``build/part/3_cts.chains``), and count
 the spare flip-flops. The scan shift check (``make scan-shift-part
-scan-shift-top`` on the layouts of release 2.3) shifted a single one through
+scan-shift-top`` on the layouts of release 2.4) shifted a single one through
 every chain of the final netlists and saw it at ``scan_out`` after exactly
 these numbers of shifts:
 
 =========== ====== ================= ============ ====== ======== ==============================
 level       chain  block index       clock        length output   flip-flops
 =========== ====== ================= ============ ====== ======== ==============================
-top         0      0                 ``clk``      835    inverted spine of lane group 0
-top         1      1                 ``clk``      833    inverted spine of lane group 1
-top         2      2                 ``clk``      834    true     spine of lane group 2
-top         3      3                 ``clk``      881    inverted spine of lane group 3, aligner
-top         4      4                 ``clk``      918    true     spine of lane group 4, aligner
+top         0      0                 ``clk``      836    true     spine of lane group 0
+top         1      1                 ``clk``      834    true     spine of lane group 1
+top         2      2                 ``clk``      833    inverted spine of lane group 2
+top         3      3                 ``clk``      874    true     spine of lane group 3, aligner
+top         4      4                 ``clk``      931    inverted spine of lane group 4, aligner
 top         5      5                 ``clk``      833    inverted spine of lane group 5
-top         6      6                 ``clk``      836    true     spine of lane group 6
-top         7      7                 ``clk``      831    inverted spine of lane group 7
+top         6      6                 ``clk``      834    true     spine of lane group 6
+top         7      7                 ``clk``      830    true     spine of lane group 7
 top         8      8                 ``ring_clk`` 124    true     ring node, return register
 partition p 0 to 6 9 + 9p to 15 + 9p ``clk``      857    inverted core
-partition p 7      16 + 9p           ``clk``      850    true     core
+partition p 7      16 + 9p           ``clk``      853    inverted core
 partition p 8      17 + 9p           ``ring_clk`` 163    inverted ring node
 =========== ====== ================= ============ ====== ======== ==============================
 
@@ -529,11 +532,11 @@ Chain g of the top (0 to 7) also holds partition g's core reset register
 and the spare flip-flops nearest partition g's column, and chains 0 to 6
 hold a few of the aligner's flip-flops besides. Chain 8 holds the
 partitions' ring reset registers and the ring group's spare. The top's
-chains hold 6,925 of its 6,929 flip-flops, 71 of them spares. The other
+chains hold 6,929 of its 6,933 flip-flops, 73 of them spares. The other
 four are the stages of the two reset synchronizers, which have an
 asynchronous reset and no scan input. A partition's chains hold all of its
-7,012 flip-flops, 35 of them spares. The longest chain has 918 flip-flops,
-so a full load takes 918 shifts (9.18 us at 10 ns).
+7,015 flip-flops, 38 of them spares. The longest chain has 931 flip-flops,
+so a full load takes 931 shifts (9.31 us at 10 ns).
 
 Shift mode must be timed with clock-gate arcs that carry no condition. The
 kit's sequential libraries make the gate's arc from clock to gated clock
@@ -542,5 +545,5 @@ and every gated register loses its clock. Sign-off times with copies of those
 libraries without the condition, and so do the shift-mode timing models and
 the read-back of the hand-off constraints. Timed so, every end of either
 level meets hold in shift mode at SS, TT and FF at both grades, the worst by
-+8.2 ps (partition) and +3.9 ps (top) at FF (whole sign-off runs of release
-2.3).
++9.8 ps (partition) and +4.3 ps (top) at FF (whole sign-off runs of release
+2.4).
