@@ -48,7 +48,7 @@ against release 2.2 (open points).
 | hold at SS and FF | 8 ps uncertainty, both modes | partition +9.8 ps, top +4.3 ps (FF) | the same | sign-off slack |
 | flat timing (setup / hold) | met in both modes at SS and FF | func +205.2 / +17.6 ps at SS, +529.8 / +4.3 ps at FF; shift +609.5 / +17.6, +791.2 / +4.3 ps | func +68.8 / +17.6 ps at SS, +393.4 / +4.3 ps at FF; shift +473.1 / +17.6, +654.9 / +4.3 ps | `make flat-timing` |
 | timing models | both modes within the larger of 5% and 10 ps | shift 0.89 / 2.83 ps, func 1.90 ps at the top; partition `ring_rst_n` setup 217.0 ps (within 5%) | the same | `make model-check` |
-| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; {PORTS} | `make port-paths` |
+| partition port budgets | half the period less the uncertainty | 450 ps in and out | 385 ps; the spine uses up to 280.0 ps in, 172.7 ps out | `make port-paths` |
 | port budgets at the block | cr_ 390 ps in, dec_ 485 ps out, ring 4.5 ns | met; port skew 15.0 ps (top), 11.6 ps (partition) | met | sign-off sdc, slack, clocks |
 | SLVT share | at most 28% | partition 8.51% (release 2.3: 13.29%), top 11.92% (11.09%) | one layout | `make vt-share-part vt-share-top` |
 | clock | flip-flop skew at SS at most 25 ps (partition) and 30 ps (top) | 22.3 ps (partition), 28.7 ps (top) at SS; 17.9 and 28.1 ps at FF (release 2.3: 22.6 and 24.7 ps at SS); insertion 258 ps and 546 ps; slew 34.9 and 30.4 ps at TT | one layout | sign-off clocks, `make clock-part clock-top` |
