@@ -82,7 +82,7 @@ no trim         1,173       33.7 ps (fails)  21.3 ps
 797 of the 1,154 lie on register paths between two clock gates' branches,
 where the capture clock comes 4.9 ps after the launch on average (release
 2.3: 551 cells, 3.6 ps). The cause lies in revision 4's partition tree
-itself, whose mean insertion at SS is 266 ps against release 2.3's 229 ps,
+itself, whose mean insertion at SS is 266.3 ps against release 2.3's 236.8 ps,
 and was not traced further. The 8 ps window was kept for its skew margin.
 The block's 10,947 hold cells miss the 10,000 of release 2.3's target, and
 the top's 1,715 exceed release 2.2's 1,671.

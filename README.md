@@ -129,7 +129,7 @@ signoff` rebuild its layouts and sign-off runs.
 
 - The block has 10,947 hold cells, over the 10,000 that release 2.3 set,
   and the top's 1,715 exceed release 2.2's 1,671. Revision 4's partition
-  tree comes 37 ps later than release 2.3's (mean insertion at SS), and 797
+  tree comes 29 ps later than release 2.3's (mean insertion at SS), and 797
   of its 1,154 hold cells lie on register paths between two clock gates'
   branches, where the capture clock comes 4.9 ps after the launch on
   average. The clock trim is not the cause: without it the partition has
