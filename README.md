@@ -42,7 +42,7 @@ against release 2.2 (open points).
 
 | target | requirement | 1.03125 GHz (`dmp_part`, `dmp_top`) | 1.2 GHz (`dmp_part_1200`, `dmp_top_1200`) | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing open | PASS at both levels ({P1} and {T1} checks passed), and with `--release` | PASS at both levels ({P2} and {T2} checks passed), and with `--release` | `signoff run` |
+| sign-off | SIGNOFF PASS, nothing open | PASS at both levels (30 and 31 checks passed), and with `--release` | PASS at both levels (30 and 31 checks passed), and with `--release` | `signoff run` |
 | workload power | at most 1% above release 2.2: 233.5 and 261.2 mW | block 232.70 mW (release 2.3: 230.14); partition 27.60 mW (27.31); top's own cells 11.87 mW (11.67) | block 260.35 mW (257.52); partition 30.88 mW (30.56); top's own cells 13.28 mW (13.04) | sign-off power (estimate) |
 | core clock, setup at SS 0.63 V 100 C, 5% OCV | 969.697 / 833.333 ps, 30 ps uncertainty; partition at least +60 ps at 1.2 GHz | partition +198.7 ps, top +207.4 ps | partition +68.8 ps (release 2.3: +80.2), top +71.1 ps | sign-off slack |
 | hold at SS and FF | 8 ps uncertainty, both modes | partition +9.8 ps, top +4.3 ps (FF) | the same | sign-off slack |
@@ -232,15 +232,13 @@ signoff` rebuild its layouts and sign-off runs.
   the nominal clock hides. The top's first block after a lock is not
   delivered, as the interface specifies.
 - CI runs the top's function items and then the proposed top testbench's
-  in a second lane beside the rest. From a clean clone of 7736612 at three
-  threads beside the release run (two in the second lane) it passed 34
-  steps in 2,416 s, the second lane being the longer (1,231 s for the
-  locked top's items, 1,182 s for the proposed copy's). At the default
-  eight threads, four a lane, it took 1,022 s before the proposed copy's
-  step (on 0235c94), so it is expected near 1,300 s, over the 20-minute
-  aim; that was not measured. It runs the sign-off command's function items
-  and early checks, not its whole runs, which `make signoff` does in about
-  an hour.
+  in a second lane beside the rest. From a clean clone of 9a36579 at three
+  threads beside the release run it passed 36 steps in 2,772 s, the second
+  lane being the longer (1,344 s for the locked top's items, 1,423 s for
+  the proposed copy's; the main lane's steps add up to 1,941 s). At eight
+  threads it is expected near 1,300 s, over the 20-minute aim; that was
+  not measured. It runs the sign-off command's function items and early
+  checks, not its whole runs, which `make signoff` does in about an hour.
 
 ## Building and testing
 
