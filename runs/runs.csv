@@ -107,3 +107,5 @@ status_crossing_1,22b0200,part,rtl,,,,,,,,reset crossing runs on revision 3 and 
 layout_r4_1,22b0200,both,final,,,,,,,,first layouts of revision 4 with release 2.3's flow: own clock check fails (partition 33.7 ps at SS against 25; top 34.4 SS and 32.2 FF against 30); sign-off's own checks pass
 clock_trim_1,5d6188b,both,eco,,,,,,,,clock trim on routed parasitics at the ECO stage (window 8 ps): partition 22.3 / 17.9 ps (SS / FF) with 93 cells trimmed; top 28.7 / 28.1 ps with 156; partition hold cells 1154 (no trim 1173; window 12: 1138 with 24.8 ps)
 dev_record_10,5d6188b,both,signoff,68.8,0.0,4.3,,0,4682.6,,development sign-off of revision 4 with --record: SIGNOFF PASS at dmp_part (29) dmp_part_1200 (29) dmp_top (30) dmp_top_1200 (30); block power 232.70 / 260.35 mW; partition setup at 1.2 GHz +68.8 ps; hold cells 1154 / 1715 (block 10947); partition SLVT 8.51%
+release_10,9a36579,both,release,68.8,0.0,4.3,,0,,240834,Release 2.4 from a clean checkout: make -k -j2 signoff exit 0 (4207 s beside CI); SIGNOFF PASS at dmp_part (30) dmp_part_1200 (30) dmp_top (31) dmp_top_1200 (31) and again with --release (769/776/2278/2236 s); signoff/pending empty; every own check passed at both grades; handoff 33 files; DEFs equal to dev_record_10; flip-flop skew 22.3 / 28.7 ps; hold cells 1154 / 1715 / block 10947 (target 10000 missed); block power 232.70 / 260.35 mW
+ci_11,9a36579,block,ci,,,,,,,,CI (.ci/run) from a clean clone of 9a36579 at THREADS=3 beside the release run: 36 passed 0 failed in 2772 s; second lane 1344 s (top function items) and 1423 s (proposed top testbench; top mutant 4 survives it on revision 4, 28 of 30)

@@ -63,7 +63,16 @@ against release 2.2 (open points).
 | withdrawn 128x64 macro | in no netlist, the build fails on it | none; the fault patches stop each level's netlist build | one layout | `make check-withdrawn`; sign-off faults |
 | outline, channels, layers | fixed at RTL freeze; channels at most 12 um | 12,317 um2 and 124,230 um2; 6.624 um; partition M2 to M6, top M2 to M7 | one layout | sign-off goals, routing; `make check-floorplan-part check-floorplan-top` |
 
-Release 2.4 is commit 9a36579. {RELEASE_PARAGRAPH}
+Release 2.4 is commit 9a36579. A clean checkout of it, beside the locked
+limits and testbenches and with an empty build folder, gave SIGNOFF PASS at
+all four configurations in `make -k -j2 signoff` and again in `signoff run
+--release`, every own check passed at both grades, and `make handoff`
+built 33 files (run record release_10, which gives every figure above).
+Its final DEFs are byte-equal to those of the development runs with
+`--record` whose figures `runs/signoff.csv` holds. CI from a clean clone of
+9a36579 passed 36 steps, none failed (2,772 s at three threads beside the
+release run). The commits after 9a36579 change documents, run records and
+the layout pictures only.
 
 What changed from release 2.3 (commit 7736612, run record release_9), and
 why (run records status_crossing_1 and clock_trim_1):
